@@ -1,0 +1,441 @@
+=====================================
+SMEM Seeding Cluster: Port Interface
+=====================================
+
+1. Overview
+===========
+
+The cluster ``smem_cluster`` takes short reads on a 128-bit stream, searches
+every read in one of its eight lanes and returns seed records on a second
+128-bit stream. Index data and reference words are fetched from the memory
+fabric through a tagged request and response port. Software configures the
+cluster over AHB-Lite. The lane partition ``smem_lane`` has its own port list
+in section 9, which the lane testbench drives directly.
+
+All data buses are little-endian: bit 0 is the least significant bit. A base is
+a 2-bit code (A = 0, C = 1, G = 2, T = 3). Base ``i`` of a packed group of bases
+occupies bits ``[2i+1:2i]``.
+
+2. Cluster Ports
+================
+
+The cluster's ports are listed below. Directions are seen from the cluster.
+
+=====================  =====  =====  ============  ====================================================
+Port                   Dir    Width  Clock         Function
+=====================  =====  =====  ============  ====================================================
+``ref_clk``            in     1      --            PLL reference, 100 MHz; scan shift clock of the core
+``fabric_clk``         in     1      --            Fabric clock, 400 MHz, asynchronous to the core
+``por_rst_n``          in     1      async         Power-on reset, active low (section 7)
+``fabric_rst_n``       in     1      async         Cluster reset, active low (section 7)
+``core_rst_n``         in     1      async         Core-domain reset, active low (section 7)
+``read_in_valid``      in     1      fabric_clk    Read beat valid
+``read_in_ready``      out    1      fabric_clk    Read beat accepted when high with valid
+``read_in_data``       in     128    fabric_clk    Read beat (section 3)
+``seed_out_valid``     out    1      fabric_clk    Seed record valid
+``seed_out_ready``     in     1      fabric_clk    Seed record taken when high with valid
+``seed_out_data``      out    128    fabric_clk    Seed record (section 4)
+``core_clk_out``       out    1      --            Forwarded core clock for the memory fabric (section 5.4)
+``mem_req_valid``      out    1      core_clk      Memory request valid
+``mem_req_ready``      in     1      core_clk      Memory request accepted when high with valid
+``mem_req_data``       out    48     core_clk      ``{tag[7:0], address[39:0]}``
+``mem_rsp_valid``      in     1      core_clk      Memory response valid
+``mem_rsp_ready``      out    1      core_clk      Response accepted when high with valid
+``mem_rsp_data``       in     136    core_clk      ``{tag[7:0], data[127:0]}``
+``ahb_hsel``           in     1      fabric_clk    AHB-Lite slave select
+``ahb_haddr``          in     32     fabric_clk    Address
+``ahb_htrans``         in     2      fabric_clk    Transfer type
+``ahb_hwrite``         in     1      fabric_clk    Write
+``ahb_hsize``          in     3      fabric_clk    Size; only 32-bit transfers are legal
+``ahb_hburst``         in     3      fabric_clk    Burst type; not decoded
+``ahb_hprot``          in     4      fabric_clk    Protection; not decoded
+``ahb_hmastlock``      in     1      fabric_clk    Locked transfer; not decoded
+``ahb_hready``         in     1      fabric_clk    Previous transfer complete
+``ahb_hwdata``         in     32     fabric_clk    Write data
+``ahb_hrdata``         out    32     fabric_clk    Read data
+``ahb_hreadyout``      out    1      fabric_clk    Slave ready
+``ahb_hresp``          out    1      fabric_clk    0 OKAY, 1 ERROR
+``scan_en``            in     1      --            Scan shift enable
+``test_mode``          in     1      --            Test mode; forces the PLL into bypass
+``scan_in``            in     20     --            Scan chain inputs (section 8)
+``scan_out``           out    20     --            Scan chain outputs (section 8)
+=====================  =====  =====  ============  ====================================================
+
+The supplies ``VDD``, ``VSS`` and ``VDD_PLL`` are bumps on M9 and have no RTL
+port.
+
+All valid and ready pairs follow the usual rule: a transfer takes place on a
+rising clock edge at which both are high, and a source that has raised valid
+holds valid and data unchanged until the transfer.
+
+3. Reads In
+===========
+
+3.1 Beat Format
+---------------
+
+A read is one header beat followed by ``ceil(length / 64)`` data beats. The
+header beat is given below.
+
+==========  ===========  ==================================================
+Bits        Field        Meaning
+==========  ===========  ==================================================
+[15:0]      read_id      Returned unchanged in every record of the read
+[24:16]     length       Bases in the read, 1 to 256
+[127:25]    --           Ignored
+==========  ===========  ==================================================
+
+A length field of 0 gives a read with no bases and no data beats. A length
+field above 256 is taken as 256. Data beat ``k`` holds bases ``64k`` to
+``64k+63``, base ``64k+i`` in bits ``[2i+1:2i]``. Bases beyond the length in
+the last data beat are ignored.
+
+3.2 Flow Control
+----------------
+
+``read_in_ready`` is low while any domain behind the port is in reset, while
+the core domain drains memory responses after a reset (section 7.3), while the
+configuration has not reached the core after a reset (section 6.3), and while
+the read input FIFO is full. Reads are accepted while every lane is disabled.
+They wait in the FIFO and the dispatcher until a lane is enabled.
+
+3.3 Dispatch
+------------
+
+Reads are dispatched in arrival order. Each read goes whole to one enabled
+lane that has a free read slot. Which lane takes a read is free, and the lane
+number is reported in every record (section 4).
+
+4. Seeds Out
+============
+
+4.1 Record Format
+-----------------
+
+Every record is 128 bits. A read gives zero or more seed records followed by
+exactly one end record.
+
+==========  ===========  ==================================================
+Bits        Field        Meaning
+==========  ===========  ==================================================
+[31:0]      position     Seed: reference position of the match. End: 0
+[40:32]     length       Seed: match length. End: read length
+[47:41]     --           0
+[55:48]     query_pos    Seed: first query base of the match. End: 0
+[63:56]     --           0
+[79:64]     read_id      From the read's header
+[95:80]     steps        Seed: 0. End: search steps spent on the read,
+                         saturating at 65,535
+[98:96]     lane         Lane that searched the read
+[125:99]    --           0
+[126]       reseed       Seed found by a reseed search (specification 2.4)
+[127]       end          1 for the end record
+==========  ===========  ==================================================
+
+4.2 Order
+---------
+
+The records of one read leave in the order in which the lane found them,
+which is increasing search start (specification 2.4), with the end record
+last. Records of different reads interleave in any order. Every record of a
+read that is not dropped by a reset (section 7) leaves exactly once.
+
+5. Memory Fabric Port
+=====================
+
+5.1 Requests and Responses
+--------------------------
+
+A request asks for one 16-byte beat at a 16-byte aligned byte address. The tag
+is ``{lane[2:0], slot[4:0]}``. Every request is answered by exactly one
+response carrying the same tag and the 16 bytes at that address. Responses may
+return in any order and after any delay.
+
+============  ========  ================================================
+Field         Bits      Meaning
+============  ========  ================================================
+address       [39:0]    Byte address, bits [3:0] always 0
+tag           [47:40]   Lane and miss slot
+data          [127:0]   Response beat, byte ``a`` of the beat in bits ``[8a+7:8a]``
+tag           [135:128] Response tag, as sent
+============  ========  ================================================
+
+No two requests that are outstanding at the same time carry the same tag.
+
+5.2 Response Acceptance
+-----------------------
+
+``mem_rsp_ready`` is high whenever ``por_rst_n`` has been released, in the
+core domain's resets too, so the response channel never backs up into the
+fabric. The cluster counts outstanding requests. The count is cleared by
+``por_rst_n`` alone. A response that arrives while the core domain is in reset
+or draining (section 7.3) is accepted and discarded.
+
+5.3 Memory Image
+----------------
+
+The memory holds two tables, whose byte bases are set by the registers
+SAMPLE_BASE and REF_BASE (section 6). The sample table has one 16-byte entry
+for each rank ``1`` to ``n`` of the sampled suffix array, where ``n`` is
+SA_COUNT. Entry ``r`` lies at ``SAMPLE_BASE + 16 r`` and is laid out as below.
+Entry 0 is never read.
+
+==========  ===========  ==================================================
+Bits        Field        Meaning
+==========  ===========  ==================================================
+[31:0]      position     Reference position of the suffix of rank ``r``
+[47:32]     lcp_lo       Common prefix of this suffix and the suffix at the
+                         lower bound of its search interval (specification 2.3)
+[63:48]     lcp_hi       Common prefix with the suffix at the upper bound
+[127:64]    --           Ignored
+==========  ===========  ==================================================
+
+The reference is stored at two bits a base. Reference word ``w`` (bases
+``32w`` to ``32w+31``) is 8 bytes at ``REF_BASE + 8w``, so a 16-byte beat holds
+one even word in bits [63:0] and the next odd word in bits [127:64]. Bases past
+the reference's end read as A, and the memory must hold the padding up to the
+end of the last 64-byte line that a search can touch, which is 288 bases past
+the last indexed position.
+
+5.4 Forwarded Core Clock
+------------------------
+
+``core_clk_out`` carries the core clock to the memory fabric, so that the
+fabric samples ``mem_req_*`` and ``mem_rsp_ready`` and launches ``mem_rsp_*``
+and ``mem_req_ready`` on its rising edge. It is taken from the core clock tree
+at the latency of the memory port registers, so the port budgets of 765 ps hold
+against it within the port skew. It follows the PLL: it stops while the PLL
+relocks after a change of PLL_CTRL, and it carries ``ref_clk`` in bypass. The
+core domain is in reset whenever the clock is not valid (section 7), so no
+request is outstanding from a new clock phase except those counted by the
+outstanding count.
+
+6. AHB-Lite Registers
+=====================
+
+6.1 Access Rules
+----------------
+
+Only 32-bit transfers (HSIZE = 2) are legal. Any other size gives a two-cycle
+ERROR response and no effect. Transfers take no wait states. IDLE and BUSY
+transfers get OKAY with no effect. Reads of unmapped addresses return 0, and
+writes to unmapped or read-only addresses are ignored, both with OKAY. While
+``fabric_rst_n`` or ``por_rst_n`` is asserted ``ahb_hreadyout`` is low, so no
+transfer is accepted. The configuration registers (marked C) can be written
+only while CTRL.lane_enable is 0. A write to one of them while any lane is
+enabled gets an ERROR response and leaves the register unchanged.
+
+6.2 Register Map
+----------------
+
+The registers are listed below. Offsets are of ``ahb_haddr[11:0]``, and bits
+[31:12] are not decoded.
+
+======  ===============  ====  ===========  ==================================================
+Offset  Name             Type  Reset        Fields
+======  ===============  ====  ===========  ==================================================
+0x000   ID               RO    0x534D454D   Constant
+0x004   CTRL             RW    0            [7:0] lane_enable, one bit a lane
+0x008   STATUS           RO    --           [7:0] lane_idle, [8] pll_lock, [9] core_ready,
+                                            [10] cfg_pending, [11] snapshot_busy
+0x00C   SAMPLE_BASE_LO   C     0            Sample table byte address [31:0]
+0x010   SAMPLE_BASE_HI   C     0            [7:0] sample table byte address [39:32]
+0x014   REF_BASE_LO      C     0            Reference byte address [31:0]
+0x018   REF_BASE_HI      C     0            [7:0] reference byte address [39:32]
+0x01C   SA_COUNT         C     0            [23:0] ranks in the sample table, ``n``
+0x020   SEED_CFG         C     0x0000_0013  [8:0] min_seed_len, [24:16] reseed_len (0: none)
+0x024   CONTEXT_LIMIT    C     12           [3:0] active contexts a lane, 1 to 12
+0x028   PLL_CTRL         RW    0x0000_0111  [5:0] divider, [8] enable, [9] bypass
+0x02C   SNAPSHOT         WO    --           Any write takes a snapshot of the counters
+0x030   CYCLE_COUNT      RO    0            Core clock cycles at the last snapshot
+0x040   STEP_COUNT0      RO    0            Steps retired by lane 0 at the last snapshot
+...     ...              RO    0            One register a lane
+0x05C   STEP_COUNT7      RO    0            Steps retired by lane 7 at the last snapshot
+======  ===============  ====  ===========  ==================================================
+
+Unused bits read 0. CONTEXT_LIMIT values of 0 or above 12 are taken as 12.
+STATUS.lane_idle bit ``i`` is high when lane ``i`` holds no read and no search.
+STATUS.core_ready is high when the core domain is out of reset, has drained
+outstanding responses and holds the latest configuration.
+
+6.3 Configuration Transfer
+--------------------------
+
+The core domain keeps its own copy of CTRL and the configuration registers.
+A write to CTRL or to a configuration register marks the copy stale
+(STATUS.cfg_pending) and the fabric side sends all of them together by a
+handshake whose data is held stable while the request crosses. The core side
+applies a copy that changes any field other than lane_enable only when every
+lane is idle. A copy that changes lane_enable alone applies at once. After
+every reset of the core domain the fabric side sends the whole copy again
+before ``read_in_ready`` rises.
+
+A lane that is disabled takes no new read and finishes the reads it holds. A
+lane is idle once it holds no read. A lane invalidates its caches after every
+reset and whenever it is enabled while idle (specification 3.4).
+
+The software sequence for a new index is: write CTRL = 0, wait for STATUS
+lane_idle = 0xFF and cfg_pending = 0, write the configuration registers, then
+write CTRL with the lanes to enable.
+
+6.4 Counter Snapshot
+--------------------
+
+A write to SNAPSHOT sets STATUS.snapshot_busy. The core side captures the
+free-running core cycle counter and all eight lane step counters in one core
+cycle, and snapshot_busy falls once the values can be read. A write to
+SNAPSHOT while snapshot_busy is high is ignored. The counters are 32 bits,
+wrap, and are cleared by every reset of the core domain. A lane's step counter
+counts every search step that the lane retires (specification 2.5).
+
+6.5 PLL Control
+---------------
+
+The PLL's output is ``ref_clk * divider / 2``, so the reset value of 17 gives
+850 MHz from 100 MHz. PLL_CTRL is copied into ``ref_clk`` registers that drive
+the PLL. From a write to PLL_CTRL that changes any field until the PLL locks
+again with the new setting (or is in bypass), the core domain is held in reset
+(section 7). A write to PLL_CTRL is accepted in any state.
+
+7. Resets
+=========
+
+7.1 Reset Inputs
+----------------
+
+The three reset inputs are asserted asynchronously and released synchronously
+to each domain by the domain's own synchronizer. Their scope is listed below.
+
+================  ========================================================================
+Reset             Resets
+================  ========================================================================
+``por_rst_n``     Everything, the outstanding request count included. Asserted at power-up
+                  together with ``fabric_rst_n``.
+``fabric_rst_n``  The cluster: fabric domain (registers, read input, seed output),
+                  ``ref_clk`` domain (PLL control) and core domain. Not the outstanding count.
+``core_rst_n``    The core domain alone: lanes, dispatch, miss arbiter, fill return,
+                  result collection and the core copy of the configuration.
+================  ========================================================================
+
+The core domain is also held in reset while the PLL is neither locked nor in
+bypass, and from a change of PLL_CTRL until the PLL locks again. Every such
+hold acts as a core reset alone.
+
+7.2 Reads and Seeds Dropped
+---------------------------
+
+A reset of the core domain, alone or as part of the cluster reset, flushes both
+sides of the read input and seed output FIFOs. The outcome is given below.
+
+=====================================================  =================================
+Item                                                   Outcome
+=====================================================  =================================
+Read whose header was accepted before the reset        Dropped; no end record is sent
+Seed records already taken on ``seed_out``             Stay valid
+Seed and end records not yet taken on ``seed_out``     Dropped
+Beats of a cut-off read arriving after the reset       Discarded up to the next header
+AHB registers other than CTRL state                    Kept on a core reset alone
+=====================================================  =================================
+
+After a core reset alone, the first beat accepted on ``read_in`` is taken as a
+header only if the fabric side counted it as one. The fabric side keeps its
+beat count through a core reset alone, so the remaining beats of a read that
+was being written are discarded, and the next header starts a new read. A
+cluster reset also clears the fabric side's beat count, so the first beat after
+it is a header.
+
+7.3 Drain After a Reset
+-----------------------
+
+After any reset of the core domain, the cluster sends no memory request and
+keeps every lane in reset until the outstanding count is zero. Responses that
+arrive meanwhile are discarded. Then the configuration is sent again (section
+6.3), and ``read_in_ready`` rises once it has been applied.
+
+7.4 Ports During Reset
+----------------------
+
+While the logic behind a port is in reset the port accepts no transfer and
+offers none: ``read_in_ready``, ``seed_out_valid``, ``mem_req_valid`` and
+``ahb_hreadyout`` are low. ``mem_rsp_ready`` is low only during
+``por_rst_n``.
+
+8. Test
+=======
+
+``test_mode`` forces the PLL into bypass, so ``ref_clk`` clocks the core
+domain, and hands the reset inputs straight to each domain. With ``scan_en``
+high, every flip-flop but the reset synchronizers shifts. The chains are listed
+below. Chains 0 to 15 run through the lanes, two a lane, and hold core-clock
+flip-flops only.
+
+========  ================================  ============
+Chain     Flip-flops                        Clock
+========  ================================  ============
+0 to 15   Lane ``k``'s chain ``j`` is       core_clk
+          chain ``2k + j``
+16, 17    Top core-domain flip-flops        core_clk
+18        Fabric-domain flip-flops          fabric_clk
+19        PLL control flip-flops            ref_clk
+========  ================================  ============
+
+In functional mode ``scan_en`` and ``test_mode`` are held low.
+
+9. Lane Ports
+=============
+
+9.1 Port List
+-------------
+
+The lane's ports are listed below. All are synchronous to ``clk``. Every output
+is driven by a flip-flop and every input is captured by a flip-flop after at
+most a few gates, so that the top's wires to the far lane have a full cycle.
+
+======================  =====  =====  ======================================================
+Port                    Dir    Width  Function
+======================  =====  =====  ======================================================
+``clk``                 in     1      Core clock
+``rst_n``               in     1      Synchronous reset, active low, registered inside
+``scan_en``             in     1      Scan shift enable
+``test_mode``           in     1      Test mode, clock gates open
+``scan_in``             in     2      Scan chain inputs
+``scan_out``            out    2      Scan chain outputs
+``dispatch_valid``      in     1      Read beat valid
+``dispatch_ready``      out    1      Read beat accepted
+``dispatch_data``       in     128    Header or data beat (section 3.1)
+``dispatch_last``       in     1      Last beat of the read
+``miss_valid``          out    1      Miss request valid
+``miss_ready``          in     1      Miss request accepted
+``miss_addr``           out    40     Byte address of the beat
+``miss_slot``           out    5      ``{entry[2:0], beat[1:0]}``
+``fill_valid``          in     1      Fill beat valid; always accepted
+``fill_slot``           in     5      Slot of the request that the beat answers
+``fill_data``           in     128    Response beat
+``result_valid``        out    1      Result record valid
+``result_ready``        in     1      Result record taken
+``result_data``         out    128    Record as in section 4.1, lane field 0
+``cfg_enable``          in     1      Lane enabled
+``cfg_sample_base``     in     40     SAMPLE_BASE
+``cfg_ref_base``        in     40     REF_BASE
+``cfg_sa_count``        in     24     SA_COUNT
+``cfg_min_seed``        in     9      SEED_CFG.min_seed_len
+``cfg_reseed_len``      in     9      SEED_CFG.reseed_len
+``cfg_context_limit``   in     4      CONTEXT_LIMIT
+``status_steps``        out    32     Steps retired since reset, wrapping
+``status_idle``         out    1      No read held and no search running
+======================  =====  =====  ======================================================
+
+9.2 Lane Behaviour at the Ports
+-------------------------------
+
+The ``cfg_*`` inputs other than ``cfg_enable`` are static while the lane is
+enabled or holds a read. ``dispatch_ready`` is high for a header beat only when
+the lane is enabled, out of its cache clear, and has a free read slot, and the
+lane takes every beat of that read before another header. It may drop between
+beats while the read buffer's port serves query refills.
+
+A miss request asks for one beat as in section 5. Every fill beat answers
+exactly one earlier miss request of the same lane, by its slot, in any order,
+one beat a cycle at most. The lane accepts every fill beat. ``result_data`` is
+a record as in section 4.1 with the lane field 0. ``status_steps`` and
+``status_idle`` are registered and may lag the events by a few cycles.

@@ -1,0 +1,394 @@
+==========================================
+SMEM Seeding Cluster: Design Specification
+==========================================
+
+1. Design
+=========
+
+The cluster finds seeds for short DNA reads against a reference genome. A seed
+is a stretch of a read that occurs exactly in the reference, found by binary
+search in a sampled suffix array of the reference. Reads arrive on a 128-bit
+stream, each read is searched in one of eight lane partitions, and seed records
+leave on a second 128-bit stream. The suffix array, its prefix tables and the
+reference are held in external memory and cached in each lane.
+
+The cluster is built in two levels on ASAP7. The lane partition ``smem_lane``
+is hardened once and placed eight times. The top ``smem_cluster`` holds the
+shared logic in a spine between two rows of four lanes, and the PLL
+``clk_pll`` (instance ``u_pll``) at the west end of the spine. The ports and
+registers are given in the interface specification.
+
+The main figures are listed below.
+
+======================================  ==========================================
+Item                                    Value
+======================================  ==========================================
+Core clock                              850 MHz (1.1765 ns) at SS, 0.63 V, 100 C
+Fabric clock                            400 MHz, asynchronous
+Reference clock                         100 MHz
+Lanes                                   8, each with 5 SRAMs
+Read contexts a lane                    12
+Read slots a lane                       16 reads of up to 256 bases
+Throughput                              1 search step a lane a core cycle with 6
+                                        active contexts
+Search step latency                     6 core cycles, issue to updated bounds
+Cells as placed                         25,000 a lane, 15,000 at the top
+======================================  ==========================================
+
+2. Function
+===========
+
+2.1 Index
+---------
+
+The reference ``R`` has ``N`` bases. Past its end it reads as A. The index
+holds the suffixes that start at sampled positions (the sampling step is the
+index builder's choice). They are sorted by their first 288 bases, ties broken
+by position, and numbered with ranks ``1`` to ``n``. ``SA[r]`` is the position
+of the suffix of rank ``r``. Ranks 0 and ``n + 1`` stand for two virtual
+suffixes that sort below and above every other and share no prefix with
+anything.
+
+2.2 Search Tree
+---------------
+
+A search keeps an interval ``(lo, hi)`` of ranks and starts from ``(0, n+1)``.
+Each step looks at ``mid = (lo + hi) >> 1`` and replaces one bound by ``mid``.
+The intervals therefore form one fixed bisection tree, and every rank ``mid``
+is visited only with one pair ``(lo, hi)``. For each rank the index stores the
+two prefix values of that pair:
+
+* ``lcp_lo[mid]``, the common prefix of the suffixes ``SA[mid]`` and ``SA[lo]``,
+* ``lcp_hi[mid]``, the common prefix of ``SA[mid]`` and ``SA[hi]``,
+
+both counted in bases over the first 288 bases, and 0 against a virtual
+suffix.
+
+2.3 Search Step
+---------------
+
+A search finds the longest prefix of the query ``Q`` (the read from base ``p``
+on, ``q`` bases) that starts at a sampled position of the reference. Besides
+the bounds it keeps ``l`` and ``r``, the bases that ``Q`` shares with the
+suffixes at ``lo`` and ``hi``, and their positions. Because ``l`` and ``r``
+never fall, the prefix values decide most steps without a compare, and a
+compare never looks at bases that are already known to match. A step compares
+at most 32 bases. When all 32 are equal and the query goes on, the step keeps
+its bounds and the next step compares the following 32 bases against the same
+suffix.
+
+The search below is normative. The reference model implements it, and the
+lane's results and step counts equal the model's.
+
+.. code-block:: text
+
+   search(Q, q):
+       lo, hi = 0, n + 1
+       l, r = 0, 0
+       lo_pos, hi_pos = 0, 0
+       resume_mid = false
+       k_mid = 0
+       steps = 0
+       while hi - lo > 1:
+           mid = (lo + hi) >> 1
+           steps = steps + 1
+           sa, llcp, rlcp = table[mid]
+           if resume_mid:
+               k0 = k_mid
+           elif l >= r and llcp > l:
+               lo, lo_pos = mid, sa
+               continue
+           elif l >= r and llcp < l:
+               hi, r, hi_pos = mid, llcp, sa
+               continue
+           elif l >= r:
+               k0 = l
+           elif rlcp > r:
+               hi, hi_pos = mid, sa
+               continue
+           elif rlcp < r:
+               lo, l, lo_pos = mid, rlcp, sa
+               continue
+           else:
+               k0 = r
+           limit = min(32, q - k0)
+           i = first i in [0, limit) with Q[k0 + i] != R[sa + k0 + i], else limit
+           resume_mid = false
+           if i < limit and Q[k0 + i] > R[sa + k0 + i]:
+               lo, l, lo_pos = mid, k0 + i, sa
+           elif i < limit:
+               hi, r, hi_pos = mid, k0 + i, sa
+           elif k0 + limit == q:
+               hi, r, hi_pos = mid, q, sa
+           else:
+               resume_mid = true
+               k_mid = k0 + 32
+       if l >= r:
+           return l, lo_pos, steps
+       return r, hi_pos, steps
+
+A query that is used up sorts below every longer suffix that it is a prefix
+of. The result is the match length and the reference position of the suffix
+that gives it.
+
+2.4 Searches of a Read
+----------------------
+
+A read is searched from its first base. After each search the next start is
+either past the match, or, for a long match, first at its middle (a reseed
+search) and then past it. ``min_seed_len`` and ``reseed_len`` come from
+SEED_CFG.
+
+.. code-block:: text
+
+   process_read(read_id, bases, length):
+       minimum = max(min_seed_len, 1)
+       p = 0
+       resume = none
+       total_steps = 0
+       while p + minimum <= length:
+           L, position, steps = search(bases[p:], length - p)
+           total_steps = total_steps + steps
+           if L >= minimum:
+               emit seed(read_id, p, L, position, reseed = resume is not none)
+           if resume is none and reseed_len != 0 and L >= reseed_len:
+               resume = p + L
+               p = p + (L >> 1)
+           elif resume is not none:
+               p = resume
+               resume = none
+           else:
+               p = p + max(L, 1)
+       emit end(read_id, length, min(total_steps, 65535))
+
+2.5 Steps and Throughput
+------------------------
+
+A step is one pass of one context through the search pipeline that updates the
+context. A pass that finds a cache miss is a bubble and is not a step; its
+replay is. The lane counts retired steps in ``status_steps``. With six or more
+active contexts and every access hitting the caches, a lane retires one step
+every core cycle.
+
+3. Lane Partition
+=================
+
+3.1 Units
+---------
+
+The lane contains the units listed below.
+
+====================  ===========================================================
+Unit                  Function
+====================  ===========================================================
+Read buffer           Writes dispatched reads into 16 slots of the 128x64 read
+                      buffer SRAM, 8 words of 32 bases a slot.
+Aligner               Holds three query words for each context in flip-flops and
+                      refills them from the read buffer.
+Context table         12 entries: read slot, read length, start ``p``, resume
+                      point, bounds, ``l``, ``r``, positions, mid state, step
+                      count and state (free, ready, waiting, draining).
+Search pipeline       Six stages S1 to S6 (section 3.2).
+Cache fill            Eight miss entries, miss requests, fill writes and wake-up.
+Result queue          Seed and end records waiting for ``result_ready``.
+====================  ===========================================================
+
+A read that is fully written into the buffer takes a free context when fewer
+than CONTEXT_LIMIT contexts are active. Contexts issue in round-robin order
+among ready contexts, one a cycle. A context issues again only after its
+previous step has written back, so six ready contexts keep the pipeline full.
+
+3.2 Search Pipeline
+-------------------
+
+The stages are listed below. The mid rank of a context's next step is computed
+when its previous step writes back.
+
+=====  ==========  ============================================================
+Stage  Name        Work
+=====  ==========  ============================================================
+S1     Issue       Select a context and read the sample and prefix-table caches
+                   at ``mid[7:0]``.
+S2     Sample      Check the sample tag. Apply the prefix values, which decide
+                   the step or give the compare offset ``k0``. Form the
+                   reference position ``sa + k0``, the even and odd word
+                   addresses and the base shift.
+S3     Reference   Read both reference caches. Look up and compare the two line
+                   tags.
+S4     Align       Rotate the two reference words by the base shift to a 32-base
+                   window, and select the 32-base query window at ``p + k0``.
+S5     Compare     Compare 32 bases under the limit, giving the first mismatch
+                   and its order, or all equal.
+S6     Update      Update bounds, ``l``, ``r`` and positions, detect the end of
+                   the search, push a record, start the next search or end the
+                   read, and write the context back.
+=====  ==========  ============================================================
+
+A step decided in S2 by the prefix values passes S3 to S5 without using the
+reference and counts as a step. A sample miss in S2 or a reference miss in S3
+turns the step into a bubble and leaves the context waiting. The fill wakes the
+context, which replays the whole step. A step that missed never overwrites the
+state that a fill has already woken.
+
+3.3 Query Window
+----------------
+
+Each context holds three consecutive query words (96 bases) starting at a word
+index ``W``, with a valid bit for each. A step whose compare starts at base
+``b = p + k0`` needs words ``b >> 5`` and ``(b >> 5) + 1``. The offset ``k0``
+is known when the previous step writes back, so a context is ready only when
+the words that its next step needs are valid. When the next step needs words
+beyond the held ones, or a new search starts elsewhere, the window moves and
+the missing words are read from the read buffer. The read buffer's single port
+serves these refills ahead of dispatch writes, and ``dispatch_ready`` falls
+meanwhile.
+
+3.4 Caches
+----------
+
+The lane holds five single-port SRAMs, each behind its own wrapper, listed
+below.
+
+==================  ==================  =================================  ============
+Memory              Macro               Organization                       Size (um)
+==================  ==================  =================================  ============
+Read buffer         fakeram7_128x64     16 slots of 8 words                16.72 x 21.60
+Sample cache        fakeram_256x64      direct-mapped by ``mid[7:0]``      16.72 x 42.00
+Prefix-table cache  fakeram7_256x32     same index, filled with the sample  8.36 x 42.00
+Reference, even     fakeram_256x64      even 32-base words                 16.72 x 42.00
+Reference, odd      fakeram_256x64      odd 32-base words                  16.72 x 42.00
+==================  ==================  =================================  ============
+
+A sample cache word holds ``{valid, 15'b0, tag[15:0], position[31:0]}``, with
+tag ``mid[23:8]``. A prefix-table word holds ``{lcp_hi, lcp_lo}``. One tag
+serves both.
+
+The reference caches are direct-mapped in 64 lines of 8 words (256 bases).
+Line ``L = word >> 3`` has index ``L[5:0]`` and tag ``L[23:6]``. Its four
+even words lie at addresses ``{L[5:0], 0..3}`` of the even bank and its four
+odd words at the same addresses of the odd bank. A 32-base window that starts
+at any base covers one even and one odd word, so both banks read it in one
+cycle. The two words may lie in two lines, and both must hit. The line tags and
+valid bits are flip-flops.
+
+A lane invalidates both caches after every reset and whenever it is enabled
+while idle: it writes valid = 0 into all 256 sample words and clears every line
+valid bit. It takes no read until this is done. An SRAM holds random words at
+power-up, and a new index may be loaded while the lanes are disabled, so a
+stale or random word would otherwise hit.
+
+3.5 Misses and Fills
+--------------------
+
+The cache fill unit has eight entries. A sample miss takes one entry and sends
+one request for the sample table entry of ``mid``, slot ``{entry, 0}``. A line
+miss takes one entry and sends four requests, one for each 16-byte beat of the
+line, slots ``{entry, 0..3}``. A step that misses two lines requests the first,
+and its replay finds the second. The rules are listed below.
+
+* Only one fill per sample index and one per line index is in flight. A miss
+  whose index is busy sends nothing, and its context replays later.
+* A miss that finds no free entry sends nothing and replays later.
+* A line's valid bit is cleared when its first request is sent, and the tag is
+  set and waiting contexts are woken only after all four beats are written.
+* A sample fill writes tag and valid, and wakes its contexts, after its one
+  beat is written.
+* One waiting context at a time holds the protection: the first context that
+  misses while no context holds it. It protects the sample index and the line
+  indices of its step. Until that step retires, no other context sends a miss
+  that would replace them, and such a miss replays later. This breaks the cycle
+  in which two contexts whose samples and lines share indices evict each other
+  for ever.
+
+A fill and a lookup of the same SRAM are kept apart by a bubble from the issue
+stage. Sample and prefix-table fills are written in the cycle in which their
+bubble is in S1. Reference fills wait in a short buffer and are written in the
+cycle in which their bubble is in S3. The lane accepts every fill beat.
+
+3.6 Results
+-----------
+
+A search that ends writes its seed record, if any, into the result queue, and a
+read that ends writes its end record and frees its context and read slot. A
+context whose record finds the queue full waits in the draining state. The
+records of one context enter the queue in order.
+
+4. Cluster Top
+==============
+
+The top holds the units listed below. All of them sit in the spine, except the
+memory fabric port registers.
+
+===================  ====================  ================================================
+Unit                 Clock                 Function
+===================  ====================  ================================================
+AHB-Lite slave       fabric_clk            Registers of the interface specification.
+Read input           fabric_clk, core_clk  Beat counter marking headers, asynchronous FIFO.
+Read dispatch        core_clk              Sends each read whole to an enabled lane with room.
+Miss arbiter         core_clk              Round-robin over the lanes' miss requests, adds
+                                           the lane to the tag, counts outstanding requests.
+Fill return          core_clk              Registers responses at the port, decodes the lane
+                                           and pipelines the beat to that lane's row.
+Result collection    core_clk, fabric_clk  Round-robin over the lanes' result queues, sets
+                                           the lane field, asynchronous FIFO to seed output.
+PLL control          fabric_clk, ref_clk   PLL_CTRL by handshake into ``ref_clk`` registers,
+                                           lock synchronized back.
+Reset control        every domain          A reset synchronizer for each domain, the core
+                                           hold on PLL changes, and the drain.
+===================  ====================  ================================================
+
+The memory fabric port registers stand at the north edge. With 765 ps of input
+delay, 411 ps remain for the pin-to-register path, so the response takes one
+more registered stage in the spine before it reaches the lanes of either row.
+No combinational path runs from a memory port to a lane.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below, with the names that the constraints create.
+
+============  ============================  ==========  ================  ===================================
+Clock         Source                        Period      Uncertainty       Drives
+                                                        (setup / hold)
+============  ============================  ==========  ================  ===================================
+core_clk      PLL output ``u_pll/clk_out``  1.1765 ns   35 ps / 8 ps      Lanes, dispatch, miss arbiter,
+                                                                          fill return, result collection
+fabric_clk    port ``fabric_clk``           2.5 ns      75 ps / 8 ps      AHB-Lite, read input, seed output
+ref_clk       port ``ref_clk``              10 ns       75 ps / 8 ps      PLL reference, PLL control
+============  ============================  ==========  ================  ===================================
+
+The three clocks are asynchronous in the functional mode. Every crossing goes
+through a two-flop synchronizer, a Gray-coded asynchronous FIFO, or a handshake
+whose data is held stable while the request crosses.
+
+5.2 Resets
+----------
+
+The reset inputs and what each drops are given in the interface specification,
+section 7. Functional flip-flops use synchronous resets, because no scan
+flip-flop of the kit has an asynchronous one. Only the reset synchronizers use
+asynchronous clears.
+
+5.3 Modes
+---------
+
+There are two modes, ``func`` and ``shift``. In ``shift`` ``test_mode`` forces
+the PLL into bypass, so ``ref_clk`` reaches the core clock tree through the
+PLL's 80 ps reference-to-output arc, and both ``ref_clk`` and ``fabric_clk``
+shift at 10 ns. Every flip-flop but the reset synchronizers is on a scan chain,
+and a chain holds flip-flops of one clock only. Clock gates are ICG cells
+behind a wrapper, with their test enable held high in ``shift``.
+
+6. PLL
+======
+
+The PLL is a black box from the clocking team, with views written from its
+data. It measures 30 x 24 um and has its signal pins on its east face on M4 and
+M5. Divider, enable and bypass are sampled on the reference clock with 200 ps
+setup and 100 ps hold. The lock output is asynchronous. The delay from
+reference to output clock is 80 ps. A 6 um ring around it stays free of cells
+and of signal routing below M7. It is supplied from ``VDD_PLL``, its own
+core-voltage net and bump, draws 5 mA and is never joined to ``VDD``.
