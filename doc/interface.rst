@@ -194,8 +194,10 @@ The reference is stored at two bits a base. Reference word ``w`` (bases
 ``32w`` to ``32w+31``) is 8 bytes at ``REF_BASE + 8w``, so a 16-byte beat holds
 one even word in bits [63:0] and the next odd word in bits [127:64]. Bases past
 the reference's end read as A, and the memory must hold the padding up to the
-end of the last 64-byte line that a search can touch, which is 288 bases past
-the last indexed position.
+end of the last 64-byte line that a search can touch. A compare can start 256
+bases past a sampled position and reads two words from there, so this is 319
+bases past the last indexed position. Both base addresses must be multiples of
+16 bytes.
 
 5.4 Forwarded Core Clock
 ------------------------
