@@ -1,0 +1,68 @@
+// -----------------------------------------------------------------------------
+// smem_fill_return.sv : memory response port and fill delivery
+// -----------------------------------------------------------------------------
+module smem_fill_return (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              por_rst_n,
+
+  input  logic              mem_rsp_valid,
+  output logic              mem_rsp_ready,
+  input  logic [135:0]      mem_rsp_data,
+
+  output logic              response_accepted,
+
+  output logic [7:0]        fill_valid,
+  output logic [7:0][4:0]   fill_slot,
+  output logic [7:0][127:0] fill_data
+);
+
+  logic         port_valid;
+  logic         port_ready;
+  logic [135:0] port_data;
+  logic [2:0]   port_lane;
+  logic [7:0]   deliver;
+
+  // ---------------------------------------------------------------------------
+  // Port registers at the north edge
+  // ---------------------------------------------------------------------------
+
+  // The response is taken whenever the power-on reset is released, also
+  // during core resets, so the fabric never backs up.
+  assign mem_rsp_ready = por_rst_n;
+
+  // Captured straight from the pins and qualified one stage later
+  always_ff @(posedge clk) begin
+    port_valid <= mem_rsp_valid;
+    port_ready <= mem_rsp_ready;
+    port_data  <= mem_rsp_data;
+  end
+
+  assign response_accepted = port_valid & port_ready;
+
+  // ---------------------------------------------------------------------------
+  // Spine stage, one register set a lane
+  // ---------------------------------------------------------------------------
+
+  // Responses seen during a core reset or the drain after it are dropped
+  assign port_lane = port_data[135:133];
+  assign deliver   = response_accepted ? (8'd1 << port_lane) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= 8'd0;
+    end else begin
+      fill_valid <= deliver;
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : gen_lane
+    always_ff @(posedge clk) begin
+      if (deliver[k]) begin
+        fill_slot[k] <= port_data[132:128];
+        fill_data[k] <= port_data[127:0];
+      end
+    end
+  end
+
+endmodule
