@@ -1,0 +1,357 @@
+// -----------------------------------------------------------------------------
+// smem_lane_cache_fill.sv : miss entries, miss requests, fills and wake-up
+// -----------------------------------------------------------------------------
+module smem_lane_cache_fill #(
+  parameter int CONTEXTS = 12
+) (
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                test_mode,
+  input  logic [39:0]         sample_base,
+  input  logic [39:0]         ref_base,
+
+  input  logic                s4_valid,
+  input  logic [CONTEXTS-1:0] s4_ctx,
+  input  logic [1:0]          s4_epoch,
+  input  logic                s4_miss,
+  input  logic                s4_miss_line,
+  input  logic [23:0]         s4_miss_number,
+  input  logic [7:0]          s4_sample_index,
+  input  logic                s4_lines_known,
+  input  logic [5:0]          s4_line_a_index,
+  input  logic [5:0]          s4_line_b_index,
+
+  input  logic                retire,
+  input  logic [CONTEXTS-1:0] retire_ctx,
+
+  output logic [CONTEXTS-1:0] wait_set,
+  output logic [2:0]          wait_entry,
+  output logic                wait_any,
+  output logic                fill_event,
+  output logic [2:0]          fill_entry,
+  output logic                protection_release,
+  output logic [1:0]          epoch,
+
+  output logic                miss_valid,
+  input  logic                miss_ready,
+  output logic [39:0]         miss_addr,
+  output logic [4:0]          miss_slot,
+
+  input  logic                fill_valid,
+  input  logic [4:0]          fill_slot,
+  input  logic [127:0]        fill_data,
+
+  output logic                fill_hold,
+  output logic                sample_write,
+  output logic [7:0]          sample_write_address,
+  output logic [63:0]         sample_write_data,
+  output logic [31:0]         prefix_write_data,
+  output logic                bank_write,
+  output logic [7:0]          bank_write_address,
+  output logic [63:0]         even_write_data,
+  output logic [63:0]         odd_write_data,
+
+  output logic                line_set,
+  output logic [5:0]          line_set_index,
+  output logic [17:0]         line_set_tag,
+  output logic                line_clear,
+  output logic [5:0]          line_clear_index
+);
+
+  localparam int ENTRIES = smem_pkg::MISS_ENTRIES;
+
+  logic [ENTRIES-1:0] entry_busy;
+  logic [ENTRIES-1:0] entry_line;
+  logic [23:0]        entry_number [ENTRIES];
+  logic [2:0]         entry_sent [ENTRIES];
+  logic [1:0]         entry_received [ENTRIES];
+
+  logic               changed;
+  logic [ENTRIES-1:0] index_match;
+  logic               index_busy;
+  logic [2:0]         busy_entry;
+  logic               blocked;
+  logic [ENTRIES-1:0] free;
+  logic               any_free;
+  logic [2:0]         free_entry;
+  logic               proceed;
+  logic               allocate;
+
+  logic                holder_valid;
+  logic [CONTEXTS-1:0] holder_ctx;
+  logic [7:0]          holder_sample;
+  logic                holder_lines_valid;
+  logic [5:0]          holder_line_a;
+  logic [5:0]          holder_line_b;
+  logic                release_now;
+
+  logic [ENTRIES-1:0] request_pending;
+  logic               any_request;
+  logic [2:0]         request_entry;
+  logic               request_load;
+  logic [39:0]        request_address;
+
+  logic         beat_clock;
+  logic         fill_q_valid;
+  logic [4:0]   fill_q_slot;
+  logic [127:0] fill_q_data;
+  logic [2:0]   fill_q_entry;
+  logic         line_clock;
+  logic         fill_s2_valid;
+  logic [1:0]   fill_s2_beat;
+  logic [127:0] fill_s2_data;
+  logic [2:0]   fill_s2_entry;
+  logic         fill_s2_line;
+  logic         complete;
+
+  // ---------------------------------------------------------------------------
+  // Miss decision for the pass in S4
+  // ---------------------------------------------------------------------------
+  // A fill completed since the lookup may already hold the data, so such a
+  // miss replays at once instead of waiting for a wake that has passed.
+  assign changed = (epoch != s4_epoch) | fill_event;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_match
+    assign index_match[e] = entry_busy[e] & (entry_line[e] == s4_miss_line) &
+                            (s4_miss_line ? (entry_number[e][5:0] == s4_miss_number[5:0]) :
+                                            (entry_number[e][7:0] == s4_miss_number[7:0]));
+  end
+
+  assign free     = ~entry_busy;
+  assign any_free = |free;
+
+  always_comb begin
+    busy_entry = 3'd0;
+    free_entry = 3'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (index_match[e]) begin
+        busy_entry = 3'(e);
+      end
+      if (free[e]) begin
+        free_entry = 3'(e);
+      end
+    end
+  end
+
+  assign index_busy = |index_match;
+
+  // Another context may not replace what the protected step uses
+  assign release_now = holder_valid & retire & (retire_ctx == holder_ctx);
+  assign blocked     = holder_valid & ~release_now & (holder_ctx != s4_ctx) &
+                       (s4_miss_line ? (holder_lines_valid & ((holder_line_a == s4_miss_number[5:0]) |
+                                                              (holder_line_b == s4_miss_number[5:0]))) :
+                                       (holder_sample == s4_miss_number[7:0]));
+
+  assign proceed  = s4_miss & ~changed;
+  assign allocate = proceed & ~index_busy & ~blocked & any_free;
+
+  assign wait_set = proceed ? s4_ctx : '0;
+
+  assign wait_entry = index_busy ? busy_entry : free_entry;
+  assign wait_any   = ~index_busy & (blocked | ~any_free);
+
+  assign line_clear       = allocate & s4_miss_line;
+  assign line_clear_index = s4_miss_number[5:0];
+
+  // ---------------------------------------------------------------------------
+  // Protection of one waiting step
+  // ---------------------------------------------------------------------------
+  assign protection_release = release_now;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      holder_valid <= 1'b0;
+    end else if (s4_miss && (!holder_valid || release_now)) begin
+      holder_valid <= 1'b1;
+    end else if (release_now) begin
+      holder_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      holder_lines_valid <= 1'b0;
+    end else if (s4_miss && (!holder_valid || release_now)) begin
+      holder_ctx         <= s4_ctx;
+      holder_sample      <= s4_sample_index;
+      holder_lines_valid <= s4_lines_known;
+      holder_line_a      <= s4_line_a_index;
+      holder_line_b      <= s4_line_b_index;
+    end else if (holder_valid && s4_valid && (s4_ctx == holder_ctx) && s4_lines_known) begin
+      holder_lines_valid <= 1'b1;
+      holder_line_a      <= s4_line_a_index;
+      holder_line_b      <= s4_line_b_index;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Miss entries
+  // ---------------------------------------------------------------------------
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic        entry_clock;
+    logic        line;
+    logic [23:0] number;
+
+    smem_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (allocate && (free_entry == 3'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      line   <= s4_miss_line;
+      number <= s4_miss_number;
+    end
+
+    assign entry_line[e]   = line;
+    assign entry_number[e] = number;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_busy[e] <= 1'b0;
+      end else if (allocate && (free_entry == 3'(e))) begin
+        entry_busy[e] <= 1'b1;
+      end else if (complete && (fill_s2_entry == 3'(e))) begin
+        entry_busy[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate && (free_entry == 3'(e))) begin
+        entry_sent[e] <= 3'd0;
+      end else if (request_load && any_request && (request_entry == 3'(e))) begin
+        entry_sent[e] <= entry_sent[e] + 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate && (free_entry == 3'(e))) begin
+        entry_received[e] <= 2'd0;
+      end else if (fill_s2_valid && fill_s2_line && (fill_s2_entry == 3'(e))) begin
+        entry_received[e] <= entry_received[e] + 2'd1;
+      end
+    end
+
+    assign request_pending[e] = entry_busy[e] & (entry_sent[e] != (entry_line[e] ? 3'd4 : 3'd1));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Miss requests, one beat each
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    request_entry = 3'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (request_pending[e]) begin
+        request_entry = 3'(e);
+      end
+    end
+  end
+
+  assign any_request  = |request_pending;
+  assign request_load = ~miss_valid | miss_ready;
+
+  // Sample entry at base + 16 * mid, reference beat at base + 64 * line + 16 * beat
+  always_comb begin
+    if (entry_line[request_entry]) begin
+      request_address = ref_base + {10'd0, entry_number[request_entry], entry_sent[request_entry][1:0], 4'd0};
+    end else begin
+      request_address = sample_base + {12'd0, entry_number[request_entry], 4'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      miss_valid <= 1'b0;
+      miss_addr  <= 40'd0;
+      miss_slot  <= 5'd0;
+    end else if (request_load) begin
+      miss_valid <= any_request;
+      if (any_request) begin
+        miss_addr <= request_address;
+        miss_slot <= {request_entry, entry_sent[request_entry][1:0]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill beats
+  // ---------------------------------------------------------------------------
+  // Every beat leaves an issue bubble. A sample beat is written while its
+  // bubble is in S1; a reference beat waits one cycle and is written while the
+  // bubble holds the bank port in S2, so the banks write it in the cycle in
+  // which the bubble is in S3.
+  smem_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    fill_q_slot <= fill_slot;
+    fill_q_data <= fill_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_q_valid  <= 1'b0;
+      fill_s2_valid <= 1'b0;
+    end else begin
+      fill_q_valid  <= fill_valid;
+      fill_s2_valid <= fill_q_valid;
+    end
+  end
+
+  assign fill_hold    = fill_q_valid;
+  assign fill_q_entry = fill_q_slot[4:2];
+
+  assign sample_write         = fill_q_valid & ~entry_line[fill_q_entry];
+  assign sample_write_address = entry_number[fill_q_entry][7:0];
+  assign sample_write_data    = {1'b1, 15'd0, entry_number[fill_q_entry][23:8], fill_q_data[31:0]};
+  assign prefix_write_data    = fill_q_data[63:32];
+
+  smem_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (fill_q_valid & entry_line[fill_q_entry]),
+    .test_enable (test_mode),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge line_clock) begin
+    fill_s2_data <= fill_q_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_q_valid) begin
+      fill_s2_entry <= fill_q_entry;
+      fill_s2_beat  <= fill_q_slot[1:0];
+      fill_s2_line  <= entry_line[fill_q_entry];
+    end
+  end
+
+  assign bank_write         = fill_s2_valid & fill_s2_line;
+  assign bank_write_address = {entry_number[fill_s2_entry][5:0], fill_s2_beat};
+  assign even_write_data    = fill_s2_data[63:0];
+  assign odd_write_data     = fill_s2_data[127:64];
+
+  // ---------------------------------------------------------------------------
+  // Completion: tag set, contexts woken, entry freed
+  // ---------------------------------------------------------------------------
+  assign complete   = fill_s2_valid & (~fill_s2_line | (entry_received[fill_s2_entry] == 2'd3));
+  assign fill_event = complete;
+  assign fill_entry = fill_s2_entry;
+
+  assign line_set       = complete & fill_s2_line;
+  assign line_set_index = entry_number[fill_s2_entry][5:0];
+  assign line_set_tag   = entry_number[fill_s2_entry][23:6];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      epoch <= 2'd0;
+    end else if (complete) begin
+      epoch <= epoch + 2'd1;
+    end
+  end
+
+endmodule
