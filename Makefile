@@ -1,0 +1,140 @@
+# -----------------------------------------------------------------------------
+# Makefile : build of the SMEM seeding cluster's levels
+# -----------------------------------------------------------------------------
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOOLS_DIR   := $(PROJECT_DIR)/tools
+include $(TOOLS_DIR)/tools.mk
+
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+BUILD_DIR   := $(PROJECT_DIR)/build
+
+.PHONY: FORCE
+FORCE:
+
+# $(call input_stamp,STAMP,FILES) rewrites STAMP only when the contents of
+# FILES change, so that a stage whose recipe depends on the stamp is redone
+# only then, whatever the files' times.
+define input_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# =============================================================================
+# Lane partition
+# =============================================================================
+LANE_DIR       := $(BUILD_DIR)/smem_lane
+LANE_CONFIG    := $(PROJECT_DIR)/flow/smem_lane/config.mk
+LANE_FILE_LIST ?= $(PROJECT_DIR)/rtl/lane.f
+LANE_RTL        = $(addprefix $(PROJECT_DIR)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(LANE_FILE_LIST)))
+LANE_SDC       := $(wildcard $(PROJECT_DIR)/constraints/smem_lane_*.sdc)
+LANE_STAMPS    := $(LANE_DIR)/stamps
+
+LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/flow_steps.mk \
+  DESIGN_CONFIG=$(LANE_CONFIG) LANE_FILE_LIST=$(LANE_FILE_LIST) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  RESULTS_DIR=$(LANE_DIR) LOG_DIR=$(LANE_DIR)/logs \
+  REPORTS_DIR=$(LANE_DIR)/reports OBJECTS_DIR=$(LANE_DIR)/objects
+
+FLOW_SETTINGS  := $(LANE_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/flow_steps.mk
+
+LANE_LEFS       = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef \
+                    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef \
+                    $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
+
+# Targets of the floorplan check. The die is sized for 54% with the clock tree
+# and hold buffers in, which the placement before them reads up to two points
+# lower.
+LANE_UTILIZATION           := 54
+LANE_UTILIZATION_TOLERANCE := 3
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-check lane-equivalence lane-ci lane-report lane-image lane-clean
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+lane-synth: $(LANE_DIR)/1_synth.odb
+
+$(LANE_STAMPS)/synth: FORCE
+	$(call input_stamp,$@,$(LANE_FILE_LIST) $(LANE_RTL) $(LANE_SDC) $(TOOLS_DIR)/synth_block.tcl $(FLOW_SETTINGS))
+
+$(LANE_DIR)/1_synth.odb: $(LANE_STAMPS)/synth
+	$(LANE_FLOW) do-synthesis do-yosys do-1_synth
+
+# -----------------------------------------------------------------------------
+# Floorplan: die, pins, scan flip-flops, SRAMs, taps and power grid
+# -----------------------------------------------------------------------------
+lane-floorplan: $(LANE_DIR)/2_floorplan.odb
+
+$(LANE_STAMPS)/floorplan: $(LANE_DIR)/1_synth.odb FORCE
+	$(call input_stamp,$@,$(LANE_DIR)/1_synth.odb $(LANE_DIR)/1_synth.sdc \
+	  $(wildcard $(PROJECT_DIR)/flow/smem_lane/*.tcl) $(PROJECT_DIR)/flow/common/scan_swap.tcl $(FLOW_SETTINGS))
+
+$(LANE_DIR)/2_floorplan.odb: $(LANE_STAMPS)/floorplan
+	$(LANE_FLOW) do-floorplan
+
+# -----------------------------------------------------------------------------
+# Placement, with the scan chains stitched after the first global placement
+# -----------------------------------------------------------------------------
+lane-place: $(LANE_DIR)/3_place.odb
+
+$(LANE_STAMPS)/place: $(LANE_DIR)/2_floorplan.odb FORCE
+	$(call input_stamp,$@,$(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/2_floorplan.sdc \
+	  $(PROJECT_DIR)/flow/common/scan_stitch.tcl $(FLOW_SETTINGS))
+
+$(LANE_DIR)/3_place.odb: $(LANE_STAMPS)/place
+	$(LANE_FLOW) do-place
+
+# -----------------------------------------------------------------------------
+# Clock tree with setup and hold repair, the trial that sizes the die
+# -----------------------------------------------------------------------------
+lane-cts: $(LANE_DIR)/4_cts.odb
+
+$(LANE_STAMPS)/cts: $(LANE_DIR)/3_place.odb FORCE
+	$(call input_stamp,$@,$(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.sdc \
+	  $(PROJECT_DIR)/flow/common/post_cts.tcl $(LANE_SDC) $(FLOW_SETTINGS))
+
+$(LANE_DIR)/4_cts.odb: $(LANE_STAMPS)/cts
+	$(LANE_FLOW) do-cts
+
+# -----------------------------------------------------------------------------
+# Checks of the placed lane, and equivalence of its netlist with the RTL
+# -----------------------------------------------------------------------------
+lane-check: $(LANE_DIR)/3_place.odb
+	$(LANE_FLOW) do-check-design do-check-logs do-export-def CHECK_STAGE=3_place
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(LANE_CONFIG) \
+	  --def $(LANE_DIR)/3_place.def --lef $(LANE_LEFS) \
+	  --utilization $(LANE_UTILIZATION) --tolerance $(LANE_UTILIZATION_TOLERANCE) --chains 2
+
+lane-equivalence: $(LANE_DIR)/3_place.odb
+	$(LANE_FLOW) do-equivalence CHECK_STAGE=3_place
+
+# The lane's path in CI: synthesis, the flow through global placement, the
+# stage's figures, the checks and the equivalence check.
+lane-ci: lane-place
+	$(MAKE) --no-print-directory lane-report
+	$(MAKE) --no-print-directory lane-check
+	$(MAKE) --no-print-directory lane-equivalence
+
+# Figures of a saved stage: make lane-report STAGE=4_cts
+STAGE ?= 3_place
+lane-report:
+	$(LANE_FLOW) do-report-stage CHECK_STAGE=$(STAGE)
+
+# Picture of the placed lane, drawn by openroad from the DEF.
+lane-image: $(LANE_DIR)/3_place.def
+	IMAGE_LEFS="$(LANE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$(LANE_DIR)/reports/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/common/layout_image.tcl > $(LANE_DIR)/logs/3_place_image.log 2>&1
+
+$(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
+	$(LANE_FLOW) do-export-def CHECK_STAGE=3_place
+
+lane-clean:
+	rm -rf $(LANE_DIR)
+
+# =============================================================================
+# Cluster top
+# =============================================================================
+include $(PROJECT_DIR)/flow/smem_cluster/cluster.mk
