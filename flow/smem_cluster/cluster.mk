@@ -1,0 +1,99 @@
+# -----------------------------------------------------------------------------
+# cluster.mk : build steps of the cluster top
+# -----------------------------------------------------------------------------
+# Included by the project's Makefile, which gives PROJECT_DIR, TOOLS_DIR,
+# BUILD_DIR, FLOW_HOME, PNR_EXE, THREADS and input_stamp.
+
+CLUSTER_DIR        := $(BUILD_DIR)/smem_cluster
+CLUSTER_CONFIG     := $(PROJECT_DIR)/flow/smem_cluster/config.mk
+CLUSTER_FLOW_DIR   := $(PROJECT_DIR)/flow/smem_cluster
+CLUSTER_FILE_LIST  ?= $(PROJECT_DIR)/rtl/cluster.f
+CLUSTER_RTL         = $(addprefix $(PROJECT_DIR)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(CLUSTER_FILE_LIST)))
+CLUSTER_SDC        := $(wildcard $(PROJECT_DIR)/constraints/smem_cluster_*.sdc)
+CLUSTER_STAMPS     := $(CLUSTER_DIR)/stamps
+CLUSTER_PLL_VIEWS  := $(wildcard $(PROJECT_DIR)/views/clk_pll/*)
+
+# The lane abstract, from the lane's flow unless given on the command line
+LANE_LEF           ?= $(BUILD_DIR)/smem_lane/views/smem_lane.lef
+LANE_LIB_SLOW      ?= $(BUILD_DIR)/smem_lane/views/smem_lane_ss.lib
+LANE_LIB_FAST      ?= $(BUILD_DIR)/smem_lane/views/smem_lane_ff.lib
+CLUSTER_LANE_VIEWS  = $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
+
+CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/flow_steps.mk \
+  DESIGN_CONFIG=$(CLUSTER_CONFIG) CLUSTER_FILE_LIST=$(CLUSTER_FILE_LIST) \
+  LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  RESULTS_DIR=$(CLUSTER_DIR) LOG_DIR=$(CLUSTER_DIR)/logs \
+  REPORTS_DIR=$(CLUSTER_DIR)/reports OBJECTS_DIR=$(CLUSTER_DIR)/objects
+
+CLUSTER_SETTINGS   := $(CLUSTER_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/flow_steps.mk
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-report cluster-check \
+        cluster-bumps cluster-ci cluster-clean
+
+# -----------------------------------------------------------------------------
+# Synthesis, with the lanes and the PLL as black boxes
+# -----------------------------------------------------------------------------
+cluster-synth: $(CLUSTER_DIR)/1_synth.odb
+
+$(CLUSTER_STAMPS)/synth: FORCE
+	$(call input_stamp,$@,$(CLUSTER_FILE_LIST) $(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_PLL_VIEWS) \
+	  $(CLUSTER_LANE_VIEWS) $(TOOLS_DIR)/synth_block.tcl $(CLUSTER_SETTINGS))
+
+$(CLUSTER_DIR)/1_synth.odb: $(CLUSTER_STAMPS)/synth
+	$(CLUSTER_FLOW) do-synthesis do-yosys do-1_synth
+
+# -----------------------------------------------------------------------------
+# Floorplan: outline, lanes, PLL and ring, pin bands, taps and power grid
+# -----------------------------------------------------------------------------
+cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
+
+$(CLUSTER_STAMPS)/floorplan: $(CLUSTER_DIR)/1_synth.odb FORCE
+	$(call input_stamp,$@,$(CLUSTER_DIR)/1_synth.odb $(CLUSTER_DIR)/1_synth.sdc \
+	  $(addprefix $(CLUSTER_FLOW_DIR)/,outline.py geometry.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
+	  $(CLUSTER_SETTINGS))
+
+$(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_STAMPS)/floorplan
+	$(CLUSTER_FLOW) do-floorplan
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+cluster-place: $(CLUSTER_DIR)/3_place.odb
+
+$(CLUSTER_STAMPS)/place: $(CLUSTER_DIR)/2_floorplan.odb FORCE
+	$(call input_stamp,$@,$(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.sdc $(CLUSTER_SETTINGS))
+
+$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place
+	$(CLUSTER_FLOW) do-place
+
+# Timing at both corners and the routing demand of the placed top
+cluster-report: $(CLUSTER_DIR)/3_place.odb
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_slow \
+	  REPORT_CORNER=slow
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_fast \
+	  REPORT_CORNER=fast
+	sed -n '/Final congestion report/,/Total wirelength/p' $(CLUSTER_DIR)/logs/3_report_slow.log \
+	  >> $(CLUSTER_DIR)/reports/3_report_slow.rpt
+	@cat $(CLUSTER_DIR)/reports/3_report_slow.rpt $(CLUSTER_DIR)/reports/3_report_fast.rpt
+
+# -----------------------------------------------------------------------------
+# Checks of the placed top
+# -----------------------------------------------------------------------------
+cluster-check: $(CLUSTER_DIR)/3_place.odb
+	$(CLUSTER_FLOW) do-check-design do-check-logs do-export-def CHECK_STAGE=3_place
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_cluster_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_floorplan_check CHECK_ODB=$(CLUSTER_DIR)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Supply bumps as feed points for the sign-off's drop analysis
+# -----------------------------------------------------------------------------
+cluster-bumps: $(CLUSTER_DIR)/2_floorplan.odb
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/bumps.tcl RUN_LOG_NAME_STEM=2_bumps \
+	  BUMPS_ODB=$(CLUSTER_DIR)/2_floorplan.odb BUMPS_FILE=$(CLUSTER_FLOW_DIR)/bumps.toml
+
+# The top's path in CI: synthesis, flow through global placement and checks
+cluster-ci: cluster-check
+
+cluster-clean:
+	rm -rf $(CLUSTER_DIR)

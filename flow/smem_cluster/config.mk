@@ -1,0 +1,100 @@
+# -----------------------------------------------------------------------------
+# config.mk : flow settings of the cluster top
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME      = smem_cluster
+export DESIGN_NICKNAME  = smem_cluster
+export PLATFORM         = asap7
+
+PROJECT_DIR            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_COMMON_DIR         = $(PROJECT_DIR)/flow/common
+CLUSTER_FLOW_DIR        = $(PROJECT_DIR)/flow/smem_cluster
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+export ASAP7_USE_VT     = RVT LVT SLVT
+
+# The lane abstract comes from the lane's flow; the PLL views are written from
+# the clocking team's data.
+LANE_LEF               ?= $(PROJECT_DIR)/build/smem_lane/views/smem_lane.lef
+LANE_LIB_SLOW          ?= $(PROJECT_DIR)/build/smem_lane/views/smem_lane_ss.lib
+LANE_LIB_FAST          ?= $(PROJECT_DIR)/build/smem_lane/views/smem_lane_ff.lib
+PLL_VIEWS               = $(PROJECT_DIR)/views/clk_pll
+
+export ADDITIONAL_LEFS  = $(PLL_VIEWS)/clk_pll.lef $(LANE_LEF)
+export ADDITIONAL_LIBS  = $(PLL_VIEWS)/clk_pll_ss.lib $(LANE_LIB_SLOW)
+
+# Synthesis reads the slow corner; repair works on both.
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PLL_VIEWS)/clk_pll_ss.lib $(LANE_LIB_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PLL_VIEWS)/clk_pll_ff.lib $(LANE_LIB_FAST)
+
+# The platform sets this list after the design's settings, so override holds
+# it. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The lanes and the PLL stay black boxes, given by their Liberty views, so
+# neither the lane RTL nor the PLL's stub is read.
+CLUSTER_FILE_LIST      ?= $(PROJECT_DIR)/rtl/cluster.f
+CLUSTER_RTL             = $(addprefix $(PROJECT_DIR)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(CLUSTER_FILE_LIST)))
+export VERILOG_FILES    = $(filter-out $(PROJECT_DIR)/rtl/lane/% $(PROJECT_DIR)/rtl/top/clk_pll.sv,$(CLUSTER_RTL))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/smem_cluster_func.sdc
+export SYNTH_EFFORT     = high
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/synth/smem_cluster.v
+
+# The flow leaves scan enable free (see the constraints).
+export SCAN_CONTROLS_FREE = 1
+export FLOW_SDC_FILE    = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# A 2:1 outline from the lane's size: two rows of four lanes and a spine of
+# about CLUSTER_SPINE um. The spine holds the west pin band of about 16 um, the
+# PLL with its 6 um ring, and a 2 um gap from the ring to the north row.
+export CLUSTER_SPINE      = 60
+export CLUSTER_CHANNEL    = 10
+export CLUSTER_EDGE       = 2.16
+export CLUSTER_PLL_INSET  = 6
+export CLUSTER_PLL_RING   = 6
+export CLUSTER_PLL_GAP    = 2
+export CLUSTER_WEST_BAND  = 17
+export CLUSTER_PORT_DEPTH = 12
+
+CLUSTER_OUTLINE         = python3 $(CLUSTER_FLOW_DIR)/outline.py \
+                            --lef $(LANE_LEF) --spine $(CLUSTER_SPINE) --channel $(CLUSTER_CHANNEL) \
+                            --edge $(CLUSTER_EDGE) --core-margin 1.08
+export DIE_AREA        := $(shell $(CLUSTER_OUTLINE) die)
+export CORE_AREA       := $(shell $(CLUSTER_OUTLINE) core)
+
+export IO_CONSTRAINTS   = $(CLUSTER_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL      = $(CLUSTER_FLOW_DIR)/tapcell.tcl
+export PDN_TCL          = $(CLUSTER_FLOW_DIR)/pdn.tcl
+
+# Signals on M2 to M7; the supply mesh owns M8 and M9.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+# West and east pins on M4 and M6, north pins on M5 and M7, two tracks a pin
+export IO_PLACER_H      = M4 M6
+export IO_PLACER_V      = M5 M7
+export PLACE_PINS_ARGS  = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY    = 0.60
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+export MODE_SDC_FILES   = $(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
+                          $(PROJECT_DIR)/constraints/smem_cluster_shift.sdc
