@@ -22,6 +22,7 @@ EQCHECK_VERSION  := $(EQCHECK_EXE) --version
 
 # Simulation
 SIM_EXE          := poppy
+SIM_BUILD        := $(SIM_EXE) verilate
 SIM_VERSION      := $(SIM_EXE) --version
 
 # Messages that fail a build. Synthesis: a constraint that could not be read
