@@ -9,8 +9,8 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. A second review of the plan
 followed with six more cases. Every finding that held is listed below with the
 fix that the specification now carries and the test or run that covers it. The
-last column gives the result as it stands at the commit that last changed this
-table.
+last column gives the result of the testbench runs at commit ce48e0b
+(``make sim``) and of the layout runs named in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ table.
      - Four requests a line, slot ``{entry, beat}``; valid cleared at the first
        request, tag set after the fourth beat; one fill per index in flight.
      - Cluster and lane runs ``alias``; message model
-     - Not run
+     - Pass: cluster and lane ``alias``; message model not run
    * - R2
      - A reference fill written in the cycle in which a step reads the bank
        gives that step another line's word.
@@ -38,7 +38,7 @@ table.
      - Reference fills wait in a buffer and are written when their bubble is in
        S3; sample fills with the S1 bubble.
      - Pipeline model; lane run ``fill_offsets``
-     - Not run
+     - Pass: lane ``fill_offsets``; pipeline model not run
    * - R3
      - A compare with all 32 bases equal has no outcome, so the search repeats
        one step or loses the match.
@@ -46,21 +46,21 @@ table.
      - A third outcome keeps the bounds and compares the next 32 bases at the
        same mid.
      - Runs ``exact`` (full-length matches, 256-base reads)
-     - Not run
+     - Pass: cluster and lane ``exact``
    * - R4
      - Query refills at issue leave two bubbles in the six-context loop.
      - High
      - The window is needed only in S4; three words a context; refills go
        ahead of dispatch writes.
      - Run ``workload``, goal on ``bench_steps_per_cycle``
-     - Not run
+     - Pass: 0.9559 steps a cycle, lowest lane
    * - R5
      - A mean over lanes with spare contexts hides a slow lane.
      - Medium
      - Six active contexts; the figure is the lowest lane; step counts checked
        against the model.
      - Run ``workload``
-     - Not run
+     - Pass: step counts equal the model
    * - R6
      - Responses outstanding across a core reset fill new misses with old data
        or block the channel.
@@ -68,7 +68,7 @@ table.
      - Outstanding count kept through a core reset; drain and discard before
        any new request.
      - Cluster run ``core_reset``; message model
-     - Not run
+     - Pass: cluster ``core_reset``
    * - R7
      - A reset of one side of an asynchronous FIFO leaves the other side's
        pointer, so beats repeat and data is parsed as a header.
@@ -76,7 +76,7 @@ table.
      - Either reset flushes both sides; ready or valid low until both are out
        of reset; first-beat mark; cut-off read dropped whole.
      - Cluster runs ``core_reset`` and ``fabric_reset``
-     - Not run
+     - Pass: both runs
    * - R8
      - A fabric reset alone or a divider write changes the core's
        configuration and clock under running lanes.
@@ -84,7 +84,7 @@ table.
      - Fabric reset resets every domain; core held in reset across PLL
        changes; configuration crosses by handshake.
      - Cluster runs ``fabric_reset`` and ``pll_change``
-     - Not run
+     - Pass: both runs
    * - R9
      - A 40 um spine leaves no room for 280 west pins beside the PLL and its
        ring, and puts the ring outside the die.
@@ -92,35 +92,35 @@ table.
      - PLL 6 um in from the west edge in the spine's north half; pins in a band
        below it; spine at least 52 um.
      - Floorplan check in CI; top global route
-     - Not run
+     - Pass at placement with a stand-in lane abstract; not routed
    * - R10
      - A lane sized from the synthesized netlist lands near 59% after scan,
        hold buffers and the clock tree.
      - High
      - Size the lane and its context count from a trial placement.
      - Utilization check on the placed lane
-     - Not run
+     - 53.9% after the trial clock tree (run lane-place-1)
    * - R11
      - Stage S2 holds the line tag select and compare after the sample read,
        about 945 ps at SS.
      - Medium
      - The line tag lookup and compare move to S3.
      - Slow-corner timing of the placed lane through S2 and S3
-     - Not run
+     - Placed lane +68 ps at SS; none of the ten worst paths runs through S2 (run lane-place-1); not routed
    * - R12
      - An SRAM turned by 90 degrees loses its supply, because M5 straps run
        parallel to its M4 stripes.
      - Medium
      - No SRAM is turned by 90 degrees.
      - Floorplan check in CI; grid check of the lane
-     - Not run
+     - Pass: floorplan check of the placed lane; grid check not run
    * - S1
      - The memory port runs on core_clk, which never leaves the cluster, so the
        fabric samples at an unknown phase.
      - High
      - Forwarded clock ``core_clk_out`` at the port registers' latency.
      - Top timing with the forwarded clock
-     - Not run
+     - Port and constraints added; not timed
    * - S2
      - Sample valid bits live in the SRAM and are never cleared, so random or
        stale words hit after power-up or a new index.
@@ -129,7 +129,7 @@ table.
        and on enable while idle.
      - Cluster run ``reindex``; lane run ``enable_clear``; gate-level runs from
        random SRAM contents
-     - Not run
+     - Pass: cluster ``reindex``, lane ``enable_clear``; gate-level runs not run
    * - S3
      - Two contexts whose samples and lines share indices evict each other for
        ever while requests keep moving.
@@ -137,7 +137,7 @@ table.
      - One waiting context holds a protection of its indices until its step
        retires.
      - Pipeline model with and without the protection; run ``alias``
-     - Not run
+     - Pass: ``alias``; no run fails with the protection removed, so it is not shown to be needed
    * - S4
      - A cluster reset clears the outstanding count, so an old response fills
        a new miss with the same tag.
@@ -145,7 +145,7 @@ table.
      - Power-on reset input ``por_rst_n`` alone clears the count; drain after
        the cluster reset too.
      - Cluster run ``fabric_reset`` with a fabric model that is not reset
-     - Not run
+     - Pass: cluster ``fabric_reset``
    * - S5
      - Searches that end together need more query words than the read buffer
        delivers before their S4.
@@ -153,7 +153,7 @@ table.
      - Valid bit for each held query word; a context issues only with the
        words of its next compare valid.
      - Cluster run ``workload``; lane runs ``basic`` and ``reseed``
-     - Not run
+     - Pass: all runs
    * - S6
      - A core reset erases the core copy of the configuration while the
        registers still show it.
@@ -161,4 +161,4 @@ table.
      - The fabric side resends the whole configuration after every core reset
        and holds ``read_in_ready`` low until it is applied.
      - Cluster runs ``core_reset`` and ``pll_change`` without reprogramming
-     - Not run
+     - Pass: both runs
