@@ -46,3 +46,14 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs.
      - not routed
      - 5,011.8
      - 25,236
+   * - `lane-cts-11 <smem_lane/lane-place-1.rst>`_
+     - smem_lane, 11 contexts
+     - 1a0c5de
+     - clock tree trial
+     - +32.1
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 4,803.6 (with taps)
+     - 24,386

@@ -52,10 +52,11 @@ Scan chains ordered by location alone crossed clock gate branches and needed
 2,926 hold buffers. Keeping each gate's flip-flops together on the chain cut
 that to 1,535.
 
-With 12 contexts the trial lane holds 25,236 cells, 1% over the 25,000 of the
-plan. A context costs about 600 cells (its window and entry flip-flops with
-their muxes, an estimate from the synthesized netlist), so 11 contexts would
-land near 24,600 cells, further from the target. The context count stays at 12.
+With 12 contexts the trial lane holds 25,236 cells, 236 over the 25,000 of
+the plan. The same flow with 11 contexts (run lane-cts-11, on a copy of the RTL
+with the context count changed, die unchanged) gave 24,386 cells, 614 under.
+A context therefore costs about 850 cells as placed, and 12 contexts come
+nearest the plan, so the count stays at 12.
 
 4. Not Checked
 ==============
