@@ -50,9 +50,9 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs.
      - smem_lane, 11 contexts
      - 1a0c5de
      - clock tree trial
-     - +32.1
+     - +15.2
      - 0
-     - not read
+     - +10.1 (fast)
      - not routed
      - not routed
      - 4,803.6 (with taps)
