@@ -50,7 +50,7 @@ LANE_LEFS       = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef \
 LANE_UTILIZATION           := 54
 LANE_UTILIZATION_TOLERANCE := 3
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-check lane-equivalence lane-ci lane-report lane-image lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-check lane-equivalence lane-ci lane-report lane-image lane-views lane-grt lane-route lane-final lane-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -94,10 +94,49 @@ lane-cts: $(LANE_DIR)/4_cts.odb
 
 $(LANE_STAMPS)/cts: $(LANE_DIR)/3_place.odb FORCE
 	$(call input_stamp,$@,$(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.sdc \
-	  $(PROJECT_DIR)/flow/common/post_cts.tcl $(LANE_SDC) $(FLOW_SETTINGS))
+	  $(PROJECT_DIR)/flow/common/post_cts.tcl $(addprefix $(PROJECT_DIR)/flow/smem_lane/,pre_cts.tcl post_cts.tcl) \
+	  $(LANE_SDC) $(FLOW_SETTINGS))
 
 $(LANE_DIR)/4_cts.odb: $(LANE_STAMPS)/cts
 	$(LANE_FLOW) do-cts
+
+# -----------------------------------------------------------------------------
+# Global route with setup and hold repair, then detailed route and fill cells
+# -----------------------------------------------------------------------------
+LANE_ROUTE_SETTINGS := $(PROJECT_DIR)/flow/smem_lane/route.mk
+
+lane-grt: $(LANE_DIR)/5_1_grt.odb
+
+$(LANE_STAMPS)/grt: $(LANE_DIR)/4_cts.odb FORCE
+	$(call input_stamp,$@,$(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.sdc $(LANE_ROUTE_SETTINGS) $(FLOW_SETTINGS))
+
+$(LANE_DIR)/5_1_grt.odb: $(LANE_STAMPS)/grt
+	$(LANE_FLOW) do-5_1_grt
+
+lane-route: $(LANE_DIR)/5_route.odb
+
+$(LANE_STAMPS)/route: $(LANE_DIR)/5_1_grt.odb FORCE
+	$(call input_stamp,$@,$(LANE_DIR)/5_1_grt.odb $(LANE_DIR)/5_1_grt.sdc $(LANE_ROUTE_SETTINGS))
+
+$(LANE_DIR)/5_route.odb: $(LANE_STAMPS)/route
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# -----------------------------------------------------------------------------
+# Final database, parasitics, GDS and the sign-off DEF
+# -----------------------------------------------------------------------------
+lane-final: $(LANE_DIR)/final/smem_lane.gds
+
+$(LANE_STAMPS)/final: $(LANE_DIR)/5_route.odb FORCE
+	$(call input_stamp,$@,$(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.sdc $(LANE_ROUTE_SETTINGS))
+
+$(LANE_DIR)/6_final.odb: $(LANE_STAMPS)/final
+	$(LANE_FLOW) do-finish
+
+$(LANE_DIR)/final/smem_lane.gds: $(LANE_DIR)/6_final.odb
+	$(LANE_FLOW) do-gds
+	mkdir -p $(LANE_DIR)/final
+	cp $(LANE_DIR)/6_final.def $(LANE_DIR)/final/smem_lane.def
+	cp $(LANE_DIR)/6_final.gds $@
 
 # -----------------------------------------------------------------------------
 # Checks of the placed lane, and equivalence of its netlist with the RTL
@@ -123,13 +162,39 @@ STAGE ?= 3_place
 lane-report:
 	$(LANE_FLOW) do-report-stage CHECK_STAGE=$(STAGE)
 
-# Picture of the placed lane, drawn by openroad from the DEF.
-lane-image: $(LANE_DIR)/3_place.def
-	IMAGE_LEFS="$(LANE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$(LANE_DIR)/reports/3_place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/common/layout_image.tcl > $(LANE_DIR)/logs/3_place_image.log 2>&1
+# Picture of the lane at a stage, drawn by openroad from the DEF:
+# make lane-image LANE_IMAGE_STAGE=6_final
+LANE_IMAGE_STAGE ?= 3_place
+lane-image: $(LANE_DIR)/$(LANE_IMAGE_STAGE).def
+	IMAGE_LEFS="$(LANE_LEFS)" IMAGE_DEF=$< IMAGE_PNG=$(LANE_DIR)/reports/$(LANE_IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -exit $(PROJECT_DIR)/flow/common/layout_image.tcl \
+	  > $(LANE_DIR)/logs/$(LANE_IMAGE_STAGE)_image.log 2>&1
+
+$(LANE_DIR)/6_final.def: $(LANE_DIR)/6_final.odb ;
 
 $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 	$(LANE_FLOW) do-export-def CHECK_STAGE=3_place
+
+# -----------------------------------------------------------------------------
+# Abstract for the cluster top: LEF and one Liberty view a corner
+# -----------------------------------------------------------------------------
+# Each corner's view is written in a session of its own. The views come from
+# the final database by default; make lane-views LANE_VIEWS_SOURCE=3_place
+# gives the top a placed lane to start from.
+LANE_VIEWS_SOURCE ?= 6_final
+LANE_VIEWS_DIR    := $(LANE_DIR)/views
+
+lane-views: $(LANE_DIR)/$(LANE_VIEWS_SOURCE).odb
+	@rm -f $(LANE_VIEWS_DIR)/smem_lane.lef $(LANE_VIEWS_DIR)/smem_lane_*.lib
+	@for corner in ss ff tt; do \
+	  echo "lane views: $$corner corner from $(LANE_VIEWS_SOURCE)"; \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/smem_lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEWS_SOURCE) VIEWS_DIR=$(LANE_VIEWS_DIR) \
+	    VIEW_SDC=$(PROJECT_DIR)/constraints/smem_lane_func.sdc > /dev/null || exit 1; \
+	  test -s $(LANE_VIEWS_DIR)/smem_lane_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
+	done
+	test -s $(LANE_VIEWS_DIR)/smem_lane.lef
+	@grep -h "^Error\|\[ERROR" $(LANE_DIR)/logs/views_*.log && exit 1 || true
 
 lane-clean:
 	rm -rf $(LANE_DIR)
@@ -145,6 +210,13 @@ include $(PROJECT_DIR)/flow/smem_cluster/cluster.mk
 .PHONY: sim
 sim:
 	SIM_BUILD="$(SIM_BUILD)" bash $(PROJECT_DIR)/tb/run.sh
+
+# =============================================================================
+# Protocol models, outside CI
+# =============================================================================
+.PHONY: model
+model:
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR)/formal model
 
 # =============================================================================
 # Continuous integration

@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # smem_cluster.toml : sign-off configuration of the cluster top
 # -----------------------------------------------------------------------------
-include = "signoff/smem_cluster.limits.toml"
+include = ["signoff/smem_cluster.limits.toml", "flow/smem_cluster/bumps.toml"]
 design  = "designs/smem_cluster.json"
 
 [files]
@@ -45,3 +45,89 @@ name = "smem_lane"
 lef  = "build/smem_lane/views/smem_lane.lef"
 gds  = "build/smem_lane/final/smem_lane.gds"
 lib  = { slow = "build/smem_lane/views/smem_lane_ss.lib", typical = "build/smem_lane/views/smem_lane_tt.lib", fast = "build/smem_lane/views/smem_lane_ff.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# The top's flip-flops are swapped for scan flip-flops after the floorplan and
+# chained by location after the first placement. Chains 16 and 17 run on the
+# core clock, 18 on the fabric clock and 19 on the reference clock, from ports
+# that the RTL leaves unread or ties low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]",
+          "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]"]
+stage  = "layout"
+reason = "scan flip-flops and the top's four chains are added in the layout, after synthesis"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The bump list feeds VDD, VSS and VDD_PLL at the M9 straps under each bump.
+[power]
+mode = "func"
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings and asynchronous inputs
+# -----------------------------------------------------------------------------
+# Single-bit flags, the Gray-coded FIFO pointers and the PLL's lock enter two
+# flip-flop synchronizers in the receiving domain.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_transfer.request", "u_cfg_transfer.ack", "u_snapshot.request", "u_snapshot.ack",
+          "u_pll_ctrl.request", "u_pll_ctrl.ack", "u_pll.lock", "u_lane*.status_idle",
+          "u_read_input.u_fifo.wr_gray", "u_read_input.u_fifo.rd_gray",
+          "u_read_input.u_fifo.wr_up", "u_read_input.u_fifo.rd_up",
+          "u_result_collect.u_fifo.wr_gray", "u_result_collect.u_fifo.rd_gray",
+          "u_result_collect.u_fifo.wr_up", "u_result_collect.u_fifo.rd_up"]
+gated_by = ["u_reset_ctrl.drained"]
+reason = "request and acknowledge flags of the handshakes, Gray-coded FIFO pointers, reset-done flags of the FIFO halves, the PLL's lock and the lanes' idle flags, each a level held until the other side answers; the core domain's synchronizers are also cleared while the memory port drains after a core reset"
+
+# Data that a handshake or a FIFO holds still while its flag crosses, loaded
+# by an enable that follows from the flag's synchronizer
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_transfer.held_settings", "u_cfg_transfer.held_enable", "u_cfg_transfer.held_changed",
+          "u_snapshot.steps_captured", "u_snapshot.cycle_captured",
+          "u_pll_ctrl.held",
+          "u_read_input.u_fifo.storage", "u_result_collect.u_fifo.storage"]
+reason = "configuration, counter snapshots and PLL settings are held from the request until the acknowledge; a FIFO word is written before the pointer that shows it"
+
+# The power-on synchronizer of the core domain masks the memory fabric's valid
+# and ready directly, so that they are low from the first core clock edge.
+[[crossing]]
+scheme = "other"
+from   = ["u_reset_ctrl.clock_seen"]
+to     = ["mem_req_valid", "mem_rsp_ready"]
+reason = "assertion of the core domain's power-on reset through its synchronizer's asynchronous clear; release is synchronous to core_clk"
+
+# Reset inputs and the conditions that hold the core in reset enter the reset
+# synchronizers' asynchronous clears only.
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n", "core_rst_n", "por_rst_n",
+          "u_pll.lock", "u_pll_ctrl.current[7]", "u_pll_ctrl.relock", "u_pll_ctrl.setting_change",
+          "u_reset_ctrl.clock_seen", "u_reset_ctrl.u_fabric_core_rst_sync.stage2",
+          "u_reset_ctrl.u_ref_rst_sync.stage2"]
+reason = "resets are asserted asynchronously and released through the reset synchronizer of each domain; the PLL's lock, its bypass and a setting change hold the core domain in reset"
+
+# The lanes' scan inputs carry nothing while scan_en is low.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs stay still in functional mode and only shift with scan_en high"
+
+# -----------------------------------------------------------------------------
+# Mutants
+# -----------------------------------------------------------------------------
+# The lane partition is hardened and signed off at its own level, whose bench
+# draws and catches its mutants, so the top's draw covers the top's own logic.
+[[mutants.keep]]
+module = "smem_lane*"
+reason = "the lane partition draws its mutants at its own level, against its own bench"
+
+[[mutants.keep]]
+module = "smem_clock_gate"
+reason = "used only inside the lane partition, which draws its mutants at its own level"

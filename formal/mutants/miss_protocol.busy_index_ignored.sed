@@ -1,0 +1,5 @@
+# -----------------------------------------------------------------------------
+# miss_protocol.busy_index_ignored.sed : busy cache index not checked
+# -----------------------------------------------------------------------------
+# expect: one fill a cache index
+s/^  if fill_busy(kind) then$/  if false then/

@@ -1,0 +1,8 @@
+# -----------------------------------------------------------------------------
+# pipeline.writeback_overwrites_wake.sed : missed pass writes waiting in S6
+# -----------------------------------------------------------------------------
+# expect: a waiting context owns a busy entry
+/^    if stages\[6\]\.kind = STEP & !stages\[6\]\.missed then$/i\
+    if stages[6].kind = STEP & stages[6].missed then\
+      contexts[stages[6].context].state := WAITING;\
+    end;
