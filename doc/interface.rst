@@ -351,7 +351,8 @@ it is a header.
 
 After any reset of the core domain, the cluster sends no memory request and
 keeps every lane in reset until the outstanding count is zero. Responses that
-arrive meanwhile are discarded. Then the configuration is sent again (section
+arrive meanwhile are discarded, and the fill return registers are cleared by
+the core reset, so no response from before the reset reaches a lane. Then the configuration is sent again (section
 6.3), and ``read_in_ready`` rises once it has been applied.
 
 7.4 Ports During Reset

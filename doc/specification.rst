@@ -288,17 +288,24 @@ and its replay finds the second. The rules are listed below.
 
 * Only one fill per sample index and one per line index is in flight. A miss
   whose index is busy sends nothing, and its context replays later.
-* A miss that finds no free entry sends nothing and replays later.
-* A line's valid bit is cleared when its first request is sent, and the tag is
-  set and waiting contexts are woken only after all four beats are written.
-* A sample fill writes tag and valid, and wakes its contexts, after its one
-  beat is written.
-* One waiting context at a time holds the protection: the first context that
-  misses while no context holds it. It protects the sample index and the line
-  indices of its step. Until that step retires, no other context sends a miss
-  that would replace them, and such a miss replays later. This breaks the cycle
-  in which two contexts whose samples and lines share indices evict each other
-  for ever.
+* A miss that finds no free entry sends nothing and replays later. A context
+  whose miss sends nothing stays ready. Each entry has one owner, the context
+  whose miss took it.
+* A line's valid bit is cleared when its entry is taken, before its first
+  request is sent, and the tag is set and the owner woken only after all four
+  beats are written.
+* A sample fill writes tag and valid, and wakes its owner, after its one beat
+  is written.
+* One context at a time holds the protection: the first context that misses
+  while nobody holds it. It protects the sample index of its step, and the
+  line indices of its step once the step hits the sample. Until that step
+  retires, a miss of another context that would replace them is refused and
+  replays later, and the refused context is marked. When the holder's step
+  retires, the protection passes to the next marked context in round-robin
+  order, which protects its indices on its next pass. The protection breaks
+  the cycle in which two contexts whose samples and lines share indices evict
+  each other for ever, and the handover keeps one context from taking the
+  protection again and again while another waits.
 
 A fill and a lookup of the same SRAM are kept apart by a bubble from the issue
 stage. Sample and prefix-table fills are written in the cycle in which their
