@@ -13,7 +13,7 @@ import shlex
 import sys
 
 ALLOWED_MACRO_ORIENTS = {"N", "S", "FN", "FS"}
-REPEATER_PREFIXES = ("BUF", "INV", "HB")
+REPEATER_PREFIXES = ("BUF", "INV", "HB", "CKINV")
 
 
 class Unreadable(Exception):
