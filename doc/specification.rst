@@ -302,10 +302,13 @@ and its replay finds the second. The rules are listed below.
   retires, a miss of another context that would replace them is refused and
   replays later, and the refused context is marked. When the holder's step
   retires, the protection passes to the next marked context in round-robin
-  order, which protects its indices on its next pass. The protection breaks
-  the cycle in which two contexts whose samples and lines share indices evict
-  each other for ever, and the handover keeps one context from taking the
-  protection again and again while another waits.
+  order, which protects its indices from its next pass on. A holder whose miss
+  finds no free entry takes the next entry that is freed, and until then no
+  other context takes one. The protection breaks the cycle in which two
+  contexts whose samples and lines share indices evict each other for ever.
+  The handover keeps one context from taking the protection again and again
+  while another waits, and the entry claim keeps the holder from waiting for
+  an entry behind the other contexts.
 
 A fill and a lookup of the same SRAM are kept apart by a bubble from the issue
 stage. Sample and prefix-table fills are written in the cycle in which their
