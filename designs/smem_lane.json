@@ -58,7 +58,8 @@
    "+test=fill_offsets",
    "+test=reset",
    "+test=enable_clear",
-   "+test=backpressure"
+   "+test=backpressure",
+   "+test=starvation"
   ]
  },
  "spec": "doc/specification.rst",

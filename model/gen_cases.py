@@ -394,8 +394,231 @@ def case_reindex():
          Run("_b", placement_b, 19, 50, 12, reads)])
 
 
+def case_evict():
+    rng = random.Random(0x5EED0008)
+    step = 64
+    span = 64 * model.LINE_BASES
+
+    # The second half repeats the first with the base at every sampled
+    # position raised from A or C to G or T. Its suffixes then sort in the
+    # same order 256 ranks higher, 16,384 bases further on: ranks m and
+    # m + 256 share sample index m[7:0], and their lines share line indices
+    # under tags one apart. The first half's last sample sorts above the rest
+    # of that half and is the root, which has no twin.
+    first = bytearray(random_bases(rng, span))
+    for position in range(0, span, step):
+        first[position] &= 1
+    first[span - step:span - step + 16] = bytes([1] + [3] * 15)
+    second = bytearray(first[:span - step])
+    for position in range(0, span - step, step):
+        second[position] += 2
+    reference = bytes(first + second)
+    index = model.Index.build(reference, step)
+
+    # Pairs of reads at twin positions, with substitutions at the same
+    # offsets, search twin ranks step for step
+    reads = []
+    for _ in range(24):
+        start = step * rng.randrange(0, span // step - 1)
+        length = rng.randrange(64, 129)
+        bases = bytearray(window(reference, start, length))
+        offsets = [i for i in range(1, length) if (start + i) % step]
+        changes = rng.sample(offsets, rng.randrange(0, 3))
+        for i in changes:
+            bases[i] = (bases[i] + 1 + rng.randrange(3)) & 3
+        twin = bytearray(bases)
+        for i in range(0, length):
+            if (start + i) % step == 0:
+                twin[i] += 2
+        for offset, text in ((0, bases), (span, twin)):
+            origin = (f"reference {start + offset} to "
+                      f"{start + offset + length - 1}")
+            if changes:
+                origin += f", {len(changes)} substitutions"
+            spec = ReadSpec(0x6000 + len(reads), length, bytes(text), origin)
+            reads.append(fill_ignored(rng, spec, True))
+
+    placement = Placement(index)
+    return Case(
+        "evict",
+        "A reference of two 16,384-base halves sampled every 64 bases, the "
+        "second a copy of the first with the sampled bases raised from A or "
+        "C to G or T, so that rank m + 256 is the twin of rank m 16,384 "
+        "bases further on. Twins share their sample cache index and their "
+        "line indices under other tags. The reads come in pairs at twin "
+        "positions, which search twin ranks step for step. Two active "
+        "contexts.",
+        [placement],
+        [Run("", placement, 19, 0, 2, reads)])
+
+
+def resumed_ties(index, trace):
+    """Compares resumed at one mid that fail at their first base with the
+    query below, taken while l >= r, so that r passes l."""
+    table = index.table
+    l, r = 0, 0
+    count = 0
+    previous = None
+    for step in trace:
+        _, llcp, rlcp = table[step.mid]
+        resumed = (previous is not None and previous.rule == "resume_mid"
+                   and previous.mid == step.mid)
+        if (resumed and step.rule == "hi_by_compare" and step.matched == 0
+                and l >= r):
+            count += 1
+        if step.rule == "hi_by_lcp_lo":
+            r = llcp
+        elif step.rule == "lo_by_lcp_hi":
+            l = rlcp
+        elif step.rule == "lo_by_compare":
+            l = step.k0 + step.matched
+        elif step.rule in ("hi_by_compare", "hi_query_used_up"):
+            r = step.k0 + step.matched
+        previous = step
+    return count
+
+
+def case_resume():
+    rng = random.Random(0x5EED0009)
+    step = 4
+    reference = make_reference(rng, 3000, step)
+    index = model.Index.build(reference, step)
+
+    # The base where a resumed compare starts is lowered, so that the step
+    # after 32 equal bases fails at its first base and moves hi
+    reads = []
+    while len(reads) < 40:
+        length = rng.randrange(80, 201)
+        start = step * rng.randrange(0, (len(reference) - length) // step)
+        bases = bytearray(window(reference, start, length))
+        trace = []
+        model.search(index, bytes(bases), length, trace)
+        offsets = [item.k0 + model.COMPARE_BASES for item in trace
+                   if item.rule == "resume_mid"
+                   and item.k0 + model.COMPARE_BASES < length
+                   and bases[item.k0 + model.COMPARE_BASES] > 0]
+        if not offsets:
+            continue
+        lowered = rng.choice(offsets)
+        bases[lowered] = rng.randrange(bases[lowered])
+        trace = []
+        model.search(index, bytes(bases), length, trace)
+        if not resumed_ties(index, trace):
+            continue
+        origin = (f"reference {start} to {start + length - 1}, base "
+                  f"{lowered} lowered")
+        spec = ReadSpec(0x7000 + len(reads), length, bytes(bases), origin)
+        reads.append(fill_ignored(rng, spec, True))
+
+    placement = Placement(index)
+    return Case(
+        "resume",
+        "Reads from sampled positions with one base lowered where a compare "
+        "resumes after 32 equal bases, so that the resumed compare fails at "
+        "its first base, hi moves and r passes l. Every read takes such a "
+        "step in its first search.",
+        [placement],
+        [Run("", placement, 19, 0, 12, reads)])
+
+
+def case_reseed_dense():
+    rng = random.Random(0x5EED000A)
+    step = 1
+    reference = make_reference(rng, 4000, step, repeats=False)
+    index = model.Index.build(reference, step)
+
+    # Substitutions about 50 bases apart end each search early enough for a
+    # reseed search from its middle, which finds the rest of the stretch
+    reads = []
+    for number in range(40):
+        start = rng.randrange(0, len(reference) - 256)
+        positions = sorted(rng.sample(range(30, 250), 4))
+        bases = bytearray(window(reference, start, 256))
+        for i in positions:
+            bases[i] = (bases[i] + 1 + rng.randrange(3)) & 3
+        origin = (f"reference {start} to {start + 255}, substitutions at "
+                  + ", ".join(str(i) for i in positions))
+        spec = ReadSpec(0x3000 + number, 256, bytes(bases), origin)
+        reads.append(fill_ignored(rng, spec, True))
+
+    placement = Placement(index)
+    return Case(
+        "reseed_dense",
+        "Reads of 256 bases with four substitutions, on a reference sampled "
+        "at every base, with reseed_len 24 and min_seed_len 19, so that most "
+        "searches start a reseed search and most reseed searches give a "
+        "seed.",
+        [placement],
+        [Run("", placement, 19, 24, 12, reads)])
+
+
+def compare_mismatches(index, bases, length):
+    """First mismatches of the compares of a search, as (offset in the
+    compare, query base, reference base)."""
+    trace = []
+    model.search(index, bases, length, trace)
+    found = set()
+    for step in trace:
+        if step.rule in ("lo_by_compare", "hi_by_compare"):
+            position = index.sa[step.mid] + step.k0 + step.matched
+            found.add((step.matched, bases[step.k0 + step.matched],
+                       index.padded[position]))
+    return found
+
+
+def case_compare():
+    rng = random.Random(0x5EED000B)
+    step = 4
+    reference = make_reference(rng, 3000, step)
+    index = model.Index.build(reference, step)
+
+    # One base changed inside a stretch that a compare found equal, until
+    # every offset of the 32-base compare has seen every ordered pair of
+    # differing query and reference bases as its first mismatch
+    wanted = {(offset, query, base) for offset in range(32)
+              for query in range(4) for base in range(4) if query != base}
+    reads = []
+    while wanted:
+        length = rng.randrange(64, 161)
+        start = step * rng.randrange(0, (len(reference) - length) // step)
+        bases = bytearray(window(reference, start, length))
+        trace = []
+        model.search(index, bytes(bases), length, trace)
+        equal = [item.k0 for item in trace if item.rule == "resume_mid"]
+        if not equal:
+            continue
+        offset = rng.randrange(model.COMPARE_BASES)
+        position = rng.choice(equal) + offset
+        base = bases[position]
+        queries = [query for query in range(4)
+                   if (offset, query, base) in wanted]
+        if not queries:
+            continue
+        bases[position] = rng.choice(queries)
+        found = compare_mismatches(index, bytes(bases), length) & wanted
+        if (offset, bases[position], base) not in found:
+            continue
+        wanted -= found
+        origin = (f"reference {start} to {start + length - 1}, base "
+                  f"{position} changed")
+        spec = ReadSpec(0x1000 + len(reads), length, bytes(bases), origin)
+        reads.append(fill_ignored(rng, spec, True))
+
+    placement = Placement(index)
+    return Case(
+        "compare",
+        "Reads from sampled positions with one base changed where a compare "
+        "had found 32 equal bases, chosen until the first mismatch of a "
+        "compare has fallen on each of the 32 offsets with each ordered "
+        "pair of differing query and reference bases.",
+        [placement],
+        [Run("", placement, 19, 0, 12, reads)],
+        list_searches=False)
+
+
 CASES = [case_tiny, case_basic, case_workload, case_alias, case_exact,
-         case_reseed, case_reindex]
+         case_reseed, case_reindex, case_evict, case_resume,
+         case_reseed_dense, case_compare]
 
 
 # -----------------------------------------------------------------------------
