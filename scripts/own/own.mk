@@ -1,0 +1,113 @@
+# -----------------------------------------------------------------------------
+# own.mk : the project's own sign-off checks
+# -----------------------------------------------------------------------------
+# Included at the end of the project's Makefile, which gives PROJECT_DIR,
+# TOOLS_DIR, BUILD_DIR, FLOW_HOME, PYTHON, PNR_EXE, PNR_ARGS, LANE_DIR,
+# CLUSTER_DIR, LANE_LEFS, LANE_LEF and the lane's utilization target.
+
+include $(TOOLS_DIR)/own_checks.mk
+
+OWN_DIR       := $(PROJECT_DIR)/scripts/own
+OWN_BUILD     := $(BUILD_DIR)/own
+SIGNOFF_OUT   := $(BUILD_DIR)/signoff
+OWN_CELLS_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_SRAM_MODELS = $(addprefix $(PROJECT_DIR)/tb/models/,fakeram_256x64.sv fakeram7_256x32.sv fakeram7_128x64.sv)
+
+# Layouts: the final one of each level where it exists, else the placed one
+OWN_LANE_ODB    ?= $(firstword $(wildcard $(LANE_DIR)/6_final.odb) $(LANE_DIR)/3_place.odb)
+OWN_CLUSTER_ODB ?= $(firstword $(wildcard $(CLUSTER_DIR)/6_final.odb) $(CLUSTER_DIR)/3_place.odb)
+OWN_LANE_DEF    ?= $(firstword $(wildcard $(LANE_DIR)/final/smem_lane.def) $(LANE_DIR)/3_place.def)
+OWN_CLUSTER_DEF ?= $(firstword $(wildcard $(CLUSTER_DIR)/final/smem_cluster.def) $(CLUSTER_DIR)/3_place.def)
+
+# Reports of the sign-off's whole runs
+OWN_LANE_REPORT    ?= $(SIGNOFF_OUT)/smem_lane/report.json
+OWN_CLUSTER_REPORT ?= $(SIGNOFF_OUT)/smem_cluster/report.json
+
+.PHONY: own own-fourstate own-scan own-targets own-flat
+
+# Every check runs, and the target fails if any of them failed.
+own:
+	@status=0; \
+	for check in own-fourstate own-scan own-targets own-flat; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# =============================================================================
+# Four-state runs of both levels' RTL
+# =============================================================================
+own-fourstate:
+	cd $(PROJECT_DIR) && $(PYTHON) $(OWN_DIR)/run_fourstate.py --simulator "$(OWN_SIM_RTL)" \
+	  --level lane:scripts/own/fourstate/lane_fourstate.f:lane_fourstate_tb \
+	  --level cluster:scripts/own/fourstate/cluster_fourstate.f:cluster_fourstate_tb \
+	  --case tests/cases/tiny --out $(OWN_BUILD)/fourstate
+
+# =============================================================================
+# Scan shift through every chain, lane first, then the top through the lanes
+# =============================================================================
+OWN_SCAN = $(PYTHON) $(OWN_DIR)/scan_chains.py --cells $(OWN_CELLS_DIR) --simulate "$(OWN_SIM_GATE)" \
+  --hold scan_en=1 --hold test_mode=1
+
+own-scan:
+	@mkdir -p $(OWN_BUILD)/scan
+	@status=0; \
+	echo "lane netlist from $(OWN_LANE_ODB)"; \
+	rm -f $(OWN_BUILD)/scan/smem_lane.v; \
+	NETLIST_ODB=$(OWN_LANE_ODB) NETLIST_OUT=$(OWN_BUILD)/scan/smem_lane.v \
+	  $(PNR_EXE) $(PNR_ARGS) $(OWN_DIR)/write_netlist.tcl > $(OWN_BUILD)/scan/smem_lane_netlist.log 2>&1 || \
+	  { echo "FAIL  lane netlist, see $(OWN_BUILD)/scan/smem_lane_netlist.log"; status=1; }; \
+	$(OWN_SCAN) --netlist $(OWN_BUILD)/scan/smem_lane.v --top smem_lane --models $(OWN_SRAM_MODELS) \
+	  --clock clk --sim-files $(OWN_SRAM_MODELS) --out $(OWN_BUILD)/scan/smem_lane || status=1; \
+	echo "cluster netlist from $(OWN_CLUSTER_ODB)"; \
+	rm -f $(OWN_BUILD)/scan/smem_cluster.v; \
+	NETLIST_ODB=$(OWN_CLUSTER_ODB) NETLIST_OUT=$(OWN_BUILD)/scan/smem_cluster.v \
+	  $(PNR_EXE) $(PNR_ARGS) $(OWN_DIR)/write_netlist.tcl > $(OWN_BUILD)/scan/smem_cluster_netlist.log 2>&1 || \
+	  { echo "FAIL  cluster netlist, see $(OWN_BUILD)/scan/smem_cluster_netlist.log"; status=1; }; \
+	$(OWN_SCAN) --netlist $(OWN_BUILD)/scan/smem_cluster.v --top smem_cluster \
+	  --models $(OWN_SRAM_MODELS) $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(PROJECT_DIR)/rtl/lane/smem_lane.sv \
+	  --block smem_lane=$(OWN_BUILD)/scan/smem_lane/smem_lane_chains.json \
+	  --clock ref_clk --clock fabric_clk --off-chain '*_rst_sync.stage*' \
+	  --sim-files $(OWN_SRAM_MODELS) $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(OWN_BUILD)/scan/smem_lane.v \
+	  --out $(OWN_BUILD)/scan/smem_cluster || status=1; \
+	exit $$status
+
+# =============================================================================
+# Targets that the sign-off does not measure
+# =============================================================================
+own-targets:
+	$(PYTHON) $(OWN_DIR)/check_targets.py --lane-def $(OWN_LANE_DEF) --cluster-def $(OWN_CLUSTER_DEF) \
+	  --lef $(LANE_LEFS) $(PROJECT_DIR)/views/clk_pll/clk_pll.lef $(LANE_LEF) \
+	  --utilization $(LANE_UTILIZATION) --tolerance $(LANE_UTILIZATION_TOLERANCE) \
+	  --ir-lane $(OWN_LANE_REPORT) --ir-cluster $(OWN_CLUSTER_REPORT)
+
+# =============================================================================
+# Flat timing across the top and its lanes, one session a mode and corner
+# =============================================================================
+# The sign-off's whole runs leave each level's netlist and parasitics in
+# their out folders; a netlist or SPEF given on the command line replaces them.
+OWN_FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/smem_cluster/layout/final.v
+OWN_FLAT_LANE_NETLIST ?= $(SIGNOFF_OUT)/smem_lane/layout/final.v
+OWN_FLAT_TOP_SPEF     ?= $(SIGNOFF_OUT)/smem_cluster/parasitics/CORNER.spef
+OWN_FLAT_LANE_SPEF    ?= $(SIGNOFF_OUT)/smem_lane/parasitics/CORNER.spef
+
+own-flat:
+	@mkdir -p $(OWN_BUILD)/flat
+	@status=0; passed=0; failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(OWN_BUILD)/flat \
+	    FLAT_TOP_NETLIST=$(OWN_FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_FLAT_LANE_NETLIST) \
+	    FLAT_TOP_SPEF=$$(echo $(OWN_FLAT_TOP_SPEF) | sed "s/CORNER/$$tag/") \
+	    FLAT_LANE_SPEF=$$(echo $(OWN_FLAT_LANE_SPEF) | sed "s/CORNER/$$tag/") \
+	    FLAT_REPORT=$(OWN_CLUSTER_REPORT) FLOW_HOME=$(FLOW_HOME) \
+	      $(PNR_EXE) $(PNR_ARGS) $(OWN_DIR)/flat_timing.tcl > $(OWN_BUILD)/flat/$${mode}_$$corner.log 2>&1 \
+	      || status=1; \
+	    log=$(OWN_BUILD)/flat/$${mode}_$$corner.log; \
+	    grep -E '^(PASS|FAIL)  ' $$log || { echo "FAIL  flat $$mode $$corner  no result, see $$log"; status=1; }; \
+	    passed=$$((passed + $$(grep -c '^PASS  ' $$log))); \
+	    failed=$$((failed + $$(grep -c '^FAIL  ' $$log))); \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$status
