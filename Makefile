@@ -179,9 +179,9 @@ $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 # Abstract for the cluster top: LEF and one Liberty view a corner
 # -----------------------------------------------------------------------------
 # Each corner's view is written in a session of its own. The views come from
-# the final database by default; make lane-views LANE_VIEWS_SOURCE=3_place
-# gives the top a placed lane to start from.
-LANE_VIEWS_SOURCE ?= 6_final
+# the placed database by default, so that the top can start early; the
+# hand-off views are made with LANE_VIEWS_SOURCE=6_final.
+LANE_VIEWS_SOURCE ?= 3_place
 LANE_VIEWS_DIR    := $(LANE_DIR)/views
 
 lane-views: $(LANE_DIR)/$(LANE_VIEWS_SOURCE).odb
@@ -224,3 +224,5 @@ model:
 .PHONY: ci
 ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
+
+include $(PROJECT_DIR)/scripts/own/own.mk

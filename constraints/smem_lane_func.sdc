@@ -40,7 +40,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # -----------------------------------------------------------------------------
 # Port drive and load, as the cluster top gives them
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The lane's timing views are written without the driving cell, which the
+# model would otherwise add to every arc; the top's own cells drive the pins.
+if {![info exists ::env(LANE_VIEW_CONSTRAINTS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -57,3 +57,43 @@ name = "fakeram7_256x32"
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+# The seed record's reserved fields and its lane field are zero at a lane
+# (the interface specification, section 4.1); the top fills in the lane.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "result_data[41]", "result_data[42]", "result_data[43]", "result_data[44]", "result_data[45]", "result_data[46]",
+  "result_data[47]", "result_data[56]", "result_data[57]", "result_data[58]", "result_data[59]", "result_data[60]",
+  "result_data[61]", "result_data[62]", "result_data[63]", "result_data[96]", "result_data[97]", "result_data[98]",
+  "result_data[99]", "result_data[100]", "result_data[101]", "result_data[102]", "result_data[103]", "result_data[104]",
+  "result_data[105]", "result_data[106]", "result_data[107]", "result_data[108]", "result_data[109]", "result_data[110]",
+  "result_data[111]", "result_data[112]", "result_data[113]", "result_data[114]", "result_data[115]", "result_data[116]",
+  "result_data[117]", "result_data[118]", "result_data[119]", "result_data[120]", "result_data[121]", "result_data[122]",
+  "result_data[123]", "result_data[124]", "result_data[125]",
+]
+reason = "reserved fields and the lane field of the seed record are zero at the lane"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# The flip-flops are swapped for scan flip-flops after the floorplan and the
+# chains are stitched after the first global placement, so the RTL's scan ports
+# are tied off or unread and functional mode holds the enable low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The testbench's sustained workload gives the activity, at the functional
+# mode's period.
+[power]
+mode     = "func"
+workload = "test=workload"

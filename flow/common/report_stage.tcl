@@ -13,7 +13,17 @@ set stage $::env(REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 read_sdc $::env(RESULTS_DIR)/$::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed stage brings its extracted parasitics.
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -71,6 +81,7 @@ foreach inst [$block getInsts] {
   set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   switch -regexp -- $name {
     {^fakeram}  { set kind macro }
+    {^(FILLER|DECAP)} { continue }
     {^TAPCELL}  { set kind tap }
     {^SDF}      { set kind "scan flip-flop" }
     {^DFF}      { set kind "flip-flop" }

@@ -73,8 +73,20 @@ export SCAN_CHAIN_END_EXCLUDE         = *stage1*
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
+# One tree of LVT buffers from the clock port, BUFx12 at the branches and
+# BUFx24 at the root, with its wires priced on M5. The SRAMs' clock pins stay
+# off it and get leaf buffers of their own afterwards (pre_cts.tcl,
+# post_cts.tcl). The 182 clock gates are sinks of the trunk, and their branches
+# are balanced against the ungated registers within the skew bound.
+export PRE_CTS_TCL                    = $(LANE_FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS                       = -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                        -root_buf BUFx24_ASAP7_75t_L \
+                                        -max_skew 30 -apply_ndr root_only
 export SKIP_CTS_REPAIR_TIMING         = 1
-export POST_CTS_TCL                   = $(FLOW_COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL                   = $(LANE_FLOW_DIR)/post_cts.tcl
+
+# Flat timing across the cluster reads hold inside a lane 4 to 6 ps worse than
+# the lane alone, so hold is repaired to 10 ps over the 8 ps uncertainty.
 export HOLD_SLACK_MARGIN              = 10
 
 # -----------------------------------------------------------------------------
@@ -89,3 +101,8 @@ export PROOF_CLOCKS                   = clk
 export PROOF_CONSTANTS                = scan_en=0
 export PROOF_REMOVED_PORTS            = scan_out
 export PROOF_REMOVED_CELLS            = TAPCELL*
+
+# -----------------------------------------------------------------------------
+# Routing and finishing
+# -----------------------------------------------------------------------------
+include $(LANE_FLOW_DIR)/route.mk

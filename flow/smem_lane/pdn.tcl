@@ -4,6 +4,11 @@
 # The M6 straps are the lane's power pins: the top drops its via stacks onto
 # them from M7. The M5 straps run on over the SRAMs and reach their M4 supply
 # stripes through the macro grid's vias.
+#
+# Most of the lane's drop lies on the thin M1 and M2 rails between two M5
+# straps, so the M5 pitch sets it. At 5.4 um the rails beside the reference
+# caches dropped 0.51% against the lane's share of 0.5%; 2.7 um quarters that
+# part.
 
 # -----------------------------------------------------------------------------
 # Supply nets
@@ -21,7 +26,7 @@ define_pdn_grid -name lane -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid lane -layers {M1 M2}

@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# views.tcl : lane abstract, one corner's Liberty or the LEF
+# -----------------------------------------------------------------------------
+# Run once for each corner, in a session of its own: with several corners
+# loaded, every model takes the slow corner's clock-to-output, which hides hold
+# at the top. VIEW_CORNER names the corner (ss, tt, ff) and VIEW_SOURCE the
+# saved stage. The constraints are read without their driving cells, since the
+# model would otherwise count the clock port's driver into every arc.
+
+set corner $::env(VIEW_CORNER)
+set source $::env(VIEW_SOURCE)
+set views  $::env(VIEWS_DIR)
+
+# -----------------------------------------------------------------------------
+# Libraries of the corner, then the database
+# -----------------------------------------------------------------------------
+set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
+foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$source.odb
+
+# -----------------------------------------------------------------------------
+# Constraints and parasitics
+# -----------------------------------------------------------------------------
+set stage [scan $source %d]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
+set ::env(LANE_VIEW_CONSTRAINTS) 1
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+set spef $::env(RESULTS_DIR)/$source.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+# The model would add the source latency to every arc; the top's tree gives it.
+set_clock_latency -source 0 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+file mkdir $views
+write_timing_model -library_name smem_lane_$corner $views/smem_lane_$corner.lib
+if {$corner eq "tt"} {
+  write_abstract_lef -bloat_occupied_layers $views/smem_lane.lef
+}
+
+report_checks -path_delay min_max -format end -group_path_count 3
