@@ -173,6 +173,9 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # While the flow leaves scan enable free, its core-timed input also reaches
 # the reference registers, a crossing that has no other path, bounded here.
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
+  # Scan enable settles between shift and capture at the 10 ns shift clock, so
+  # its paths are bounded by half that period, not by the core clock's.
+  set_max_delay 5000 -from [get_ports scan_en]
   set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
   # Scan enable is static through a capture, so it needs no hold check here.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]

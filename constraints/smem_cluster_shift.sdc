@@ -137,6 +137,16 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {por_rst_n fabric_rst_
 # The reset inputs are held through a pattern's shift.
 set_false_path -hold -from [get_ports {por_rst_n fabric_rst_n core_rst_n}]
 
+# Through the bypass of the core's power-on synchronizer, the reset pins reach
+# the memory fabric's valid and ready without a register. The path is bounded
+# by one shift period, of which the output budget takes half.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {por_rst_n fabric_rst_n core_rst_n}] -to [get_ports {mem_req_valid mem_rsp_ready}]
+
+# Test mode hands each domain its reset pin past the reset synchronizers, so
+# their flip-flops feed nothing that shift captures, and the clears that other
+# domains' synchronizers drive into them need no removal check.
+set_false_path -hold -to [get_pins {u_reset_ctrl.u_*_rst_sync.stage*/RESETN}]
+
 # The PLL's lock output has no timing arc and changes with no relation to any
 # clock. It only enters two-flop synchronizers, so it is bounded like a crossing.
 # Having no clock, it starts no hold check.

@@ -202,7 +202,7 @@ proc check {} {
 
   # Sample the ring every 0.25 um on each layer below M7. A point is covered by
   # a routing obstruction, or lies in a slot on M4 or M5 east of the PLL within
-  # 0.2 um of one of its pins.
+  # 0.35 um of one of its pins.
   foreach layer {M1 M2 M3 M4 M5 M6} {
     set obstructions {}
     foreach obstruction [$block getObstructions] {
@@ -226,7 +226,7 @@ proc check {} {
         }
         if {!$covered && $layer in {M4 M5} && $x > $pll_x1} {
           foreach span $pin_ys {
-            if {$y >= [lindex $span 0] - 0.2 && $y <= [lindex $span 1] + 0.2} {
+            if {$y >= [lindex $span 0] - 0.35 && $y <= [lindex $span 1] + 0.35} {
               set covered 1
             }
           }

@@ -29,7 +29,7 @@ CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_
 CLUSTER_SETTINGS   := $(CLUSTER_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/flow_steps.mk
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-report cluster-check \
-        cluster-bumps cluster-ci cluster-clean
+        cluster-cts cluster-route cluster-final cluster-stage cluster-image cluster-bumps cluster-ci cluster-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis, with the lanes and the PLL as black boxes
@@ -51,6 +51,7 @@ cluster-floorplan: $(CLUSTER_DIR)/2_floorplan.odb
 $(CLUSTER_STAMPS)/floorplan: $(CLUSTER_DIR)/1_synth.odb FORCE
 	$(call input_stamp,$@,$(CLUSTER_DIR)/1_synth.odb $(CLUSTER_DIR)/1_synth.sdc \
 	  $(addprefix $(CLUSTER_FLOW_DIR)/,outline.py geometry.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
+	  $(TOOLS_DIR)/cluster_noise.tcl $(PROJECT_DIR)/flow/common/scan_swap.tcl \
 	  $(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_STAMPS)/floorplan
@@ -62,10 +63,70 @@ $(CLUSTER_DIR)/2_floorplan.odb: $(CLUSTER_STAMPS)/floorplan
 cluster-place: $(CLUSTER_DIR)/3_place.odb
 
 $(CLUSTER_STAMPS)/place: $(CLUSTER_DIR)/2_floorplan.odb FORCE
-	$(call input_stamp,$@,$(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.sdc $(CLUSTER_SETTINGS))
+	$(call input_stamp,$@,$(CLUSTER_DIR)/2_floorplan.odb $(CLUSTER_DIR)/2_floorplan.sdc \
+	  $(CLUSTER_FLOW_DIR)/scan_stitch.tcl $(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place
 	$(CLUSTER_FLOW) do-place
+
+# -----------------------------------------------------------------------------
+# Clock trees, the forwarded clock, setup and hold repair
+# -----------------------------------------------------------------------------
+cluster-cts: $(CLUSTER_DIR)/4_cts.odb
+
+$(CLUSTER_STAMPS)/cts: $(CLUSTER_DIR)/3_place.odb FORCE
+	$(call input_stamp,$@,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_SDC) \
+	  $(CLUSTER_FLOW_DIR)/post_cts.tcl $(PROJECT_DIR)/flow/common/post_cts.tcl $(CLUSTER_SETTINGS))
+
+$(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_STAMPS)/cts
+	$(CLUSTER_FLOW) do-cts
+
+# -----------------------------------------------------------------------------
+# Global and detailed routing, fill cells
+# -----------------------------------------------------------------------------
+cluster-route: $(CLUSTER_DIR)/5_route.odb
+
+$(CLUSTER_STAMPS)/route: $(CLUSTER_DIR)/4_cts.odb FORCE
+	$(call input_stamp,$@,$(CLUSTER_DIR)/4_cts.odb $(CLUSTER_DIR)/4_cts.sdc $(CLUSTER_FLOW_DIR)/fastroute.tcl \
+	  $(CLUSTER_FLOW_DIR)/global_route_final.tcl $(CLUSTER_SETTINGS))
+
+$(CLUSTER_DIR)/5_route.odb: $(CLUSTER_STAMPS)/route
+	$(CLUSTER_FLOW) do-route
+
+# -----------------------------------------------------------------------------
+# Metal fill, final report, GDS with the lanes merged, and the sign-off DEF
+# -----------------------------------------------------------------------------
+cluster-final: $(CLUSTER_DIR)/final/smem_cluster.gds
+
+# The lane's GDS joins the merge once the lane's flow has written it.
+CLUSTER_LANE_GDS   := $(wildcard $(BUILD_DIR)/smem_lane/final/smem_lane.gds)
+
+$(CLUSTER_DIR)/final/smem_cluster.gds: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_LANE_GDS)
+	$(CLUSTER_FLOW) do-finish
+	$(CLUSTER_FLOW) do-gds
+	mkdir -p $(CLUSTER_DIR)/final
+	cp $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/final/smem_cluster.def
+	cp $(CLUSTER_DIR)/6_final.gds $@
+
+# Picture of the top at a stage, drawn by openroad from the DEF:
+# make cluster-image STAGE=3_place
+cluster-image: $(CLUSTER_DIR)/$(STAGE).odb
+	$(CLUSTER_FLOW) do-export-def CHECK_STAGE=$(STAGE)
+	IMAGE_LEFS="$(CLUSTER_LEFS)" IMAGE_DEF=$(CLUSTER_DIR)/$(STAGE).def \
+	  IMAGE_PNG=$(CLUSTER_DIR)/reports/$(STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -exit $(CLUSTER_FLOW_DIR)/layout_image.tcl \
+	  > $(CLUSTER_DIR)/logs/$(STAGE)_image.log 2>&1
+
+CLUSTER_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef) \
+               $(PROJECT_DIR)/views/clk_pll/clk_pll.lef $(LANE_LEF)
+
+# Slack at both corners, cells by kind and threshold voltage, and area of a
+# saved stage: make cluster-stage STAGE=4_cts
+cluster-stage: $(CLUSTER_DIR)/$(STAGE).odb
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/report_stage.tcl RUN_LOG_NAME_STEM=$(STAGE)_summary \
+	  REPORT_STAGE=$(STAGE) REPORT_SDC=$(STAGE).sdc
+	sed -n '/^stage /,$$p' $(CLUSTER_DIR)/logs/$(STAGE)_summary.log | tee $(CLUSTER_DIR)/reports/$(STAGE)_summary.txt
 
 # Timing at both corners and the routing demand of the placed top
 cluster-report: $(CLUSTER_DIR)/3_place.odb

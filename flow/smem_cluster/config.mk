@@ -73,12 +73,14 @@ export DIE_AREA        := $(shell $(CLUSTER_OUTLINE) die)
 export CORE_AREA       := $(shell $(CLUSTER_OUTLINE) core)
 
 export IO_CONSTRAINTS   = $(CLUSTER_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL      = $(CLUSTER_FLOW_DIR)/tapcell.tcl
 export PDN_TCL          = $(CLUSTER_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL     = $(PROJECT_DIR)/tools/cluster_noise.tcl
 
 # Signals on M2 to M7; the supply mesh owns M8 and M9.
 export MIN_ROUTING_LAYER = M2
@@ -92,6 +94,41 @@ export IO_PLACER_H      = M4 M6
 export IO_PLACER_V      = M5 M7
 export PLACE_PINS_ARGS  = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY    = 0.60
+export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW_DIR)/set_rc.tcl
+
+# The top's own chains: 16 and 17 on the core clock, 18 on the fabric clock and
+# 19 on the reference clock. No chain ends on a synchronizer's first stage.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW_DIR)/scan_stitch.tcl
+export CLUSTER_SCAN_CHAINS    = u_pll/clk_out {16 17} fabric_clk 18 ref_clk 19
+export SCAN_CHAIN_END_EXCLUDE = *stage1*
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Port budgets follow the tree, so the constraints are read again after it,
+# ahead of setup and hold repair at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(CLUSTER_FLOW_DIR)/post_cts.tcl
+# Sign-off's extraction read setup and hold up to 9 ps worse than the flow's
+# estimates at the memory fabric port and the PLL's pins, so both are
+# repaired with that much in hand.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 20
+
+# -----------------------------------------------------------------------------
+# Routing and GDS
+# -----------------------------------------------------------------------------
+export FASTROUTE_TCL    = $(CLUSTER_FLOW_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW_DIR)/global_route_final.tcl
+
+# The lane's GDS is merged once its flow has written it. The PLL is a black box
+# whose layout comes with the clocking team's views, and the kit's SRAMs inside
+# the lanes have no layout of their own.
+LANE_GDS               ?= $(PROJECT_DIR)/build/smem_lane/final/smem_lane.gds
+export ADDITIONAL_GDS   = $(wildcard $(LANE_GDS))
+export GDS_ALLOW_EMPTY  = clk_pll|fakeram.*$(if $(wildcard $(LANE_GDS)),,|smem_lane)
+export PRE_FINAL_REPORT_TCL = $(CLUSTER_FLOW_DIR)/final_rc.tcl
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -84,6 +84,9 @@ proc ring_obstruction {layer x0 y0 x1 y1} {
   $box setExceptPGNetsObstruction
 }
 
+# The PLL's pins lie off the M4 tracks, so each slot leaves 0.3 um on either
+# side of its pin for the jog and the via that reach it.
+set slot_margin 0.3
 set slots {}
 foreach iterm [$pll getITerms] {
   if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
@@ -91,14 +94,20 @@ foreach iterm [$pll getITerms] {
   }
   set pin_box [$iterm getBBox]
   lappend slots [list \
-    [expr {[$pin_box yMin] / double($dbu) - 0.15}] \
-    [expr {[$pin_box yMax] / double($dbu) + 0.15}]]
+    [expr {[$pin_box yMin] / double($dbu) - $slot_margin}] \
+    [expr {[$pin_box yMax] / double($dbu) + $slot_margin}]]
 }
 set slots [lsort -real -index 0 $slots]
+
+# The PLL's own obstructions on M4 and M5 stop short of its east face to leave
+# room for its pins, and other nets ran along that strip from slot to slot.
+# The ring's east side therefore covers the strip too, but for the slots.
+set pin_reach 0.6
 
 dict with frame {
   set pll_x1 [expr {$pll_x + $pll_w}]
   set pll_y1 [expr {$pll_y + $pll_h}]
+  set east_x0 [expr {$pll_x1 - $pin_reach}]
   foreach layer {M1 M2 M3 M4 M5 M6} {
     ring_obstruction $layer $ring_x0 $ring_y0 $pll_x $ring_y1
     ring_obstruction $layer $pll_x $ring_y0 $pll_x1 $pll_y
@@ -109,10 +118,10 @@ dict with frame {
     }
     set y $ring_y0
     foreach slot $slots {
-      ring_obstruction $layer $pll_x1 $y $ring_x1 [lindex $slot 0]
+      ring_obstruction $layer $east_x0 $y $ring_x1 [lindex $slot 0]
       set y [lindex $slot 1]
     }
-    ring_obstruction $layer $pll_x1 $y $ring_x1 $ring_y1
+    ring_obstruction $layer $east_x0 $y $ring_x1 $ring_y1
   }
   utl::info FLW 7 [format "PLL at %.3f %.3f um, ring %.3f %.3f to %.3f %.3f um, %d pin slots" \
     $pll_x $pll_y $ring_x0 $ring_y0 $ring_x1 $ring_y1 [llength $slots]]

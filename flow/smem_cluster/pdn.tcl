@@ -31,7 +31,9 @@ set_voltage_domain -name PLL  -power VDD_PLL -ground VSS -region pll_supply
 # Standard cells and top mesh
 # -----------------------------------------------------------------------------
 # The M5 straps reach M8 through stacked vias alone, so that the spine keeps
-# M6 and M7 for its horizontal buses and the lane wiring.
+# M6 and M7 for its horizontal buses and the lane wiring. A stack's M6 pad
+# stands upright across the M8 strap, and M6 may be at most 0.64 um tall, so
+# these vias hold at most seven rows of cuts.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -40,7 +42,7 @@ add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 6.4  -of
 add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 6.4  -offset 1.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------

@@ -17,11 +17,13 @@ module smem_fill_return (
   output logic [7:0][127:0] fill_data
 );
 
-  logic         port_valid;
-  logic         port_ready;
-  logic [135:0] port_data;
-  logic [2:0]   port_lane;
-  logic [7:0]   deliver;
+  logic              port_valid;
+  logic              port_ready;
+  logic [135:0]      port_data;
+  logic [2:0]        port_lane;
+  logic [7:0]        deliver;
+  logic [1:0][4:0]   row_slot;
+  logic [1:0][127:0] row_data;
 
   // ---------------------------------------------------------------------------
   // Port registers at the north edge
@@ -41,7 +43,7 @@ module smem_fill_return (
   assign response_accepted = port_valid & port_ready;
 
   // ---------------------------------------------------------------------------
-  // Spine stage, one register set a lane
+  // Spine stage, one register set a lane row
   // ---------------------------------------------------------------------------
 
   // Responses seen during a core reset or the drain after it are dropped
@@ -56,13 +58,20 @@ module smem_fill_return (
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : gen_lane
+  // A lane reads slot and data only with its fill_valid, so the four lanes of
+  // a row share one register set, which is placed beside that row.
+  for (genvar r = 0; r < 2; r++) begin : gen_row
     always_ff @(posedge clk) begin
-      if (deliver[k]) begin
-        fill_slot[k] <= port_data[132:128];
-        fill_data[k] <= port_data[127:0];
+      if (|deliver[4*r +: 4]) begin
+        row_slot[r] <= port_data[132:128];
+        row_data[r] <= port_data[127:0];
       end
     end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : gen_lane
+    assign fill_slot[k] = row_slot[k / 4];
+    assign fill_data[k] = row_data[k / 4];
   end
 
 endmodule
