@@ -74,16 +74,29 @@ module smem_lane_cache_fill #(
   logic [ENTRIES-1:0] free;
   logic               any_free;
   logic [2:0]         free_entry;
+  logic               room;
   logic               proceed;
   logic               allocate;
 
   logic                holder_valid;
   logic [CONTEXTS-1:0] holder_ctx;
+  logic                holder_sample_valid;
   logic [7:0]          holder_sample;
   logic                holder_lines_valid;
   logic [5:0]          holder_line_a;
   logic [5:0]          holder_line_b;
+  logic                holder_pass;
+  logic                entry_kept;
+  logic                keep_entry;
   logic                release_now;
+  logic                take;
+  logic [CONTEXTS-1:0] marked;
+  logic [CONTEXTS-1:0] mark_set;
+  logic [CONTEXTS-1:0] mark_clear;
+  logic [CONTEXTS-1:0] after_holder;
+  logic [CONTEXTS-1:0] marked_after;
+  logic [CONTEXTS-1:0] next_holder;
+  logic                handover;
 
   logic [ENTRIES-1:0] request_pending;
   logic               any_request;
@@ -140,15 +153,22 @@ module smem_lane_cache_fill #(
   assign blocked     = holder_valid & ~release_now & (holder_ctx != s4_ctx) &
                        (s4_miss_line ? (holder_lines_valid & ((holder_line_a == s4_miss_number[5:0]) |
                                                               (holder_line_b == s4_miss_number[5:0]))) :
-                                       (holder_sample == s4_miss_number[7:0]));
+                                       (holder_sample_valid & (holder_sample == s4_miss_number[7:0])));
+
+  // A holder that found no free entry takes the next one that is freed.
+  // Otherwise the contexts woken by that fill can take every freed entry
+  // ahead of the holder's replay, again and again. A miss that replays at
+  // once because a fill completed keeps the entry it was waiting for.
+  assign room       = any_free & (~entry_kept | (s4_ctx == holder_ctx));
+  assign keep_entry = s4_miss & ~index_busy & (~any_free | (changed & entry_kept));
 
   assign proceed  = s4_miss & ~changed;
-  assign allocate = proceed & ~index_busy & ~blocked & any_free;
+  assign allocate = proceed & ~index_busy & ~blocked & room;
 
   assign wait_set = proceed ? s4_ctx : '0;
 
   assign wait_entry = index_busy ? busy_entry : free_entry;
-  assign wait_any   = ~index_busy & (blocked | ~any_free);
+  assign wait_any   = ~index_busy & (blocked | ~room);
 
   assign line_clear       = allocate & s4_miss_line;
   assign line_clear_index = s4_miss_number[5:0];
@@ -158,29 +178,70 @@ module smem_lane_cache_fill #(
   // ---------------------------------------------------------------------------
   assign protection_release = release_now;
 
+  assign holder_pass = holder_valid & s4_valid & (s4_ctx == holder_ctx);
+  assign take        = s4_miss & (~holder_valid | release_now) & ~handover;
+
+  // Contexts refused by the protection, in round-robin order after the holder
+  assign after_holder = ~({holder_ctx[CONTEXTS-2:0], 1'b0} - CONTEXTS'(1));
+  assign marked_after = marked & after_holder;
+  assign next_holder  = (|marked_after) ? (marked_after & (~marked_after + CONTEXTS'(1))) :
+                                          (marked & (~marked + CONTEXTS'(1)));
+  assign handover     = release_now & (|marked);
+
+  // A pass that leaves S4 without a miss retires its step, so its mark is
+  // cleared there rather than at retirement, which keeps it off the S6 fan-out.
+  assign mark_set   = blocked ? wait_set : '0;
+  assign mark_clear = ((s4_valid & ~s4_miss) ? s4_ctx : '0) | (handover ? next_holder : '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      marked <= '0;
+    end else begin
+      marked <= (marked | mark_set) & ~mark_clear;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       holder_valid <= 1'b0;
-    end else if (s4_miss && (!holder_valid || release_now)) begin
+    end else if (handover || take) begin
       holder_valid <= 1'b1;
     end else if (release_now) begin
       holder_valid <= 1'b0;
     end
   end
 
+  // A context handed the protection protects nothing until its next pass
+  // reaches S4, where every pass decides its misses.
   always_ff @(posedge clk) begin
     if (reset) begin
-      holder_lines_valid <= 1'b0;
-    end else if (s4_miss && (!holder_valid || release_now)) begin
-      holder_ctx         <= s4_ctx;
-      holder_sample      <= s4_sample_index;
-      holder_lines_valid <= s4_lines_known;
-      holder_line_a      <= s4_line_a_index;
-      holder_line_b      <= s4_line_b_index;
-    end else if (holder_valid && s4_valid && (s4_ctx == holder_ctx) && s4_lines_known) begin
-      holder_lines_valid <= 1'b1;
-      holder_line_a      <= s4_line_a_index;
-      holder_line_b      <= s4_line_b_index;
+      holder_sample_valid <= 1'b0;
+      holder_lines_valid  <= 1'b0;
+      entry_kept          <= 1'b0;
+    end else if (handover) begin
+      holder_ctx          <= next_holder;
+      holder_sample_valid <= 1'b0;
+      holder_lines_valid  <= 1'b0;
+      entry_kept          <= 1'b0;
+    end else if (take) begin
+      holder_ctx          <= s4_ctx;
+      holder_sample_valid <= 1'b1;
+      holder_sample       <= s4_sample_index;
+      holder_lines_valid  <= s4_lines_known;
+      holder_line_a       <= s4_line_a_index;
+      holder_line_b       <= s4_line_b_index;
+      entry_kept          <= keep_entry;
+    end else if (holder_pass) begin
+      holder_sample_valid <= 1'b1;
+      holder_sample       <= s4_sample_index;
+      entry_kept          <= keep_entry;
+      if (s4_lines_known) begin
+        holder_lines_valid <= 1'b1;
+        holder_line_a      <= s4_line_a_index;
+        holder_line_b      <= s4_line_b_index;
+      end
+    end else if (release_now) begin
+      entry_kept <= 1'b0;
     end
   end
 
