@@ -402,3 +402,89 @@ setup and 100 ps hold. The lock output is asynchronous. The delay from
 reference to output clock is 80 ps. A 6 um ring around it stays free of cells
 and of signal routing below M7. It is supplied from ``VDD_PLL``, its own
 core-voltage net and bump, draws 5 mA and is never joined to ``VDD``.
+
+7. Floorplan
+============
+
+7.1 Lane
+--------
+
+The lane is 128.736 x 116.640 um. It was sized from a trial placement with
+scan flip-flops, the clock tree and hold buffers in, so that cells, taps and
+SRAMs fill 54% of the core (runs lane-place-1 and lane-route-2 give 53.9% and
+54.7%). The five SRAMs (2,819 um2 together) stand unturned in two columns with
+their pin edges facing the logic: the sample cache, the prefix-table cache and
+the read buffer on the west side, mirrored so that their pins face east, and
+the two reference caches together on the east side. The search pipeline runs
+between them, from the ports on the south edge up past the caches and back.
+All 610 signal pins lie on the south edge on vertical layers, grouped by
+interface. Signals are routed on M1 to M6.
+
+7.2 Cluster
+-----------
+
+The cluster is a 2:1 rectangle of 595.62 x 297.81 um. Its height holds two
+lane rows, the spine and an edge margin of 2.16 um on each side, and its width
+is twice the height. Lanes 0 to 3 form the north row (R0, pins facing south)
+and lanes 4 to 7 the south row, mirrored (MX) on the same columns so that
+their pins face north. The plain channels between lanes 0 and 1, 2 and 3, 4
+and 5, and 6 and 7 are 9.94 um wide. The width that the lanes and the plain
+channels leave, about 56 um, goes to the channel between lanes 1 and 2, which
+carries the memory fabric wires from the north edge to the spine and holds the
+memory port registers at its north end, fenced there. The channel between
+lanes 5 and 6 lies below it and is as wide.
+
+The spine is 60 um tall. The west pin band takes about 16 um and the PLL with
+its 6 um ring takes 36 um, so 52 um would do, but at 52 um the ring would
+reach the north lane row and block the routes to lane 0's pins. At 60 um the
+ring clears that row by 2 um and the PLL stands mostly in the spine's north
+half, 6 um in from the west edge. The ring is blocked for cells, and for
+signal routing on M1 to M6 but for slots in front of the PLL's pins. The read
+input, AHB-Lite, reset and test pins lie on the west edge below the PLL, the
+seed output pins on the east edge at the spine, and the memory fabric pins and
+``core_clk_out`` on the north edge above the lane 1/2 channel. The top routes
+signals on M1 to M7.
+
+8. Clock Trees
+==============
+
+The lane's tree is one tree of LVT BUFx12-class buffers from ``clk``, priced
+on M5 and bounded to 30 ps of skew. Its 182 clock gates are sinks of the trunk,
+and the builder balances the registers behind them against the ungated ones.
+The SRAM clock pins are taken off the root before the tree is built and each
+gets its own leaf buffer from an ungated branch afterwards, so that the SRAMs
+are clocked with the registers and not on a macro tree of their own. The
+constraints are read again after the tree, so that the port budgets count from
+its mean arrival.
+
+At the top, ``core_clk`` starts at ``u_pll/clk_out`` and reaches the top's core
+registers and the lanes' ``clk`` pins. The builder takes the lanes' insertion
+delay from their views and drives their pins early, so that the lanes'
+flip-flops are clocked within 36 to 73 ps of the mean of the top's registers
+(run top-route-1). ``core_clk_out`` leaves through one buffer from the leaf
+that clocks the memory port registers. ``fabric_clk`` and ``ref_clk`` have trees
+of their own from their ports, and in ``shift`` ``ref_clk`` reaches the core tree
+through the PLL's bypass arc.
+
+9. Power Grid
+=============
+
+The lane's grid has M1 and M2 rails, M5 straps at a 2.7 um pitch, which also
+cross the SRAMs to reach their M4 supply pins, and M6 straps at 5.4 um, which
+are the lane's power pins. The M5 pitch sets the lane's drop, which lies in
+the rails between two straps: at 5.4 um the VSS drop was 0.509%, over the
+lane's 0.5% share, and at 2.7 um it is 0.242% (run lane-route-2).
+
+The top's grid has rails and M5 straps in the spine, and a mesh of 1.6 um
+straps on M8 and M9 at 6.4 um, joined to the lanes' M6 pins through M7 straps
+and to the spine by via stacks. The cut pitches of the M6 to M7 and M8 to M9
+connections follow the kit's via spacing rules. The bump array feeds the mesh:
+``VDD`` and ``VSS`` bumps stand in a checkerboard at 36 um with 16 um pads, and
+the sign-off takes the points of the M9 straps under each pad as feed points.
+``VDD_PLL`` has its own bump over the PLL and its own M7 to M9 straps, which
+reach only the PLL's supply pin. The PLL shares ``VSS``.
+
+The static drop limit of 2% a rail is shared: 0.5% inside the lane and 1.5%
+at the top. The 256x64 SRAMs count 2.5 mW each, the smaller ones 1.5 mW, and
+the PLL 3.5 mW (5 mA at 0.7 V). Every figure that involves an SRAM rests on its
+typical-only view and is an estimate.
