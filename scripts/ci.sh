@@ -38,9 +38,9 @@ signoff_step() {
 # Reference model and committed cases
 step model            python3 model/test_model.py
 
-# Function at both levels: lock, design, bench, mutants
-signoff_step lane-function    signoff/smem_lane.toml    --only lock,design,bench,mutants -j 4
-signoff_step cluster-function signoff/smem_cluster.toml --only lock,design,bench,mutants -j 4
+# Function at both levels: lock, design, bench, coverage, mutants
+signoff_step lane-function    signoff/smem_lane.toml    --only lock,design,bench,coverage,mutants -j 4
+signoff_step cluster-function signoff/smem_cluster.toml --only lock,design,bench,coverage,mutants -j 4
 
 # Lane flow through global placement, its checks and equivalence
 step lane-flow        make --no-print-directory lane-ci
