@@ -131,6 +131,44 @@ modes  = ["func"]
 reason = "scan inputs stay still in functional mode and only shift with scan_en high"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+# The register map decodes ahb_haddr[11:2] and only HTRANS[1], which tells
+# NONSEQ and SEQ from IDLE and BUSY; burst type, protection and lock carry
+# nothing for a register slave (the interface specification, sections 2 and 6).
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ahb_haddr[0]",
+  "ahb_haddr[1]",
+  "ahb_haddr[12]",
+  "ahb_haddr[13]",
+  "ahb_haddr[14]",
+  "ahb_haddr[15]",
+  "ahb_haddr[16]",
+  "ahb_haddr[17]",
+  "ahb_haddr[18]",
+  "ahb_haddr[19]",
+  "ahb_haddr[20]",
+  "ahb_haddr[21]",
+  "ahb_haddr[22]",
+  "ahb_haddr[23]",
+  "ahb_haddr[24]",
+  "ahb_haddr[25]",
+  "ahb_haddr[26]",
+  "ahb_haddr[27]",
+  "ahb_haddr[28]",
+  "ahb_haddr[29]",
+  "ahb_haddr[30]",
+  "ahb_haddr[31]",
+  "ahb_hburst",
+  "ahb_hprot",
+  "ahb_hmastlock",
+  "ahb_htrans[0]",
+]
+reason = "AHB-Lite signals that a register slave with word access does not decode"
+
+# -----------------------------------------------------------------------------
 # Mutants
 # -----------------------------------------------------------------------------
 # The lane partition is hardened and signed off at its own level, whose bench
