@@ -8,7 +8,7 @@ Runs
 Every layout run that decided something is listed below, with its record.
 Setup and hold figures are at the slow and fast corners with the locked
 uncertainty and 5% derate (10% on the SRAMs). Slacks in ps. Placement runs
-time ideal clocks. Areas are of standard cells and taps, without SRAMs.
+time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks of routed runs are the sign-off's, on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +57,69 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs.
      - not routed
      - 4,803.6 (with taps)
      - 24,386
+   * - `lane-route-1 <smem_lane/lane-route-1.rst>`_
+     - smem_lane
+     - f8df8ac
+     - routed, whole sign-off
+     - +32.3
+     - 0
+     - +12.7 (fast)
+     - 0
+     - 0
+     - 5,099.9
+     - 25,854
+   * - `lane-route-2 <smem_lane/lane-route-2.rst>`_
+     - smem_lane
+     - f8df8ac
+     - SIGNOFF PASS
+     - +28.1
+     - 0
+     - +9.8 (fast)
+     - 0
+     - 0
+     - 5,085.6
+     - 25,630
+   * - `top-place-1 <smem_cluster/top-place-1.rst>`_
+     - smem_cluster
+     - cad9a97
+     - global placement
+     - +53.0
+     - 0
+     - -8.0 (fast, ideal clocks)
+     - 4
+     - not routed
+     - not read
+     - 22,059
+   * - `top-route-1 <smem_cluster/top-route-1.rst>`_
+     - smem_cluster
+     - cad9a97
+     - routed, GDS, timing groups
+     - +65.6
+     - 0
+     - +9.3 (fast)
+     - 0
+     - 0 router; deck partial (top-decks-1)
+     - not read
+     - 24,142
+   * - `lane-route-3 <smem_lane/lane-route-3.rst>`_
+     - smem_lane, with the handover
+     - 3fd3414
+     - routed, whole sign-off: all but mutants and record pass
+     - +52.0
+     - 0
+     - +10.1 (fast)
+     - 0
+     - 0
+     - 5,093.0
+     - not read
+   * - `top-route-2 <smem_cluster/top-route-2.rst>`_
+     - smem_cluster
+     - 3fd3414
+     - routed, GDS, timing and layout groups
+     - +51.7
+     - 0
+     - +10.5
+     - 0
+     - 0 router; deck not run
+     - 3,483.9 (with taps)
+     - 24,427
