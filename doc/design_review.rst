@@ -9,8 +9,9 @@ The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. A second review of the plan
 followed with six more cases. Every finding that held is listed below with the
 fix that the specification now carries and the test or run that covers it. The
-last column gives the result of the testbench runs at commit ce48e0b
-(``make sim``) and of the layout runs named in the runs table.
+last column gives the result of the testbench runs at commit 3fd3414
+(``make sim``), of the protocol models (``make model``) and of the layout
+runs named in the runs table.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ last column gives the result of the testbench runs at commit ce48e0b
      - Four requests a line, slot ``{entry, beat}``; valid cleared at the first
        request, tag set after the fourth beat; one fill per index in flight.
      - Cluster and lane runs ``alias``; message model
-     - Pass: cluster and lane ``alias``; message model not run
+     - Pass: cluster and lane ``alias``; message model (``make model``)
    * - R2
      - A reference fill written in the cycle in which a step reads the bank
        gives that step another line's word.
@@ -38,7 +39,7 @@ last column gives the result of the testbench runs at commit ce48e0b
      - Reference fills wait in a buffer and are written when their bubble is in
        S3; sample fills with the S1 bubble.
      - Pipeline model; lane run ``fill_offsets``
-     - Pass: lane ``fill_offsets``; pipeline model not run
+     - Pass: lane ``fill_offsets``, every latency 1 to 8 for both fill kinds; pipeline model
    * - R3
      - A compare with all 32 bases equal has no outcome, so the search repeats
        one step or loses the match.
@@ -92,35 +93,35 @@ last column gives the result of the testbench runs at commit ce48e0b
      - PLL 6 um in from the west edge in the spine's north half; pins in a band
        below it; spine at least 52 um.
      - Floorplan check in CI; top global route
-     - Pass at placement with a stand-in lane abstract; not routed
+     - Pass: floorplan check and routed top (run top-route-2)
    * - R10
      - A lane sized from the synthesized netlist lands near 59% after scan,
        hold buffers and the clock tree.
      - High
      - Size the lane and its context count from a trial placement.
      - Utilization check on the placed lane
-     - 53.9% after the trial clock tree (run lane-place-1)
+     - 54.7% in the routed lane (run lane-route-2)
    * - R11
      - Stage S2 holds the line tag select and compare after the sample read,
        about 945 ps at SS.
      - Medium
      - The line tag lookup and compare move to S3.
      - Slow-corner timing of the placed lane through S2 and S3
-     - Placed lane +68 ps at SS; none of the ten worst paths runs through S2 (run lane-place-1); not routed
+     - Routed lane +52.0 ps at SS in the sign-off (run lane-route-3)
    * - R12
      - An SRAM turned by 90 degrees loses its supply, because M5 straps run
        parallel to its M4 stripes.
      - Medium
      - No SRAM is turned by 90 degrees.
      - Floorplan check in CI; grid check of the lane
-     - Pass: floorplan check of the placed lane; grid check not run
+     - Pass: floorplan check; the sign-off grid check of the lane
    * - S1
      - The memory port runs on core_clk, which never leaves the cluster, so the
        fabric samples at an unknown phase.
      - High
      - Forwarded clock ``core_clk_out`` at the port registers' latency.
      - Top timing with the forwarded clock
-     - Port and constraints added; not timed
+     - Pass: forwarded clock timed in the top sign-off groups (run top-route-2)
    * - S2
      - Sample valid bits live in the SRAM and are never cleared, so random or
        stale words hit after power-up or a new index.
@@ -129,15 +130,16 @@ last column gives the result of the testbench runs at commit ce48e0b
        and on enable while idle.
      - Cluster run ``reindex``; lane run ``enable_clear``; gate-level runs from
        random SRAM contents
-     - Pass: cluster ``reindex``, lane ``enable_clear``; gate-level runs not run
+     - Pass: cluster ``reindex``, lane ``enable_clear``, and the lane sign-off gate-level runs from random starts
    * - S3
      - Two contexts whose samples and lines share indices evict each other for
        ever while requests keep moving.
      - High
      - One waiting context holds a protection of its indices until its step
-       retires.
+       retires, and hands it to a refused context, which the pipeline model
+       showed to be needed against starvation.
      - Pipeline model with and without the protection; run ``alias``
-     - Pass: ``alias``; no run fails with the protection removed, so it is not shown to be needed
+     - Pass: lane ``evict``, which livelocks with the protection removed; pipeline model, which also led to the handover
    * - S4
      - A cluster reset clears the outstanding count, so an old response fills
        a new miss with the same tag.
