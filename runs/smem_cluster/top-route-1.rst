@@ -125,3 +125,10 @@ groups of the sign-off were not run on this layout; see the sign-off record
 that follows, if any. Timing at the top is by the lanes' Liberty views, not
 flat across both levels. The lane views were rewritten by the lane's flow
 during this work, so a later top run with newer views can differ by a few ps.
+
+A later trial with repair margins of 15 ps (setup) and 20 ps (hold) passed
+slack at every corner but failed slew (341 ps against 320 ps) on long
+unbuffered wires from the lanes' constant record bits to the result
+collection. Forming the record's zero fields at the top removes those wires.
+That RTL change was tried but is not committed, since its layout had no
+sign-off timing run; the next top run takes it up.
