@@ -226,3 +226,22 @@ ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
 
 include $(PROJECT_DIR)/scripts/own/own.mk
+
+# =============================================================================
+# Sign-off of both levels
+# =============================================================================
+# Builds the lane to GDS with its hand-off views from the final database, then
+# the top, runs the sign-off command whole on each level and the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory lane-final || status=1; \
+	$(MAKE) --no-print-directory lane-views LANE_VIEWS_SOURCE=6_final || status=1; \
+	$(MAKE) --no-print-directory cluster-final || status=1; \
+	signoff run signoff/smem_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_lane || status=1; \
+	signoff run signoff/smem_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_cluster || status=1; \
+	$(MAKE) --no-print-directory own || status=1; \
+	exit $$status
