@@ -80,8 +80,7 @@ foreach inst [$block getInsts] {
   set name   [$master getName]
   set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   switch -regexp -- $name {
-    {^fakeram}  { set kind macro }
-    {^(FILLER|DECAP)} { continue }
+    {^(FILLER|DECAP)} { set kind fill }
     {^TAPCELL}  { set kind tap }
     {^SDF}      { set kind "scan flip-flop" }
     {^DFF}      { set kind "flip-flop" }
@@ -94,13 +93,16 @@ foreach inst [$block getInsts] {
     }
     default     { set kind logic }
   }
+  if {[$master isBlock]} {
+    set kind macro
+  }
   dict incr kinds $kind
   if {$kind eq "macro"} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
+  } elseif {$kind ne "fill"} {
     set cell_area [expr {$cell_area + $area}]
   }
-  if {$kind ni {macro tap} && [regexp {_(R|L|SL)$} $name -> voltage]} {
+  if {$kind ni {macro tap fill} && [regexp {_(R|L|SL)$} $name -> voltage]} {
     dict incr voltages [dict get {R RVT L LVT SL SLVT} $voltage]
   }
 }
@@ -111,15 +113,20 @@ dict for {kind count} $kinds {
   puts [format "  %-16s %7d" $kind $count]
   incr total $count
 }
-set placed [expr {$total - [dict get $kinds macro] - ([dict exists $kinds tap] ? [dict get $kinds tap] : 0)}]
-puts [format "  %-16s %7d (%d without taps and macros)" total $total $placed]
+set placed $total
+foreach kind {macro tap fill} {
+  if {[dict exists $kinds $kind]} {
+    set placed [expr {$placed - [dict get $kinds $kind]}]
+  }
+}
+puts [format "  %-16s %7d (%d without taps, fill and macros)" total $total $placed]
 
-puts "\nthreshold voltages (cells without taps and macros)"
+puts "\nthreshold voltages (cells without taps, fill and macros)"
 dict for {voltage count} $voltages {
   puts [format "  %-5s %7d  %5.1f%%" $voltage $count [expr {100.0 * $count / $placed}]]
 }
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts [format "\narea: cells and taps %.1f um2, SRAMs %.1f um2, core %.1f um2, utilization %.1f%%" \
+puts [format "\narea: cells and taps %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%" \
         $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -124,7 +124,7 @@ CLUSTER_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_*.lef \
 # Slack at both corners, cells by kind and threshold voltage, and area of a
 # saved stage: make cluster-stage STAGE=4_cts
 cluster-stage: $(CLUSTER_DIR)/$(STAGE).odb
-	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/report_stage.tcl RUN_LOG_NAME_STEM=$(STAGE)_summary \
+	$(CLUSTER_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=$(STAGE)_summary \
 	  REPORT_STAGE=$(STAGE) REPORT_SDC=$(STAGE).sdc
 	sed -n '/^stage /,$$p' $(CLUSTER_DIR)/logs/$(STAGE)_summary.log | tee $(CLUSTER_DIR)/reports/$(STAGE)_summary.txt
 
