@@ -59,7 +59,8 @@
    "+test=reset",
    "+test=enable_clear",
    "+test=backpressure",
-   "+test=starvation"
+   "+test=starvation",
+   "+test=throughput"
   ]
  },
  "spec": "doc/specification.rst",
