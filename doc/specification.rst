@@ -168,7 +168,9 @@ A step is one pass of one context through the search pipeline that updates the
 context. A pass that finds a cache miss is a bubble and is not a step; its
 replay is. The lane counts retired steps in ``status_steps``. With six or more
 active contexts and every access hitting the caches, a lane retires one step
-every core cycle.
+every core cycle, except in the pipeline slots that start a read and in those
+that end a search or a read (a seed written in the same pass, a reseed, or a
+result queue that is full).
 
 3. Lane Partition
 =================
@@ -241,7 +243,9 @@ the words that its next step needs are valid. When the next step needs words
 beyond the held ones, or a new search starts elsewhere, the window moves and
 the missing words are read from the read buffer. The read buffer's single port
 serves these refills ahead of dispatch writes, and ``dispatch_ready`` falls
-meanwhile.
+meanwhile. A context reads its third word ahead, while the two words of its
+current step are in use, so that a window move within a read does not stall
+it.
 
 3.4 Caches
 ----------
@@ -287,7 +291,9 @@ line, slots ``{entry, 0..3}``. A step that misses two lines requests the first,
 and its replay finds the second. The rules are listed below.
 
 * Only one fill per sample index and one per line index is in flight. A miss
-  whose index is busy sends nothing, and its context replays later.
+  whose index is busy sends nothing, and its context replays later. The index
+  is judged busy at the cache lookup, so a fill that ends between a pass's
+  lookup and its miss decision makes the pass send nothing and replay.
 * A miss that finds no free entry sends nothing and replays later. A context
   whose miss sends nothing stays ready. Each entry has one owner, the context
   whose miss took it.
