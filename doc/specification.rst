@@ -483,10 +483,14 @@ lane's 0.5% share, and at 2.7 um it is 0.242% (run lane-route-2).
 
 The top's grid has rails and M5 straps in the spine, and a mesh of 1.6 um
 straps on M8 and M9 at 6.4 um, joined to the lanes' M6 pins through M7 straps
-and to the spine by via stacks. The cut pitches of the M6 to M7 and M8 to M9
-connections follow the kit's via spacing rules. The bump array feeds the mesh:
-``VDD`` and ``VSS`` bumps stand in a checkerboard at 36 um with 16 um pads, and
-the sign-off takes the points of the M9 straps under each pad as feed points.
+and to the spine by via stacks. Over the lanes, VDD and VSS M7 straps of
+0.544 um alternate every 2.7 um. At twice that pitch the lanes' narrow M6 pins
+carried half of the drop at the lanes. The cut pitches of the M6 to M7 and M8
+to M9 connections follow the kit's via spacing rules. The bump array feeds the
+mesh: ``VDD`` and ``VSS`` bumps stand in a checkerboard at 36 um with 16 um
+pads. A pad joins each M9 strap of its net that it covers along the whole
+16 um, so the sign-off takes a row of feed points one strap width apart along
+each such strap.
 ``VDD_PLL`` has its own bump over the PLL and its own M7 to M9 straps, which
 reach only the PLL's supply pin. The PLL shares ``VSS``.
 

@@ -4,6 +4,9 @@
 include = ["signoff/smem_cluster.limits.toml", "flow/smem_cluster/bumps.toml"]
 design  = "designs/smem_cluster.json"
 
+# The die checks 360 DRC windows, and a whole run takes hours
+patience = 4
+
 [files]
 synth = "build/smem_cluster/synth/smem_cluster.v"
 def   = "build/smem_cluster/final/smem_cluster.def"

@@ -4,7 +4,8 @@
 # The bumps stand on a square grid, VDD and VSS alternating like a chessboard,
 # so that each rail's bumps are about 50 um apart. The grid is aligned on the
 # PLL's supply band, and the bump there is VDD_PLL's own. Each bump feeds the
-# M9 straps of its net that its pad covers, at the pad's centre line.
+# M9 straps of its net that its pad covers, over the whole length under the
+# pad, as a row of feed points one strap width apart.
 
 set pitch 36.0
 set pad   16.0
@@ -79,8 +80,15 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
           $sy1 <= $y - $pad / 2 || $sy0 >= $y + $pad / 2} {
         continue
       }
-      set point_y [expr {min(max($y, $sy0), $sy1)}]
-      lappend points [format {["M9", %.3f, %.3f]} [expr {($sx0 + $sx1) / 2}] $point_y]
+      set width [expr {$sx1 - $sx0}]
+      set overlap_y0 [expr {max($y - $pad / 2, $sy0)}]
+      set overlap_y1 [expr {min($y + $pad / 2, $sy1)}]
+      set count [expr {max(1, int(floor(($overlap_y1 - $overlap_y0) / $width + 1e-6)))}]
+      set step  [expr {($overlap_y1 - $overlap_y0) / $count}]
+      for {set index 0} {$index < $count} {incr index} {
+        set point_y [expr {$overlap_y0 + ($index + 0.5) * $step}]
+        lappend points [format {["M9", %.3f, %.3f]} [expr {($sx0 + $sx1) / 2}] $point_y]
+      }
     }
     if {![llength $points]} {
       lappend bare [format "%s at %.1f %.1f" $net $x $y]

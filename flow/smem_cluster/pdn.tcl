@@ -48,9 +48,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 # Lanes
 # -----------------------------------------------------------------------------
-# M7 straps join the lanes' M6 supply pins to the M8 mesh.
+# M7 straps join the lanes' M6 supply pins to the M8 mesh. VDD and VSS
+# alternate every 2.7 um, because a lane's current reaches them along its
+# 0.288 um M6 pins, whose own drop at a 10.8 um pitch was 6 mV of the 12 mV at
+# the lanes. The drop analysis draws each lane's current at the middle of its
+# pins, so the lane's centre line lies midway between a VDD and a VSS strap.
 define_pdn_grid -name lanes -macro -cells smem_lane -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe  -grid lanes -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe  -grid lanes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 3.618
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 
