@@ -35,6 +35,10 @@ Search step latency                     6 core cycles, issue to updated bounds
 Cells as placed                         25,000 a lane, 15,000 at the top
 ======================================  ==========================================
 
+The RTL of both levels is frozen at commit 3fd3414, the last RTL change (the
+protection handover of section 3.5). A later RTL change needs a reason from a
+report, a review or a failing test, and is listed here with it.
+
 2. Function
 ===========
 
