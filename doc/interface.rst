@@ -151,25 +151,30 @@ is ``{lane[2:0], slot[4:0]}``. Every request is answered by exactly one
 response carrying the same tag and the 16 bytes at that address. Responses may
 return in any order and after any delay.
 
-============  ========  ================================================
-Field         Bits      Meaning
-============  ========  ================================================
-address       [39:0]    Byte address, bits [3:0] always 0
-tag           [47:40]   Lane and miss slot
-data          [127:0]   Response beat, byte ``a`` of the beat in bits ``[8a+7:8a]``
-tag           [135:128] Response tag, as sent
-============  ========  ================================================
+============  =========  ============================================================
+Field         Bits       Meaning
+============  =========  ============================================================
+address       [39:0]     Byte address, bits [3:0] always 0
+tag           [47:40]    Lane and miss slot
+data          [127:0]    Response beat, byte ``a`` of the beat in bits ``[8a+7:8a]``
+tag           [135:128]  Response tag, as sent
+============  =========  ============================================================
 
 No two requests that are outstanding at the same time carry the same tag.
 
 5.2 Response Acceptance
 -----------------------
 
-``mem_rsp_ready`` is high whenever ``por_rst_n`` has been released, in the
-core domain's resets too, so the response channel never backs up into the
-fabric. The cluster counts outstanding requests. The count is cleared by
-``por_rst_n`` alone. A response that arrives while the core domain is in reset
-or draining (section 7.3) is accepted and discarded.
+``mem_rsp_ready`` rises once ``por_rst_n`` and ``fabric_rst_n`` have been
+released and the PLL has locked for the first time (or been set to bypass). It
+rises at most 11 ``ref_clk`` cycles and 2 core cycles after the later of the
+two releases, or at most 4 ``ref_clk`` cycles and 2 core cycles after the PLL
+first asserts lock, whichever is later. It then stays high until ``por_rst_n``
+is asserted again, through cluster resets, core resets and PLL changes, so the
+response channel never backs up into the fabric. The cluster counts outstanding
+requests. The count is cleared by ``por_rst_n`` alone. A response that arrives
+while the core domain is in reset or draining (section 7.3) is accepted and
+discarded.
 
 5.3 Memory Image
 ----------------
@@ -255,7 +260,9 @@ Offset  Name             Type  Reset        Fields
 0x05C   STEP_COUNT7      RO    0            Steps retired by lane 7 at the last snapshot
 ======  ===============  ====  ===========  ==================================================
 
-Unused bits read 0. CONTEXT_LIMIT values of 0 or above 12 are taken as 12.
+Unused bits read 0. CONTEXT_LIMIT keeps bits [3:0] of a write and reads them
+back as written. The copy sent to the core takes the values 0 and 13 to 15 as
+12, so a read does not show the limit in use.
 STATUS.lane_idle bit ``i`` is high when lane ``i`` holds no read and no search.
 STATUS.core_ready is high when the core domain is out of reset, has drained
 outstanding responses and holds the latest configuration.
@@ -299,6 +306,18 @@ the PLL. From a write to PLL_CTRL that changes any field until the PLL locks
 again with the new setting (or is in bypass), the core domain is held in reset
 (section 7). A write to PLL_CTRL is accepted in any state.
 
+PLL_CTRL reads back the last value written, and a write that changes no field
+has no effect. A write while an earlier change is still crossing to the
+``ref_clk`` registers, or while the PLL relocks, is taken at once. When the
+earlier handshake has completed, the latest value written is sent, so a value
+overwritten before it was sent never reaches the PLL, and the core domain
+stays in reset until the PLL has locked with the last setting. STATUS.pll_lock
+is the PLL's lock output synchronized to ``fabric_clk`` and can still read 1
+for several ``ref_clk`` cycles after a write. STATUS.core_ready shows the end
+of a change. A STATUS read in the transfer right after the write can still
+return 1, and later reads return 0 until the core domain runs on the new
+setting and holds its configuration again.
+
 7. Resets
 =========
 
@@ -329,15 +348,18 @@ hold acts as a core reset alone.
 A reset of the core domain, alone or as part of the cluster reset, flushes both
 sides of the read input and seed output FIFOs. The outcome is given below.
 
-=====================================================  =================================
+=====================================================  =======================================================
 Item                                                   Outcome
-=====================================================  =================================
+=====================================================  =======================================================
 Read whose header was accepted before the reset        Dropped; no end record is sent
 Seed records already taken on ``seed_out``             Stay valid
 Seed and end records not yet taken on ``seed_out``     Dropped
 Beats of a cut-off read arriving after the reset       Discarded up to the next header
-AHB registers other than CTRL state                    Kept on a core reset alone
-=====================================================  =================================
+CTRL.lane_enable and every other register but STATUS   Kept on a core reset alone
+Core copy of CTRL.lane_enable and type C registers     Cleared, so every lane is disabled, then sent again
+                                                       (section 6.3)
+STATUS.cfg_pending and STATUS.core_ready               1 and 0 until the copy has been applied
+=====================================================  =======================================================
 
 After a core reset alone, the first beat accepted on ``read_in`` is taken as a
 header only if the fabric side counted it as one. The fabric side keeps its
@@ -360,8 +382,8 @@ the core reset, so no response from before the reset reaches a lane. Then the co
 
 While the logic behind a port is in reset the port accepts no transfer and
 offers none: ``read_in_ready``, ``seed_out_valid``, ``mem_req_valid`` and
-``ahb_hreadyout`` are low. ``mem_rsp_ready`` is low only during
-``por_rst_n``.
+``ahb_hreadyout`` are low. ``mem_rsp_ready`` is low only from the assertion
+of ``por_rst_n`` until it rises as given in section 5.2.
 
 8. Test
 =======
@@ -442,3 +464,13 @@ exactly one earlier miss request of the same lane, by its slot, in any order,
 one beat a cycle at most. The lane accepts every fill beat. ``result_data`` is
 a record as in section 4.1 with the lane field 0. ``status_steps`` and
 ``status_idle`` are registered and may lag the events by a few cycles.
+
+``rst_n`` must be low at one rising edge of ``clk`` at least. It is registered
+once inside, and one cycle of the internal reset clears every control
+flip-flop, so a longer reset has the same outcome. The lane then clears its
+caches before it takes a header (specification 3.4). In the cluster each
+lane's ``rst_n`` comes from a register of its own that follows the core
+domain's reset one cycle later. That reset leaves its synchronizer on the
+second core clock edge after its release and then waits one more cycle for
+the drain check (section 7.3), so a lane sees ``rst_n`` low for at least three
+core cycles while the clock runs.

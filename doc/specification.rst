@@ -257,15 +257,15 @@ it.
 The lane holds five single-port SRAMs, each behind its own wrapper, listed
 below.
 
-==================  ==================  =================================  ============
-Memory              Macro               Organization                       Size (um)
-==================  ==================  =================================  ============
-Read buffer         fakeram7_128x64     16 slots of 8 words                16.72 x 21.60
-Sample cache        fakeram_256x64      direct-mapped by ``mid[7:0]``      16.72 x 42.00
+==================  ==================  ==================================  ============
+Memory              Macro               Organization                        Size (um)
+==================  ==================  ==================================  ============
+Read buffer         fakeram7_128x64     16 slots of 8 words                 16.72 x 21.60
+Sample cache        fakeram_256x64      direct-mapped by ``mid[7:0]``       16.72 x 42.00
 Prefix-table cache  fakeram7_256x32     same index, filled with the sample  8.36 x 42.00
-Reference, even     fakeram_256x64      even 32-base words                 16.72 x 42.00
-Reference, odd      fakeram_256x64      odd 32-base words                  16.72 x 42.00
-==================  ==================  =================================  ============
+Reference, even     fakeram_256x64      even 32-base words                  16.72 x 42.00
+Reference, odd      fakeram_256x64      odd 32-base words                   16.72 x 42.00
+==================  ==================  ==================================  ============
 
 A sample cache word holds ``{valid, 15'b0, tag[15:0], position[31:0]}``, with
 tag ``mid[23:8]``. A prefix-table word holds ``{lcp_hi, lcp_lo}``. One tag
@@ -299,8 +299,10 @@ and its replay finds the second. The rules are listed below.
   is judged busy at the cache lookup, so a fill that ends between a pass's
   lookup and its miss decision makes the pass send nothing and replay.
 * A miss that finds no free entry sends nothing and replays later. A context
-  whose miss sends nothing stays ready. Each entry has one owner, the context
-  whose miss took it.
+  whose index is busy waits for that index's fill. One that finds no free
+  entry or meets the protection waits for the next fill to complete. Only a
+  pass that replays because a fill completed since its lookup stays ready.
+  Each entry has one owner, the context whose miss took it.
 * A line's valid bit is cleared when its entry is taken, before its first
   request is sent, and the tag is set and the owner woken only after all four
   beats are written.
@@ -319,6 +321,14 @@ and its replay finds the second. The rules are listed below.
   The handover keeps one context from taking the protection again and again
   while another waits, and the entry claim keeps the holder from waiting for
   an entry behind the other contexts.
+
+The protection bounds the wait of a refused context in holders and fills, not
+in cycles. A refused context takes the protection after at most ``N - 1``
+holders, where ``N`` is the number of active contexts. A holder's step needs at
+most three fills of its own (its sample and its two lines), and each may first
+wait for one fill of the same index that was already in flight and for the next
+entry to be freed. The time that a fill takes rests on the memory fabric's
+response time, and the lane sets no limit on it in cycles.
 
 A fill and a lookup of the same SRAM are kept apart by a bubble from the issue
 stage. Sample and prefix-table fills are written in the cycle in which their
