@@ -1,6 +1,6 @@
-========================================
+=========================================
 SMEM Seeding Cluster: Design Review Table
-========================================
+=========================================
 
 1. Findings
 ===========
@@ -164,3 +164,45 @@ runs named in the runs table.
        and holds ``read_in_ready`` low until it is applied.
      - Cluster runs ``core_reset`` and ``pll_change`` without reprogramming
      - Pass: both runs
+
+2. Open Weaknesses
+==================
+
+The weaknesses below were found after RTL freeze, by reading the RTL or from
+mutants that no test can catch. None was shown by a failing run, so the RTL
+was not changed for them. Each is listed with its effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Item
+     - Case
+     - Effect and standing
+   * - W1
+     - ``por_rst_n`` asserted in mid-traffic while the memory fabric keeps
+       its outstanding requests. The outstanding count is cleared and then
+       decremented by each late response with no floor.
+     - The count wraps, the drain never ends and the core domain stays in
+       reset. The integration guide allows ``por_rst_n`` only at power-up,
+       with the fabric idle or in reset (section 4), and the RTL does not
+       guard against other use. Found by reading the RTL; no run covers it.
+   * - W2
+     - The fill unit sends the requests of its entries lowest entry first.
+       Lower entries that other contexts keep refilling can hold back the
+       entry of the protection's holder.
+     - The holder's wait is bounded only while the lower entries drain. Found
+       by reading the RTL; no run has shown it, and the pipeline model does
+       not model request order.
+   * - W3
+     - A fill that completes between a pass's lookup and its miss decision
+       makes the pass replay at once. A steady stream of other contexts'
+       fills can postpone the holder's miss each time.
+     - As W2, a liveness hazard under adverse fill timing. Found by reading
+       the RTL; no run has shown it.
+   * - W4
+     - The sample stage's decided-step flags, the line-miss term of the
+       reference stage's compare and the cache clear after reset (which the
+       clear on enable always repeats) can have no effect at the ports.
+     - Lane mutants 11, 17, 18 and 108 survive. Their traces equal the
+       design's at every port in all eleven lane runs. No proof settled them.
