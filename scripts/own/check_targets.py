@@ -27,6 +27,7 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.open = 0
         self.pending = []
 
     def item(self, name, passed, detail, key=None, source=None):
@@ -40,8 +41,8 @@ class Report:
 
     def miss(self, name, detail, key, source):
         """A figure off its plan that does not fail the script."""
-        print(f"PASS  {name:<26} {detail}; a miss of the plan, pending as {key}")
-        self.passed += 1
+        print(f"OPEN  {name:<26} {detail}; a miss of the plan, pending as {key}")
+        self.open += 1
         self.pending.append(f"{key:<30} {detail} ({source})")
 
 
@@ -688,7 +689,7 @@ def main():
         print("pending rows for signoff/pending:")
         for row in report.pending:
             print(f"  {row}")
-    print(f"{report.passed} passed, {report.failed} failed")
+    print(f"{report.passed} passed, {report.failed} failed, {report.open} open")
     return 1 if report.failed else 0
 
 
