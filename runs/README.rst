@@ -123,3 +123,36 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0 router; deck not run
      - 3,483.9 (with taps)
      - 24,427
+   * - `lane-signoff-1 <smem_lane/lane-signoff-1.rst>`_
+     - smem_lane, rebuilt clean
+     - f3ca266
+     - routed, whole sign-off: SIGNOFF PASS
+     - +52.0
+     - 0
+     - +10.1 (fast)
+     - 0
+     - 0
+     - 5,093.0
+     - 25,630
+   * - `top-signoff-1 <smem_cluster/top-signoff-1.rst>`_
+     - smem_cluster, first whole run
+     - 2619b21
+     - routed, whole sign-off: drop over its share
+     - +51.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,483.9 (with taps)
+     - 24,427
+   * - `top-signoff-1 <smem_cluster/top-signoff-1.rst>`_
+     - smem_cluster, M7 at 2.7 um, pads fed along straps
+     - 343dbbe
+     - routed, whole sign-off: SIGNOFF PASS
+     - +26.3
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 3,492.9 (with taps)
+     - 24,301

@@ -11,49 +11,53 @@ of the PLL, which is integrated as a black box.
 
 ![Routed cluster](runs/smem_cluster/routed.png)
 
-The routed cluster (run top-route-1): two rows of four lanes, the spine
+The routed cluster (run top-signoff-1): two rows of four lanes, the spine
 between them with the PLL at its west end, and the memory fabric channel
 between lanes 1 and 2 reaching the north edge.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). The design is **not
-signed off**. The lane's last whole sign-off passes every check but the mutant
-bar (25 of 30, open) and the record, which was renewed; the top has had no
-whole sign-off run, and its DRC deck was run on a part of the die only.
+figures, each with the run that made it (runs/README.rst). Both levels are
+signed off: the lane (SIGNOFF PASS, run lane-signoff-1, commit f3ca266) and the
+top (SIGNOFF PASS, run top-signoff-1, commit 343dbbe), whose level check read
+the lane's run. One own target is missed: the top's cells as placed against
+the plan (open in `signoff/pending`).
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +52.0 ps setup, +10.1 ps hold, sign-off, both modes | lane-route-3 |
-| Core clock, top | 850 MHz at SS | +51.7 ps setup, +10.5 ps hold, sign-off, both modes, lanes by their views | top-route-2 |
-| Flat timing across levels | met | register paths met, worst hold +8 ps at FF, on the flow's netlists (trial) | `make own-flat` |
+| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +52.0 ps setup, +10.1 ps hold, sign-off, both modes | lane-signoff-1 |
+| Core clock, top | 850 MHz at SS | +26.3 ps setup, +13.5 ps hold, sign-off, both modes, lanes by their views | top-signoff-1 |
+| Flat timing across levels | met | register paths met in both modes: setup +51 ps, hold +12 ps at FF (view-based +26 and +14 ps) | `make own-flat`, top-signoff-1 |
 | Throughput | at least 0.95 steps a cycle, lowest lane | 0.9559 (cluster), 0.988 (lane) | `make sim`, commit 3fd3414 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
-| Lane cells as placed | 25,000 | 25,630 with 12 contexts (24,386 with 11 in a trial) | lane-route-2, lane-cts-11 |
-| Top cells as placed | 15,000 | 24,427, open: a third are scan flip-flops and their inverters, half repeaters on the broadcast buses | top-route-2 |
-| Lane utilization | 54% | 54.7% | lane-route-2 |
-| SLVT share | at most 28% of cells | 1.3% lane, 7.1% top | lane-route-2, top-route-2 |
+| Lane cells as placed | 25,000 | 25,779 with 12 contexts (24,386 with 11 in a trial) | `make own-targets`, lane-signoff-1, lane-cts-11 |
+| Top cells as placed | 15,000 | 24,301, open: a third are scan flip-flops and their inverters, half repeaters on the broadcast buses | top-signoff-1 |
+| Lane utilization | 54% | 54.7% | lane-signoff-1 |
+| SLVT share | at most 28% of cells | 3.6% lane, 8.6% top | `make own-targets`, lane-signoff-1, top-signoff-1 |
 | Plain channels | at most 12 um | 9.94 um | `make own-targets` |
-| PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | met on the layout of top-decks-1 | `make own-targets` |
-| Static IR drop, lane | at most 0.5% a rail | 0.242% VSS, 0.222% VDD | lane-route-2 |
-| Static IR drop, top and sum | 1.5% top, 2% in all | about 0.95% in all from a partial top run (estimate); no whole top run | `make own-targets` |
-| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-route-2 |
-| Mutants | 26 of 30 and 14 of 20 | lane 25 of 30 (open), top 26 of 30 and 18 of 20 | `make ci` |
+| PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | met: no cell and no foreign net below M7 in the ring, VDD_PLL on the PLL only | `make own-targets` |
+| Static IR drop, lane | at most 0.5% a rail | 0.219% VSS, 0.222% VDD | lane-signoff-1 |
+| Static IR drop, top | at most 1.5% a rail | 0.940% VDD, 0.928% VSS, 0.294% VDD_PLL | top-signoff-1 |
+| Static IR drop, both levels | at most 2% a rail | 1.162% VDD, 1.147% VSS, 0.294% VDD_PLL | `make own-targets` |
+| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-1 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20, top 26 of 30 and 18 of 20 | lane-signoff-1, top-signoff-1 |
 | Coverage | 90% lines and branches | 100% lines, 99.6% and 99.8% branches | `make ci` |
-| Sign-off | SIGNOFF PASS at both levels | lane open (mutants); top not run whole | signoff/pending |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS, top PASS | lane-signoff-1, top-signoff-1 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
 
 ## Status
 
+The RTL is frozen at commit 3fd3414 (the design specification, section 1).
 Closed: the specification and interface, the reference model and its cases,
-the protocol models, the RTL of both levels, both testbenches, the lane's
-flow to GDS and views, the top's flow to GDS with the lanes merged, and the
-project's own checks. Open items stand in `signoff/pending` with their
-figures: the lane's mutant bar, the top's cell count, the IR sum and the flat
-timing, which need a whole top sign-off run. RTL freeze is not declared yet.
+the protocol models, the RTL of both levels, both testbenches, both levels to
+GDS with the lane's views and the lanes merged into the top, the whole
+sign-off of both levels and the project's own checks. Open items stand in
+`signoff/pending` with their figures: the top's cell count against the plan's
+15,000. Weaknesses found after freeze, none shown by a failing run, are listed
+in the design review table's section 2.
 
 ## Build and test
 
@@ -69,6 +73,7 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 | `make lane-final`, `make lane-views` | Lane to GDS and its LEF and Liberty views |
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
 | `make own` | The project's own checks: four-state, scan shift, targets, flat timing |
+| `make signoff` | Both levels to GDS, the whole sign-off of each, then the own checks (about 80 minutes on 8 threads) |
 | `make model` | The protocol models, outside CI |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
 
