@@ -188,7 +188,7 @@ lane-views: $(LANE_DIR)/$(LANE_VIEWS_SOURCE).odb
 	@rm -f $(LANE_VIEWS_DIR)/smem_lane.lef $(LANE_VIEWS_DIR)/smem_lane_*.lib
 	@for corner in ss ff tt; do \
 	  echo "lane views: $$corner corner from $(LANE_VIEWS_SOURCE)"; \
-	  $(LANE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/smem_lane/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEWS_SOURCE) VIEWS_DIR=$(LANE_VIEWS_DIR) \
 	    VIEW_SDC=$(PROJECT_DIR)/constraints/smem_lane_func.sdc > /dev/null || exit 1; \
 	  test -s $(LANE_VIEWS_DIR)/smem_lane_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
@@ -245,3 +245,29 @@ signoff:
 	signoff run signoff/smem_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_cluster || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	exit $$status
+
+# =============================================================================
+# Hand-off views of the cluster
+# =============================================================================
+# GDS with the lanes merged, LEF, Liberty a corner, the routed netlists and
+# parasitics of both levels, the constraints of each mode and the PLL's views.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-views LANE_VIEWS_SOURCE=6_final
+	$(MAKE) --no-print-directory cluster-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/smem_cluster $(HANDOFF_DIR)/smem_lane $(HANDOFF_DIR)/clk_pll
+	cp $(CLUSTER_DIR)/final/smem_cluster.gds $(CLUSTER_DIR)/views/smem_cluster.lef \
+	   $(CLUSTER_DIR)/views/smem_cluster_*.lib $(PROJECT_DIR)/constraints/smem_cluster_*.sdc \
+	   $(HANDOFF_DIR)/smem_cluster
+	cp $(CLUSTER_DIR)/6_final.v $(HANDOFF_DIR)/smem_cluster/smem_cluster.v
+	cp $(CLUSTER_DIR)/6_final.spef $(HANDOFF_DIR)/smem_cluster/smem_cluster.spef
+	cp $(LANE_DIR)/6_final.v $(HANDOFF_DIR)/smem_lane/smem_lane.v
+	cp $(LANE_DIR)/6_final.spef $(HANDOFF_DIR)/smem_lane/smem_lane.spef
+	cp $(LANE_DIR)/views/smem_lane.lef $(LANE_DIR)/views/smem_lane_*.lib $(HANDOFF_DIR)/smem_lane
+	cp $(PROJECT_DIR)/views/clk_pll/clk_pll.lef $(PROJECT_DIR)/views/clk_pll/clk_pll_*.lib \
+	   $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(HANDOFF_DIR)/clk_pll
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -49,7 +49,11 @@ if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
 # -----------------------------------------------------------------------------
 # Port drive and load
 # -----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The cluster's timing views are written without the driving cell, which the
+# model would otherwise add to every arc; the chip's own cells drive the pins.
+if {![info exists ::env(CLUSTER_VIEW_CONSTRAINTS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -7,7 +7,8 @@ SMEM Seeding Cluster: Integration Notes
 
 The cluster is delivered as a hardened block with the views listed below. The
 chip holds four copies. Each view is built by the project's Makefile from the
-repository alone, and none is kept in the repository.
+repository alone (``make handoff`` gathers them in ``build/handoff`` with
+their checksums), and none is kept in the repository.
 
 =====================  ==============================================================
 View                   Contents
@@ -16,8 +17,9 @@ GDS                    The cluster with the eight lanes merged, streamed with th
                        platform's layer map
 LEF abstract           Outline, signal pins, M9 supply pins, obstructions up to M9
 Liberty                Slow, typical and fast corners, each written in a session of
-                       its own
-Netlist                The routed netlist of the top, with the lanes as instances
+                       its own from the functional SDC without its driving cells
+Netlist                The routed netlists of the top, with the lanes as instances,
+                       and of the lane
 SPEF                   Parasitics of the top and of the lane, for flat timing
 SDC                    One file per mode (``func``, ``shift``)
 PLL views              LEF, Liberty at three corners and the behavioural model

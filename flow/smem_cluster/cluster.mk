@@ -29,7 +29,7 @@ CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_
 CLUSTER_SETTINGS   := $(CLUSTER_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/flow_steps.mk
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-report cluster-check \
-        cluster-cts cluster-route cluster-final cluster-stage cluster-image cluster-bumps cluster-ci cluster-clean
+        cluster-cts cluster-route cluster-final cluster-views cluster-stage cluster-image cluster-bumps cluster-ci cluster-clean
 
 # -----------------------------------------------------------------------------
 # Synthesis, with the lanes and the PLL as black boxes
@@ -107,6 +107,27 @@ $(CLUSTER_DIR)/final/smem_cluster.gds: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_LANE
 	mkdir -p $(CLUSTER_DIR)/final
 	cp $(CLUSTER_DIR)/6_final.def $(CLUSTER_DIR)/final/smem_cluster.def
 	cp $(CLUSTER_DIR)/6_final.gds $@
+
+# -----------------------------------------------------------------------------
+# Abstract for the chip: LEF and one Liberty view a corner
+# -----------------------------------------------------------------------------
+# Each corner's view is written in a session of its own, with the lanes' and
+# the PLL's views of the same corner.
+CLUSTER_VIEWS_DIR := $(CLUSTER_DIR)/views
+
+cluster-views: $(CLUSTER_DIR)/final/smem_cluster.gds
+	@rm -f $(CLUSTER_VIEWS_DIR)/smem_cluster.lef $(CLUSTER_VIEWS_DIR)/smem_cluster_*.lib
+	@for corner in ss ff tt; do \
+	  echo "cluster views: $$corner corner from 6_final"; \
+	  $(CLUSTER_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(CLUSTER_VIEWS_DIR) \
+	    VIEW_SDC=$(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
+	    VIEW_MACRO_LIBS="$(PROJECT_DIR)/views/clk_pll/clk_pll_$$corner.lib $(dir $(LANE_LEF))smem_lane_$$corner.lib" \
+	    > /dev/null || exit 1; \
+	  test -s $(CLUSTER_VIEWS_DIR)/smem_cluster_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
+	done
+	test -s $(CLUSTER_VIEWS_DIR)/smem_cluster.lef
+	@grep -h "^Error\|\[ERROR" $(CLUSTER_DIR)/logs/views_*.log && exit 1 || true
 
 # Picture of the top at a stage, drawn by openroad from the DEF:
 # make cluster-image STAGE=3_place

@@ -1,21 +1,26 @@
 # -----------------------------------------------------------------------------
-# views.tcl : lane abstract, one corner's Liberty or the LEF
+# views.tcl : block abstract, one corner's Liberty or the LEF
 # -----------------------------------------------------------------------------
 # Run once for each corner, in a session of its own: with several corners
 # loaded, every model takes the slow corner's clock-to-output, which hides hold
 # at the top. VIEW_CORNER names the corner (ss, tt, ff) and VIEW_SOURCE the
 # saved stage. The constraints are read without their driving cells, since the
-# model would otherwise count the clock port's driver into every arc.
+# model would otherwise count the clock port's driver into every arc. Each
+# block's SDC leaves them out when NAME_VIEW_CONSTRAINTS is set, NAME being the
+# design's name without its smem_ prefix (LANE, CLUSTER).
 
 set corner $::env(VIEW_CORNER)
 set source $::env(VIEW_SOURCE)
 set views  $::env(VIEWS_DIR)
+set name   $::env(DESIGN_NAME)
 
 # -----------------------------------------------------------------------------
 # Libraries of the corner, then the database
 # -----------------------------------------------------------------------------
+# VIEW_MACRO_LIBS gives the corner's views of macros that have corners.
 set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
-foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+set macro_libs [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS) : $::env(ADDITIONAL_LIBS)}]
+foreach lib [concat $::env($libraries) $macro_libs] {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$source.odb
@@ -27,7 +32,7 @@ set stage [scan $source %d]
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
-set ::env(LANE_VIEW_CONSTRAINTS) 1
+set ::env([string toupper [string map {smem_ {}} $name]]_VIEW_CONSTRAINTS) 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -49,9 +54,9 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # -----------------------------------------------------------------------------
 file mkdir $views
-write_timing_model -library_name smem_lane_$corner $views/smem_lane_$corner.lib
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
 if {$corner eq "tt"} {
-  write_abstract_lef -bloat_occupied_layers $views/smem_lane.lef
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
 
 report_checks -path_delay min_max -format end -group_path_count 3
