@@ -48,6 +48,11 @@ Its closing lines are below.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS smem_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+A clean checkout of commit 40e7a0f then rebuilt both levels and ran both whole
+sign-offs and the own checks with ``make signoff SIGNOFF_JOBS=10`` in 42
+minutes. Both verdicts were SIGNOFF PASS, the record checks passed, and every
+figure above came out the same.
+
 The figures of the two layouts are listed below.
 
 ===================================  ===================  ===================

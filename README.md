@@ -74,7 +74,7 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
 | `make own` | The project's own checks: four-state, scan shift, targets, flat timing |
 | `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` |
-| `make signoff` | Both levels to GDS, the whole sign-off of each, then the own checks (about 80 minutes on 8 threads) |
+| `make signoff` | Both levels to GDS, the whole sign-off of each, then the own checks (42 minutes from a clean checkout with `SIGNOFF_JOBS=10`, commit 40e7a0f) |
 | `make model` | The protocol models, outside CI |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
 
