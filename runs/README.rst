@@ -133,7 +133,7 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 0
      - 5,093.0
-     - 25,630
+     - 25,779
    * - `top-signoff-1 <smem_cluster/top-signoff-1.rst>`_
      - smem_cluster, first whole run
      - 2619b21

@@ -37,7 +37,8 @@ Verdict                        SIGNOFF OPEN         SIGNOFF PASS
 =============================  ===================  ===================
 
 The other figures did not move: setup +52.0 ps and hold +10.1 ps, 28.0 mW,
-static drop 0.219% VSS and 0.222% VDD, 25,630 cells as placed.
+static drop 0.219% VSS and 0.222% VDD. The final database holds 25,779 cells
+as placed, taps, fill and SRAMs aside (``make own-targets``).
 
 3. Diagnosis and Fix
 ====================
