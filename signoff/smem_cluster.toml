@@ -117,14 +117,6 @@ from   = ["fabric_rst_n", "core_rst_n", "por_rst_n",
           "u_reset_ctrl.u_ref_rst_sync.stage2"]
 reason = "resets are asserted asynchronously and released through the reset synchronizer of each domain; the PLL's lock, its bypass and a setting change hold the core domain in reset"
 
-# The lane ties the reserved fields of its seed record low, and its timing
-# model gives these output bits as constants with no clock.
-[[crossing]]
-scheme = "static"
-from   = ["u_lane*.result_data"]
-to     = ["u_result_collect.record_data"]
-reason = "reserved bits of the lanes' seed records, tied low inside the lane and constant in its timing model"
-
 # The lanes' scan inputs carry nothing while scan_en is low.
 [[crossing]]
 scheme = "static"

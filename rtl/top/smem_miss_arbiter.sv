@@ -19,6 +19,9 @@ module smem_miss_arbiter (
   output logic            outstanding_idle
 );
 
+  // Response-port quiet time after the power-on reset, in core cycles
+  localparam int QUIET_CYCLES = 512;
+
   logic [7:0]       capture_valid;
   logic [7:0]       capture_valid_next;
   logic [7:0][39:0] capture_addr;
@@ -42,7 +45,10 @@ module smem_miss_arbiter (
   logic [47:0]      hold_data;
 
   logic             request_sent;
+  logic             response_counted;
   logic [8:0]       outstanding;
+  logic [8:0]       quiet_count;
+  logic             quiet;
 
   // ---------------------------------------------------------------------------
   // Lane capture, one entry a lane
@@ -144,17 +150,33 @@ module smem_miss_arbiter (
   // ---------------------------------------------------------------------------
 
   // Only the power-on reset clears the count, because requests sent before a
-  // core reset are still answered after it.
+  // core reset are still answered after it. Responses to requests sent before
+  // the power-on reset arrive with the count at zero and leave it there.
+  assign response_counted = response_accepted & (request_sent | (outstanding != 9'd0));
+
   always_ff @(posedge clk) begin
     if (!por_rst_n) begin
       request_sent <= 1'b0;
       outstanding  <= 9'd0;
     end else begin
       request_sent <= mem_req_valid & mem_req_ready;
-      outstanding  <= outstanding + 9'(request_sent) - 9'(response_accepted);
+      outstanding  <= outstanding + 9'(request_sent) - 9'(response_counted);
     end
   end
 
-  assign outstanding_idle = (outstanding == 9'd0) & ~request_sent;
+  // Quiet time after the power-on reset. The count cannot tell which
+  // requests the fabric still holds, so no request leaves until the response
+  // port has been quiet for QUIET_CYCLES, longer than the fabric's latency.
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      quiet_count <= 9'd0;
+      quiet       <= 1'b0;
+    end else if (!quiet) begin
+      quiet_count <= response_accepted ? 9'd0 : quiet_count + 9'd1;
+      quiet       <= ~response_accepted & (quiet_count == 9'(QUIET_CYCLES - 1));
+    end
+  end
+
+  assign outstanding_idle = quiet & (outstanding == 9'd0) & ~request_sent;
 
 endmodule

@@ -97,10 +97,12 @@ module smem_result_collect (
     end
   end
 
-  // Lane field [98:96]
+  // Lane field [98:96]. The reserved fields are formed here as zeros and not
+  // taken from the lanes, to avoid long wires from their tied outputs.
   always_ff @(posedge clk) begin
     if (take) begin
-      record_data <= {selected[127:99], ready_lane, selected[95:0]};
+      record_data <= {selected[127:126], 27'd0, ready_lane, selected[95:64], 8'd0, selected[55:48],
+                      7'd0, selected[40:0]};
     end
   end
 
