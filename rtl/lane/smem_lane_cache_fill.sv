@@ -67,6 +67,14 @@ module smem_lane_cache_fill #(
   logic [1:0]         entry_received [ENTRIES];
 
   logic               changed;
+  logic               changed_any;
+  logic [ENTRIES-1:0] completing;
+  logic [2:0]         recent_valid;
+  logic [2:0]         recent_line;
+  logic [7:0]         recent_index [3];
+  logic [2:0]         recent_match;
+  logic               awaited_now;
+  logic               awaited_done;
   logic [ENTRIES-1:0] index_match;
   logic               index_busy;
   logic [2:0]         busy_entry;
@@ -86,6 +94,10 @@ module smem_lane_cache_fill #(
   logic [5:0]          holder_line_a;
   logic [5:0]          holder_line_b;
   logic                holder_pass;
+  logic                holder_waits;
+  logic                priority_valid;
+  logic [2:0]          priority_entry;
+  logic                priority_pending;
   logic                entry_kept;
   logic                keep_entry;
   logic                release_now;
@@ -122,7 +134,37 @@ module smem_lane_cache_fill #(
   // ---------------------------------------------------------------------------
   // A fill completed since the lookup may already hold the data, so such a
   // miss replays at once instead of waiting for a wake that has passed.
-  assign changed = (epoch != s4_epoch) | fill_event;
+  // The holder replays only for a fill of the index that it misses, or for
+  // the freed entry when none was free, so that other contexts' fills cannot
+  // postpone its miss again and again. The three completions before S4 are
+  // those that the epoch counts, as the pipeline never stalls.
+  assign changed_any = (epoch != s4_epoch) | fill_event;
+  assign completing  = complete ? (ENTRIES'(1) << fill_s2_entry) : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recent_valid <= 3'b000;
+    end else begin
+      recent_valid <= {recent_valid[1:0], complete};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_line     <= {recent_line[1:0], fill_s2_line};
+    recent_index[0] <= entry_number[fill_s2_entry][7:0];
+    recent_index[1] <= recent_index[0];
+    recent_index[2] <= recent_index[1];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_recent
+    assign recent_match[k] = recent_valid[k] & (recent_line[k] == s4_miss_line) &
+                             (s4_miss_line ? (recent_index[k][5:0] == s4_miss_number[5:0]) :
+                                             (recent_index[k] == s4_miss_number[7:0]));
+  end
+
+  assign awaited_now  = (|(index_match & completing)) | (fill_event & ~any_free);
+  assign awaited_done = awaited_now | (|recent_match);
+  assign changed      = holder_pass ? awaited_done : changed_any;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
     assign index_match[e] = entry_busy[e] & (entry_line[e] == s4_miss_line) &
@@ -162,8 +204,10 @@ module smem_lane_cache_fill #(
   assign room       = any_free & (~entry_kept | (s4_ctx == holder_ctx));
   assign keep_entry = s4_miss & ~index_busy & (~any_free | (changed & entry_kept));
 
+  // The holder allocates only with a free entry and its index idle, where
+  // awaited_now is low, so allocate leaves that term out of its path.
   assign proceed  = s4_miss & ~changed;
-  assign allocate = proceed & ~index_busy & ~blocked & room;
+  assign allocate = s4_miss & (holder_pass ? ~(|recent_match) : ~changed_any) & ~index_busy & ~blocked & room;
 
   assign wait_set = proceed ? s4_ctx : '0;
 
@@ -245,6 +289,25 @@ module smem_lane_cache_fill #(
     end
   end
 
+  // The entry that the holder waits for sends its requests first
+  assign holder_waits = (holder_pass | take) & proceed & (index_busy | allocate);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      priority_valid <= 1'b0;
+    end else if (holder_pass || take) begin
+      priority_valid <= holder_waits;
+    end else if (release_now || (complete && (fill_s2_entry == priority_entry))) begin
+      priority_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (holder_waits) begin
+      priority_entry <= wait_entry;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Miss entries
   // ---------------------------------------------------------------------------
@@ -300,12 +363,18 @@ module smem_lane_cache_fill #(
   // ---------------------------------------------------------------------------
   // Miss requests, one beat each
   // ---------------------------------------------------------------------------
+  assign priority_pending = priority_valid & request_pending[priority_entry];
+
+  // Lowest pending entry first, after the holder's
   always_comb begin
     request_entry = 3'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (request_pending[e]) begin
         request_entry = 3'(e);
       end
+    end
+    if (priority_pending) begin
+      request_entry = priority_entry;
     end
   end
 
