@@ -46,11 +46,13 @@ export FLOW_SDC_FILE                  = $(SDC_FILE)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The die is sized by the trial placement (make lane-cts), with scan, clock tree
-# and hold buffers in, for 54% of the core taken by cells, taps and SRAMs. Its
-# height holds the west SRAM column.
-export DIE_AREA                      = 0 0 128.736 116.64
-export CORE_AREA                     = 0.864 1.08 127.872 115.56
+# The area is sized by the trial placement (make lane-cts), with scan, clock
+# tree and hold buffers in, for 54% of the core taken by cells, taps and SRAMs.
+# The die is 21.33 um wider than tall, so that two rows of four lanes with the
+# spine between them make the cluster's 2:1 outline. Its core height of 409
+# rows holds the west SRAM column with 0.55 um to spare.
+export DIE_AREA                      = 0 0 133.920 112.590
+export CORE_AREA                     = 0.864 1.08 133.056 111.510
 
 export FOOTPRINT_TCL                  = $(LANE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL             = $(FLOW_COMMON_DIR)/scan_swap.tcl
