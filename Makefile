@@ -226,6 +226,8 @@ ci:
 	bash $(PROJECT_DIR)/scripts/ci.sh
 
 include $(PROJECT_DIR)/scripts/own/own.mk
+include $(PROJECT_DIR)/scripts/views/views.mk
+include $(PROJECT_DIR)/scripts/records/records.mk
 
 # =============================================================================
 # Sign-off of both levels
@@ -249,25 +251,51 @@ signoff:
 # =============================================================================
 # Hand-off views of the cluster
 # =============================================================================
-# GDS with the lanes merged, LEF, Liberty a corner, the routed netlists and
-# parasitics of both levels, the constraints of each mode and the PLL's views.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# The cluster's GDS with the lanes merged, LEF, Liberty a corner, routed
+# netlist, parasitics and constraints of each mode; the same views of the lane
+# as the cluster's sign-off used, with its netlist, parasitics and budgets;
+# and the PLL's views. HANDOFF_RUN names the run in the manifest.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_RUN ?= handoff-$(shell git -C $(PROJECT_DIR) rev-parse --short HEAD 2>/dev/null || echo unknown)
 
-.PHONY: handoff
+HANDOFF_FILES = \
+  smem_cluster/smem_cluster.gds=$(CLUSTER_DIR)/final/smem_cluster.gds \
+  smem_cluster/smem_cluster.lef=$(CLUSTER_DIR)/views/smem_cluster.lef \
+  smem_cluster/smem_cluster_ss.lib=$(CLUSTER_DIR)/views/smem_cluster_ss.lib \
+  smem_cluster/smem_cluster_tt.lib=$(CLUSTER_DIR)/views/smem_cluster_tt.lib \
+  smem_cluster/smem_cluster_ff.lib=$(CLUSTER_DIR)/views/smem_cluster_ff.lib \
+  smem_cluster/smem_cluster.v=$(CLUSTER_DIR)/6_final.v \
+  smem_cluster/smem_cluster.spef=$(CLUSTER_DIR)/6_final.spef \
+  smem_cluster/smem_cluster_func.sdc=$(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
+  smem_cluster/smem_cluster_shift.sdc=$(PROJECT_DIR)/constraints/smem_cluster_shift.sdc \
+  smem_lane/smem_lane.gds=$(LANE_DIR)/final/smem_lane.gds \
+  smem_lane/smem_lane.lef=$(LANE_DIR)/views/smem_lane.lef \
+  smem_lane/smem_lane_ss.lib=$(LANE_DIR)/views/smem_lane_ss.lib \
+  smem_lane/smem_lane_tt.lib=$(LANE_DIR)/views/smem_lane_tt.lib \
+  smem_lane/smem_lane_ff.lib=$(LANE_DIR)/views/smem_lane_ff.lib \
+  smem_lane/smem_lane.v=$(LANE_DIR)/6_final.v \
+  smem_lane/smem_lane.spef=$(LANE_DIR)/6_final.spef \
+  smem_lane/smem_lane_func.sdc=$(PROJECT_DIR)/constraints/smem_lane_func.sdc \
+  smem_lane/smem_lane_shift.sdc=$(PROJECT_DIR)/constraints/smem_lane_shift.sdc \
+  clk_pll/clk_pll.lef=$(PROJECT_DIR)/views/clk_pll/clk_pll.lef \
+  clk_pll/clk_pll_ss.lib=$(PROJECT_DIR)/views/clk_pll/clk_pll_ss.lib \
+  clk_pll/clk_pll_tt.lib=$(PROJECT_DIR)/views/clk_pll/clk_pll_tt.lib \
+  clk_pll/clk_pll_ff.lib=$(PROJECT_DIR)/views/clk_pll/clk_pll_ff.lib \
+  clk_pll/clk_pll_model.sv=$(PROJECT_DIR)/tb/models/clk_pll_model.sv
+
+.PHONY: handoff handoff-views handoff-gather
+
 handoff:
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-gather
+
+# The lane's views are written again from its final database, whatever stage
+# the last lane-views took them from.
+handoff-views:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory lane-views LANE_VIEWS_SOURCE=6_final
 	$(MAKE) --no-print-directory cluster-views
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/smem_cluster $(HANDOFF_DIR)/smem_lane $(HANDOFF_DIR)/clk_pll
-	cp $(CLUSTER_DIR)/final/smem_cluster.gds $(CLUSTER_DIR)/views/smem_cluster.lef \
-	   $(CLUSTER_DIR)/views/smem_cluster_*.lib $(PROJECT_DIR)/constraints/smem_cluster_*.sdc \
-	   $(HANDOFF_DIR)/smem_cluster
-	cp $(CLUSTER_DIR)/6_final.v $(HANDOFF_DIR)/smem_cluster/smem_cluster.v
-	cp $(CLUSTER_DIR)/6_final.spef $(HANDOFF_DIR)/smem_cluster/smem_cluster.spef
-	cp $(LANE_DIR)/6_final.v $(HANDOFF_DIR)/smem_lane/smem_lane.v
-	cp $(LANE_DIR)/6_final.spef $(HANDOFF_DIR)/smem_lane/smem_lane.spef
-	cp $(LANE_DIR)/views/smem_lane.lef $(LANE_DIR)/views/smem_lane_*.lib $(HANDOFF_DIR)/smem_lane
-	cp $(PROJECT_DIR)/views/clk_pll/clk_pll.lef $(PROJECT_DIR)/views/clk_pll/clk_pll_*.lib \
-	   $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(HANDOFF_DIR)/clk_pll
-	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+handoff-gather:
+	$(PYTHON) $(PROJECT_DIR)/scripts/views/handoff_set.py --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \
+	  --project $(PROJECT_DIR) $(HANDOFF_FILES)
