@@ -85,10 +85,13 @@ own-targets:
 # =============================================================================
 # The sign-off's whole runs leave each level's netlist and parasitics in
 # their out folders; a netlist or SPEF given on the command line replaces them.
+# The constraints must be those that the top's sign-off read.
+OWN_FLAT_CONSTRAINTS  ?= $(PROJECT_DIR)/constraints
 OWN_FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/smem_cluster/layout/final.v
 OWN_FLAT_LANE_NETLIST ?= $(SIGNOFF_OUT)/smem_lane/layout/final.v
 OWN_FLAT_TOP_SPEF     ?= $(SIGNOFF_OUT)/smem_cluster/parasitics/CORNER.spef
 OWN_FLAT_LANE_SPEF    ?= $(SIGNOFF_OUT)/smem_lane/parasitics/CORNER.spef
+OWN_FLAT_VIEW_TIMING  ?= $(SIGNOFF_OUT)/smem_cluster/timing
 
 own-flat:
 	@mkdir -p $(OWN_BUILD)/flat
@@ -96,14 +99,16 @@ own-flat:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+	    log=$(OWN_BUILD)/flat/$${mode}_$$corner.log; \
+	    start=$$(date +%s); \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(OWN_BUILD)/flat \
 	    FLAT_TOP_NETLIST=$(OWN_FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_FLAT_LANE_NETLIST) \
 	    FLAT_TOP_SPEF=$$(echo $(OWN_FLAT_TOP_SPEF) | sed "s/CORNER/$$tag/") \
 	    FLAT_LANE_SPEF=$$(echo $(OWN_FLAT_LANE_SPEF) | sed "s/CORNER/$$tag/") \
-	    FLAT_REPORT=$(OWN_CLUSTER_REPORT) FLOW_HOME=$(FLOW_HOME) \
-	      $(PNR_EXE) $(PNR_ARGS) $(OWN_DIR)/flat_timing.tcl > $(OWN_BUILD)/flat/$${mode}_$$corner.log 2>&1 \
-	      || status=1; \
-	    log=$(OWN_BUILD)/flat/$${mode}_$$corner.log; \
+	    FLAT_REPORT=$(OWN_CLUSTER_REPORT) FLAT_LANE_REPORT=$(OWN_LANE_REPORT) \
+	    FLAT_VIEW_TIMING=$(OWN_FLAT_VIEW_TIMING) FLAT_CONSTRAINTS=$(OWN_FLAT_CONSTRAINTS) FLOW_HOME=$(FLOW_HOME) \
+	      $(PNR_EXE) $(PNR_ARGS) $(OWN_DIR)/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    echo "$$mode at $$corner: $$(( $$(date +%s) - start )) s, $$log"; \
 	    grep -E '^(PASS|FAIL)  ' $$log || { echo "FAIL  flat $$mode $$corner  no result, see $$log"; status=1; }; \
 	    passed=$$((passed + $$(grep -c '^PASS  ' $$log))); \
 	    failed=$$((failed + $$(grep -c '^FAIL  ' $$log))); \
@@ -111,3 +116,20 @@ own-flat:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	exit $$status
+
+# =============================================================================
+# Lane port budgets from the sign-off and flat timing
+# =============================================================================
+# Reads the reports of the last own-flat and sign-off runs; name the run and
+# the commit that its layouts were built at.
+LANE_BUDGET_RUN    ?=
+LANE_BUDGET_COMMIT ?=
+
+.PHONY: lane-budgets
+lane-budgets:
+	@test -n "$(LANE_BUDGET_RUN)" -a -n "$(LANE_BUDGET_COMMIT)" || \
+	  { echo "FAIL  lane budgets  set LANE_BUDGET_RUN and LANE_BUDGET_COMMIT"; exit 1; }
+	$(PYTHON) $(OWN_DIR)/lane_budgets.py --constraints $(OWN_FLAT_CONSTRAINTS)/smem_lane_func.sdc \
+	  --pins $(PROJECT_DIR)/flow/smem_lane/pins.tcl --lane-timing $(SIGNOFF_OUT)/smem_lane/timing \
+	  --reports $(OWN_LANE_REPORT) $(OWN_CLUSTER_REPORT) --flat $(OWN_BUILD)/flat \
+	  --run "$(LANE_BUDGET_RUN)" --commit $(LANE_BUDGET_COMMIT) --out $(PROJECT_DIR)/doc/lane_budgets.rst
