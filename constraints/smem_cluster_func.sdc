@@ -14,10 +14,11 @@ create_clock -name core_clk -period 1176.5 [get_pins u_pll/clk_out]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
-# The memory fabric samples on core_clk_out, which is taken from the core tree
-# at the port registers. The mem_* budgets still count from the mean core_clk
-# arrival at the top's registers, because the port limits name them so.
+# The memory fabric samples requests and launches responses on core_clk_out
+# at its pin, one buffer and a wire after the port registers' leaf of the tree.
 create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports core_clk_out]
+set_clock_uncertainty -setup 35 [get_clocks core_clk_out]
+set_clock_uncertainty -hold  8  [get_clocks core_clk_out]
 
 # -----------------------------------------------------------------------------
 # Fabric clock
@@ -71,14 +72,21 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */clk_pll]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */clk_pll]
 
 # -----------------------------------------------------------------------------
-# Memory fabric ports, core_clk
+# Memory fabric ports, core_clk_out
+# -----------------------------------------------------------------------------
+# The delays count from core_clk_out at its pin, as the fabric sees it, so the
+# buffer and wire between the port registers' leaf and the pin come out of the
+# block's share of each path. core_clk_out clocks no register, so these are
+# plain clock references with no mean arrival to take.
+set_input_delay  -clock core_clk_out -max 765 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
+set_input_delay  -clock core_clk_out -min 0   [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
+set_output_delay -clock core_clk_out -max 765 [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
+set_output_delay -clock core_clk_out -min 0   [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
+
+# -----------------------------------------------------------------------------
+# Forwarded clock, core_clk
 # -----------------------------------------------------------------------------
 set core_side [at_mean_arrival core_clk]
-
-set_input_delay  {*}$core_side -max 765 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
-set_input_delay  {*}$core_side -min 0   [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
-set_output_delay {*}$core_side -max 765 [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
-set_output_delay {*}$core_side -min 0   [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
 
 # The forwarded clock leaves at its own pin, with nothing outside to meet.
 set_output_delay {*}$core_side -max 0   [get_ports core_clk_out]
@@ -188,6 +196,12 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
 set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # Reference to core, the receiving synchronizer takes any arrival time
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+# The core domain's power-on synchronizer, on ref_clk, clears the memory port's
+# valid and ready directly, so the reference clock also reaches core_clk_out's
+# outputs. Bounded by the core period, as into the core registers.
+set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk_out]
+# Reference to the memory port, the clear is asserted with no relation to the core clock
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk_out]
 # Fabric to reference, bounded by the fabric period
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks ref_clk]
 # Fabric to reference, the receiving synchronizer takes any arrival time

@@ -25,10 +25,11 @@ create_generated_clock -name core_clk -source [get_ports ref_clk] -combinational
 set_clock_uncertainty -setup 75 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
-# The memory fabric samples on core_clk_out, which is taken from the core tree
-# at the port registers. The mem_* budgets still count from the mean core_clk
-# arrival at the top's registers, because the port limits name them so.
+# The memory fabric samples requests and launches responses on core_clk_out
+# at its pin, one buffer and a wire after the port registers' leaf of the tree.
 create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 [get_ports core_clk_out]
+set_clock_uncertainty -setup 75 [get_clocks core_clk_out]
+set_clock_uncertainty -hold  8  [get_clocks core_clk_out]
 
 # -----------------------------------------------------------------------------
 # Fabric clock
@@ -66,15 +67,19 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */clk_pll]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */clk_pll]
 
 # -----------------------------------------------------------------------------
-# Memory fabric ports, core_clk
+# Memory fabric ports, core_clk_out
 # -----------------------------------------------------------------------------
-# Every port takes half of its clock's period in shift.
-set core_side [at_mean_arrival core_clk]
+# Every port takes half of its clock's period in shift. The memory fabric
+# ports count from core_clk_out at its pin, as in the functional mode.
+set_input_delay  -clock core_clk_out -max 5000 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
+set_input_delay  -clock core_clk_out -min 0    [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
+set_output_delay -clock core_clk_out -max 5000 [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
+set_output_delay -clock core_clk_out -min 0    [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
 
-set_input_delay  {*}$core_side -max 5000 [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
-set_input_delay  {*}$core_side -min 0    [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data[*]}]
-set_output_delay {*}$core_side -max 5000 [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
-set_output_delay {*}$core_side -min 0    [get_ports {mem_req_valid mem_req_data[*] mem_rsp_ready}]
+# -----------------------------------------------------------------------------
+# Forwarded clock, core_clk
+# -----------------------------------------------------------------------------
+set core_side [at_mean_arrival core_clk]
 
 # The forwarded clock leaves at its own pin, with nothing outside to meet.
 set_output_delay {*}$core_side -max 5000 [get_ports core_clk_out]

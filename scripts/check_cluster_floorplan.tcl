@@ -7,7 +7,6 @@
 # Targets of the specification's floorplan
 set spine_min       52.0
 set channel_max     12.0
-set fabric_min      20.0
 set pll_inset       6.0
 set pll_ring        6.0
 set pll_size        {30.0 24.0}
@@ -47,8 +46,55 @@ proc contains {outer x y} {
   return [expr {$x >= $x0 - 1e-4 && $x <= $x1 + 1e-4 && $y >= $y0 - 1e-4 && $y <= $y1 + 1e-4}]
 }
 
+# Clear depth beside a lane side: the side is cut into 1 um slices, and each
+# slice is as deep as its nearest obstacle outwards. Returns the strip that is
+# clear along the whole side, the deepest run of slices as long as the window,
+# and that run's start along the side.
+proc clear_depth {lane face obstacles die window} {
+  lassign $lane x0 y0 x1 y1
+  lassign $die dx0 dy0 dx1 dy1
+  switch $face {
+    south { set lo $x0 ; set hi $x1 ; set limit [expr {$y0 - $dy0}] }
+    north { set lo $x0 ; set hi $x1 ; set limit [expr {$dy1 - $y1}] }
+    west  { set lo $y0 ; set hi $y1 ; set limit [expr {$x0 - $dx0}] }
+    east  { set lo $y0 ; set hi $y1 ; set limit [expr {$dx1 - $x1}] }
+  }
+  set count [expr {int(ceil($hi - $lo - 1e-6))}]
+  set depth [lrepeat $count $limit]
+  foreach box $obstacles {
+    lassign $box bx0 by0 bx1 by1
+    switch $face {
+      south { set a $bx0 ; set b $bx1 ; set d [expr {$y0 - $by1}] }
+      north { set a $bx0 ; set b $bx1 ; set d [expr {$by0 - $y1}] }
+      west  { set a $by0 ; set b $by1 ; set d [expr {$x0 - $bx1}] }
+      east  { set a $by0 ; set b $by1 ; set d [expr {$bx0 - $x1}] }
+    }
+    if {$d < -1e-4 || $b <= $lo + 1e-4 || $a >= $hi - 1e-4} {
+      continue
+    }
+    set d [expr {max($d, 0.0)}]
+    set last [expr {min($count - 1, int(ceil($b - $lo - 1e-6)) - 1)}]
+    for {set i [expr {max(0, int(floor($a - $lo)))}]} {$i <= $last} {incr i} {
+      if {$d < [lindex $depth $i]} {
+        lset depth $i $d
+      }
+    }
+  }
+  set span [expr {min($count, int(ceil($window - 1e-6)))}]
+  set deepest 0.0
+  set at 0.0
+  for {set i 0} {$i + $span <= $count} {incr i} {
+    set shallowest [tcl::mathfunc::min {*}[lrange $depth $i [expr {$i + $span - 1}]]]
+    if {$shallowest > $deepest} {
+      set deepest $shallowest
+      set at [expr {$i + 0.0}]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$depth] $deepest $at]
+}
+
 proc check {} {
-  global spine_min channel_max fabric_min pll_inset pll_ring pll_size west_band_max
+  global spine_min channel_max pll_inset pll_ring pll_size west_band_max
   global top_signal supply_layers tolerance
 
   read_db $::env(CHECK_ODB)
@@ -119,15 +165,21 @@ proc check {} {
   result [expr {$spine >= $spine_min}] spine \
     [format "%.3f um across the full width, at least %.1f" $spine $spine_min]
 
-  foreach {west east} {0 1 2 3 4 5 6 7} {
+  # Six channels between neighbouring lanes, all plain
+  set widths {}
+  foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
     set gap [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+    lappend widths $gap
     result [expr {$gap >= 0.0 && $gap <= $channel_max}] "channel $west/$east" \
       [format "%.3f um, at most %.1f" $gap $channel_max]
   }
-  set fabric_x0 [lindex [dict get $boxes 1] 2]
+  puts [format "INFO  %-26s %.3f to %.3f um" "channel widths" \
+    [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths]]
+
+  # The fabric band runs from lane 1's west edge to lane 2's, over lane 1 and
+  # the lane 1/2 channel.
+  set fabric_x0 [lindex [dict get $boxes 1] 0]
   set fabric_x1 [lindex [dict get $boxes 2] 0]
-  result [expr {$fabric_x1 - $fabric_x0 >= $fabric_min}] "channel 1/2" \
-    [format "%.3f um for the memory fabric wires, at least %.1f" [expr {$fabric_x1 - $fabric_x0}] $fabric_min]
 
   # ---------------------------------------------------------------------------
   # PLL
@@ -240,6 +292,43 @@ proc check {} {
   }
 
   # ---------------------------------------------------------------------------
+  # Gaps beside the lanes
+  # ---------------------------------------------------------------------------
+  # Each lane side that faces no neighbouring lane across a channel is measured
+  # in 1 um slices to the nearest cell, macro, PLL ring or die edge. The strip
+  # that is clear along the whole side is a gap that holds no cells, and is
+  # held to the channel limit. Shorter clear stretches are the spine's own
+  # free space at its low utilization, and the deepest one is only printed.
+  set obstacles [list $ring]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced] || $inst eq $pll ||
+        [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+        [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    lappend obstacles [box_um [$inst getBBox]]
+  }
+  set die [list $die_x0 $die_y0 $die_x1 $die_y1]
+  set sides {
+    0 {north south west} 1 {north south} 2 {north south} 3 {north south east}
+    4 {south north west} 5 {south north} 6 {south north} 7 {south north east}
+  }
+  set patch {0.0 "" 0.0}
+  dict for {index faces} $sides {
+    foreach face $faces {
+      lassign [clear_depth [dict get $boxes $index] $face $obstacles $die $channel_max] strip deepest at
+      result [expr {$strip <= $channel_max + 1e-4}] "gap lane $index $face" \
+        [format "%.3f um clear along the whole side, at most %.1f" $strip $channel_max]
+      if {$deepest > [lindex $patch 0]} {
+        set patch [list $deepest "lane $index $face" $at]
+      }
+    }
+  }
+  puts [format "INFO  %-26s %.3f um deep over %.0f um, beside %s at %.0f um along it" "deepest clear stretch" \
+    [lindex $patch 0] $channel_max [lindex $patch 1] [lindex $patch 2]]
+
+  # ---------------------------------------------------------------------------
   # Pins: sides, bands and layers
   # ---------------------------------------------------------------------------
   set sides [dict create]
@@ -327,7 +416,7 @@ proc check {} {
   result [expr {![llength $unmatched]}] "pins sorted" "[llength $unmatched] ports in no group [lrange $unmatched 0 4]"
 
   # ---------------------------------------------------------------------------
-  # Memory fabric port registers at the north end of the lane 1/2 channel
+  # Memory fabric port registers in the spine under the fabric band
   # ---------------------------------------------------------------------------
   set region_box ""
   foreach region [$block getRegions] {
@@ -348,7 +437,7 @@ proc check {} {
       incr count
       lassign [box_um [$inst getBBox]] ix0 iy0 ix1 iy1
       if {![contains $region_box $ix0 $iy0] || ![contains $region_box $ix1 $iy1] ||
-          $ix0 < $fabric_x0 || $ix1 > $fabric_x1} {
+          $ix0 < $fabric_x0 || $ix1 > $fabric_x1 || $iy0 < $south_top || $iy1 > $north_bottom} {
         lappend outside [$inst getName]
       }
     }
@@ -382,6 +471,51 @@ proc check {} {
     }
   }
   result [expr {![llength $mesh]}] "supply mesh" "VDD and VSS on [join $supply_layers { and }] [join $mesh {, }]"
+
+  # Every M7 strap over a lane lands on each of the lane's M6 pins of its net.
+  dict for {index inst} $lanes {
+    set lane_box [dict get $boxes $index]
+    set short {}
+    foreach net_name {VDD VSS} {
+      set pins 0
+      foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] eq "M6"} {
+            incr pins
+          }
+        }
+      }
+      set straps 0
+      set vias 0
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          lassign [box_um $box] bx0 by0 bx1 by1
+          set x [expr {($bx0 + $bx1) / 2}]
+          set y [expr {($by0 + $by1) / 2}]
+          if {![contains $lane_box $x $y]} {
+            continue
+          }
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M6"} {
+              incr vias
+            }
+          } elseif {[[$box getTechLayer] getName] eq "M7"} {
+            incr straps
+          }
+        }
+      }
+      if {!$straps || $vias < $straps * $pins} {
+        lappend short "$net_name $vias of [expr {$straps * $pins}]"
+      }
+      dict set landed $index $net_name "$straps straps, $vias vias"
+    }
+    result [expr {![llength $short]}] "lane $index supply vias" \
+      "M6 to M7: VDD [dict get $landed $index VDD], VSS [dict get $landed $index VSS] [join $short {, }]"
+  }
 
   set pll_net [$block findNet VDD_PLL]
   if {$pll_net eq "NULL"} {

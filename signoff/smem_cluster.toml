@@ -24,6 +24,18 @@ name = "shift"
 sdc  = ["constraints/smem_cluster_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Forwarded clock
+# -----------------------------------------------------------------------------
+# The memory fabric ports are timed against core_clk_out at its pin. It is the
+# core clock taken out of the block, so it has the core clock's period and
+# uncertainties in the functional mode.
+[[timing.clock]]
+name           = ["core_clk_out"]
+modes          = ["func"]
+period_ns      = 1.1765
+uncertainty_ns = [0.008, 0.035]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]
@@ -162,6 +174,17 @@ names  = [
   "ahb_htrans[0]",
 ]
 reason = "AHB-Lite signals that a register slave with word access does not decode"
+
+# -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+# A run of the same testbench beside the design description's ten: a power-on
+# reset alone in mid-traffic, with the memory fabric answering late.
+[[extra_bench]]
+top       = "cluster_tb"
+files     = ["tb/smem_tb_pkg.sv", "tb/cluster_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=por_reset"]
 
 # -----------------------------------------------------------------------------
 # Mutants

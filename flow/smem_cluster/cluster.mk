@@ -28,7 +28,7 @@ CLUSTER_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_
 
 CLUSTER_SETTINGS   := $(CLUSTER_CONFIG) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/flow_steps.mk
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-report cluster-check \
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-report cluster-check cluster-check-old \
         cluster-cts cluster-route cluster-final cluster-views cluster-stage cluster-image cluster-bumps cluster-ci cluster-clean
 
 # -----------------------------------------------------------------------------
@@ -76,7 +76,8 @@ cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 
 $(CLUSTER_STAMPS)/cts: $(CLUSTER_DIR)/3_place.odb FORCE
 	$(call input_stamp,$@,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_SDC) \
-	  $(CLUSTER_FLOW_DIR)/post_cts.tcl $(PROJECT_DIR)/flow/common/post_cts.tcl $(CLUSTER_SETTINGS))
+	  $(addprefix $(CLUSTER_FLOW_DIR)/,post_cts.tcl geometry.tcl fabric_inputs.tcl) \
+	  $(PROJECT_DIR)/flow/common/post_cts.tcl $(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_STAMPS)/cts
 	$(CLUSTER_FLOW) do-cts
@@ -88,7 +89,7 @@ cluster-route: $(CLUSTER_DIR)/5_route.odb
 
 $(CLUSTER_STAMPS)/route: $(CLUSTER_DIR)/4_cts.odb FORCE
 	$(call input_stamp,$@,$(CLUSTER_DIR)/4_cts.odb $(CLUSTER_DIR)/4_cts.sdc $(CLUSTER_FLOW_DIR)/fastroute.tcl \
-	  $(CLUSTER_FLOW_DIR)/global_route_final.tcl $(CLUSTER_SETTINGS))
+	  $(CLUSTER_FLOW_DIR)/global_route_final.tcl $(CLUSTER_FLOW_DIR)/fabric_inputs.tcl $(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_STAMPS)/route
 	$(CLUSTER_FLOW) do-route
@@ -149,15 +150,22 @@ cluster-stage: $(CLUSTER_DIR)/$(STAGE).odb
 	  REPORT_STAGE=$(STAGE) REPORT_SDC=$(STAGE).sdc
 	sed -n '/^stage /,$$p' $(CLUSTER_DIR)/logs/$(STAGE)_summary.log | tee $(CLUSTER_DIR)/reports/$(STAGE)_summary.txt
 
-# Timing at both corners and the routing demand of the placed top
-cluster-report: $(CLUSTER_DIR)/3_place.odb
-	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_slow \
-	  REPORT_CORNER=slow
-	$(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report_fast \
-	  REPORT_CORNER=fast
-	sed -n '/Final congestion report/,/Total wirelength/p' $(CLUSTER_DIR)/logs/3_report_slow.log \
-	  >> $(CLUSTER_DIR)/reports/3_report_slow.rpt
-	@cat $(CLUSTER_DIR)/reports/3_report_slow.rpt $(CLUSTER_DIR)/reports/3_report_fast.rpt
+# Timing, memory fabric ports and cells at each corner in a session of its
+# own, and the routing demand of the placed top:
+# make cluster-report [REPORT_STAGE=5_1_grt]
+REPORT_STAGE ?= 3_place
+
+cluster-report: $(CLUSTER_DIR)/$(REPORT_STAGE).odb
+	@for corner in slow fast; do \
+	  $(CLUSTER_FLOW) run RUN_SCRIPT=$(CLUSTER_FLOW_DIR)/report_corner.tcl \
+	    RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_$$corner REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner \
+	    > /dev/null || exit 1; \
+	done
+	@if [ $(REPORT_STAGE) = 3_place ]; then \
+	  sed -n '/Final congestion report/,/Total wirelength/p' $(CLUSTER_DIR)/logs/3_place_report_slow.log \
+	    >> $(CLUSTER_DIR)/reports/3_place_report_slow.rpt; \
+	fi
+	@cat $(CLUSTER_DIR)/reports/$(REPORT_STAGE)_report_slow.rpt $(CLUSTER_DIR)/reports/$(REPORT_STAGE)_report_fast.rpt
 
 # -----------------------------------------------------------------------------
 # Checks of the placed top
@@ -166,6 +174,37 @@ cluster-check: $(CLUSTER_DIR)/3_place.odb
 	$(CLUSTER_FLOW) do-check-design do-check-logs do-export-def CHECK_STAGE=3_place
 	$(CLUSTER_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_cluster_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=3_floorplan_check CHECK_ODB=$(CLUSTER_DIR)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# The floorplan check on a layout that must fail it
+# -----------------------------------------------------------------------------
+# The layout signed off at commit 0246305 had a 56 um channel between lanes 1
+# and 2 over the die's full height, which its own check did not measure. Its
+# placement is rebuilt from that commit with that commit's lane abstract, in a
+# folder of its own and with none of this build's settings in the environment,
+# and the check must fail on the channels 1/2 and 5/6.
+CLUSTER_OLD_COMMIT ?= 0246305
+CLUSTER_OLD_DIR    ?= $(BUILD_DIR)/old_layout
+CLUSTER_OLD_ODB    ?= $(CLUSTER_OLD_DIR)/build/smem_cluster/3_place.odb
+
+$(CLUSTER_OLD_DIR)/build/smem_cluster/3_place.odb:
+	rm -rf $(CLUSTER_OLD_DIR)
+	mkdir -p $(CLUSTER_OLD_DIR)
+	git -C $(PROJECT_DIR) archive $(CLUSTER_OLD_COMMIT) | tar -x -C $(CLUSTER_OLD_DIR)
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(CLUSTER_OLD_DIR) --no-print-directory lane-views
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) -C $(CLUSTER_OLD_DIR) --no-print-directory cluster-place
+
+cluster-check-old: $(CLUSTER_OLD_ODB)
+	@mkdir -p $(CLUSTER_DIR)/logs
+	@$(CLUSTER_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_cluster_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=old_floorplan_check CHECK_ODB=$(CLUSTER_OLD_ODB) > /dev/null 2>&1; \
+	  status=$$?; log=$(CLUSTER_DIR)/logs/old_floorplan_check.log; \
+	  grep -E "^FAIL|^Cluster floorplan" $$log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  channel 1/2 " $$log && grep -q "^FAIL  channel 5/6 " $$log; then \
+	    echo "Old layout: the floorplan check fails, as it must"; \
+	  else \
+	    echo "Old layout: the floorplan check did not fail on the channels 1/2 and 5/6"; exit 1; \
+	  fi
 
 # -----------------------------------------------------------------------------
 # Supply bumps as feed points for the sign-off's drop analysis

@@ -54,21 +54,25 @@ export FLOW_SDC_FILE    = $(SDC_FILE)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# A 2:1 outline from the lane's size: two rows of four lanes and a spine of
-# about CLUSTER_SPINE um. The spine holds the west pin band of about 16 um, the
-# PLL with its 6 um ring, and a 2 um gap from the ring to the north row.
-export CLUSTER_SPINE      = 60
-export CLUSTER_CHANNEL    = 10
-export CLUSTER_EDGE       = 2.16
-export CLUSTER_PLL_INSET  = 6
-export CLUSTER_PLL_RING   = 6
-export CLUSTER_PLL_GAP    = 2
-export CLUSTER_WEST_BAND  = 17
-export CLUSTER_PORT_DEPTH = 12
+# A 2:1 outline from the lane's size: four lane columns with six equal
+# channels of CLUSTER_CHANNEL um set the width, and the spine is what half of
+# it leaves between the rows. The spine holds the west pin band of 17 um, the
+# PLL with its 6 um ring, and a 2 um gap from the ring to the north row, so it
+# must be 57 um at least. The fabric band holds the memory fabric pins over
+# the east end of lane 1.
+export CLUSTER_CHANNEL     = 11.232
+export CLUSTER_EDGE        = 2.16
+export CLUSTER_SPINE_MIN   = 57
+export CLUSTER_PLL_INSET   = 6
+export CLUSTER_PLL_RING    = 6
+export CLUSTER_PLL_GAP     = 2
+export CLUSTER_WEST_BAND   = 17
+export CLUSTER_FABRIC_SPAN = 48
+export CLUSTER_PORT_DEPTH  = 12
 
 CLUSTER_OUTLINE         = python3 $(CLUSTER_FLOW_DIR)/outline.py \
-                            --lef $(LANE_LEF) --spine $(CLUSTER_SPINE) --channel $(CLUSTER_CHANNEL) \
-                            --edge $(CLUSTER_EDGE) --core-margin 1.08
+                            --lef $(LANE_LEF) --channel $(CLUSTER_CHANNEL) --edge $(CLUSTER_EDGE) \
+                            --core-margin 1.08 --min-spine $(CLUSTER_SPINE_MIN)
 export DIE_AREA        := $(shell $(CLUSTER_OUTLINE) die)
 export CORE_AREA       := $(shell $(CLUSTER_OUTLINE) core)
 
@@ -99,7 +103,7 @@ export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW_DIR)/set_rc.tcl
 # The top's own chains: 16 and 17 on the core clock, 18 on the fabric clock and
 # 19 on the reference clock. No chain ends on a synchronizer's first stage.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW_DIR)/scan_stitch.tcl
-export CLUSTER_SCAN_CHAINS    = u_pll/clk_out {16 17} fabric_clk 18 ref_clk 19
+export CLUSTER_SCAN_CHAINS = u_pll/clk_out {16 17} fabric_clk 18 ref_clk 19
 export SCAN_CHAIN_END_EXCLUDE = *stage1*
 
 # -----------------------------------------------------------------------------

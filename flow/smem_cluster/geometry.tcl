@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# geometry.tcl : lane rows, spine, channels and PLL ring in microns
+# geometry.tcl : lane rows, spine, channels, fabric band and PLL ring
 # -----------------------------------------------------------------------------
 # Shared by the macro, pin, region and check scripts, so that all of them place
 # things from one set of figures: the die, the lane and PLL masters and the
@@ -30,17 +30,13 @@ proc cluster_geometry {} {
   set edge    $::env(CLUSTER_EDGE)
   set channel $::env(CLUSTER_CHANNEL)
 
-  # Lane columns: plain channels between lanes 0/1 and 2/3, the rest of the
-  # width between lanes 1 and 2. Origins sit on the M3, M5 and site grids
-  # across and on whole rows up, so that mirrored and unmirrored copies keep
-  # their pins on the top's tracks.
+  # Lane columns at one pitch, so that all six channels between lanes are
+  # equal. Origins sit on the M3, M5 and site grids across and on whole rows
+  # up, so that mirrored and unmirrored copies keep their pins on the top's
+  # tracks.
   set columns {}
-  foreach x [list \
-      $edge \
-      [expr {$edge + $lane_w + $channel}] \
-      [expr {$die_w - $edge - 2 * $lane_w - $channel}] \
-      [expr {$die_w - $edge - $lane_w}]] {
-    lappend columns [snap_down $x 0.432]
+  for {set i 0} {$i < 4} {incr i} {
+    lappend columns [snap_down [expr {$edge + $i * ($lane_w + $channel)}] 0.432]
   }
   set north_y [snap_down [expr {$die_h - $edge - $lane_h}] 0.27]
   set south_y [snap_down $edge 0.27]
@@ -55,6 +51,11 @@ proc cluster_geometry {} {
   set pll_x [snap_down $::env(CLUSTER_PLL_INSET) 0.048]
   set pll_y [snap_down [expr {$spine_top - $::env(CLUSTER_PLL_GAP) - $ring - $pll_h}] 0.048]
 
+  # Centre of the first M7 supply strap over a lane from its west edge: the
+  # straps alternate VDD and VSS every 2.7 um, and the lane's centre line lies
+  # midway between two of them.
+  set strap_offset [expr {fmod($lane_w / 2 - 1.35, 2.7) + 2.7}]
+
   return [dict create \
     die_w        $die_w \
     die_h        $die_h \
@@ -65,8 +66,10 @@ proc cluster_geometry {} {
     south_y      $south_y \
     spine_bottom $spine_bottom \
     spine_top    $spine_top \
-    fabric_x0    [expr {[lindex $columns 1] + $lane_w}] \
-    fabric_x1    [lindex $columns 2] \
+    strap_offset $strap_offset \
+    channels     [lmap i {0 1 2} {expr {[lindex $columns [expr {$i + 1}]] - [lindex $columns $i] - $lane_w}}] \
+    fabric_x0    [expr {[lindex $columns 1] + $lane_w - $::env(CLUSTER_FABRIC_SPAN)}] \
+    fabric_x1    [expr {[lindex $columns 1] + $lane_w}] \
     pll_x        $pll_x \
     pll_y        $pll_y \
     pll_w        $pll_w \

@@ -40,8 +40,9 @@ dict for {index inst} $lanes {
   $inst setPlacementStatus FIRM
 }
 
-utl::info FLW 3 [format "spine %.3f to %.3f um, lane 1/2 channel %.3f to %.3f um" \
+utl::info FLW 3 [format "spine %.3f to %.3f um, channels %s um, fabric band %.3f to %.3f um" \
   [dict get $frame spine_bottom] [dict get $frame spine_top] \
+  [join [lmap gap [dict get $frame channels] {format %.3f $gap}] {, }] \
   [dict get $frame fabric_x0] [dict get $frame fabric_x1]]
 
 # -----------------------------------------------------------------------------
@@ -130,19 +131,17 @@ dict with frame {
 # -----------------------------------------------------------------------------
 # Memory fabric port registers
 # -----------------------------------------------------------------------------
-# The registers that meet the mem_* pins stand at the north end of the lane 1/2
-# channel, right under their pins, so that 411 ps are enough from the pins.
-# Their names follow the RTL of the miss arbiter and the fill return.
+# The registers that meet the mem_* pins stand at the spine's north edge under
+# the fabric band, where the pins' wires come down over lane 1 on M7. Their
+# names follow the RTL of the miss arbiter and the fill return.
 set port_pattern {^u_fill_return\.port_|^u_miss_arbiter\.(port_valid|skid_valid|skid_data|mem_req_data|request_sent)\M}
-set port_depth $::env(CLUSTER_PORT_DEPTH)
 
 set port_region [odb::dbRegion_create $block mem_port]
 $port_region setRegionType INCLUSIVE
 dict with frame {
-  set core [$block getCoreArea]
   odb::dbBox_create $port_region \
-    [to_dbu [expr {$fabric_x0 + 1.0}]] [expr {[$core yMax] - [to_dbu $port_depth]}] \
-    [to_dbu [expr {$fabric_x1 - 1.0}]] [$core yMax]
+    [to_dbu [expr {$fabric_x0 + 1.0}]] [to_dbu [expr {$spine_top - $::env(CLUSTER_PORT_DEPTH)}]] \
+    [to_dbu [expr {$fabric_x1 - 1.0}]] [to_dbu $spine_top]
 }
 set port_group [odb::dbGroup_create $port_region mem_port]
 set port_count 0
@@ -155,4 +154,4 @@ foreach inst [$block getInsts] {
 if {$port_count == 0} {
   utl::error FLW 8 "no memory fabric port registers match $port_pattern"
 }
-utl::info FLW 9 "$port_count memory fabric port registers at the north end of the lane 1/2 channel"
+utl::info FLW 9 "$port_count memory fabric port registers in the spine under the fabric band"

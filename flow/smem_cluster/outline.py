@@ -2,16 +2,19 @@
 # -----------------------------------------------------------------------------
 # outline.py : cluster die and core from the lane abstract
 # -----------------------------------------------------------------------------
-"""The height holds two lane rows, the spine and an edge margin on each side,
-rounded up to whole cell rows; the width is twice the height. What the lanes
-and the plain channels leave of the width goes to the lane 1/2 channel.
+"""Four lane columns with equal channels set the width, and the height is half
+of it. What the two lane rows and the edge margins leave of the height is the
+spine.
 """
 
 import argparse
 import re
 import sys
 
-ROW = 0.27
+# Lane origins stay on the M3, M5 and site grids across, so that mirrored and
+# unmirrored copies keep their pins on the top's tracks.
+COLUMN_GRID = 0.432
+CHANNEL_MAX = 12.0
 
 
 def lane_size(lef_path, macro):
@@ -28,27 +31,37 @@ def lane_size(lef_path, macro):
     return float(size.group(1)), float(size.group(2))
 
 
+def on_grid(value, grid):
+    steps = value / grid
+    return abs(steps - round(steps)) < 1e-6
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("area", choices=["die", "core", "report"])
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", default="smem_lane")
-    parser.add_argument("--spine", type=float, required=True)
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--edge", type=float, required=True)
     parser.add_argument("--core-margin", type=float, required=True)
-    parser.add_argument("--min-fabric-channel", type=float, default=20.0)
+    parser.add_argument("--min-spine", type=float, default=57.0)
     args = parser.parse_args()
 
     lane_w, lane_h = lane_size(args.lef, args.macro)
 
-    rows = -(-round((2 * lane_h + args.spine + 2 * args.edge) * 1000) // round(ROW * 1000))
-    height = round(rows * ROW, 3)
-    width = round(2 * height, 3)
-    fabric_channel = width - 4 * lane_w - 2 * args.channel - 2 * args.edge
-    if fabric_channel < args.min_fabric_channel:
-        sys.exit(f"outline.py: the lane 1/2 channel is {fabric_channel:.2f} um, "
-                 f"under {args.min_fabric_channel} um; raise the spine height")
+    if args.channel > CHANNEL_MAX:
+        sys.exit(f"outline.py: channels of {args.channel} um exceed {CHANNEL_MAX} um")
+    for name, value in (("channel", args.channel), ("edge", args.edge), ("lane width", lane_w)):
+        if not on_grid(value, COLUMN_GRID):
+            sys.exit(f"outline.py: the {name} of {value} um is no multiple of {COLUMN_GRID} um, "
+                     f"so the channels would come out unequal")
+
+    width = round(4 * lane_w + 3 * args.channel + 2 * args.edge, 3)
+    height = round(width / 2, 3)
+    spine = height - 2 * lane_h - 2 * args.edge
+    if spine < args.min_spine:
+        sys.exit(f"outline.py: the spine is {spine:.3f} um, under {args.min_spine} um; "
+                 f"widen the channels")
 
     margin = args.core_margin
     if args.area == "die":
@@ -56,9 +69,9 @@ def main():
     elif args.area == "core":
         print(f"{margin:.3f} {margin:.3f} {width - margin:.3f} {height - margin:.3f}")
     else:
-        print(f"lane {lane_w:.3f} x {lane_h:.3f} um, die {width:.3f} x {height:.3f} um, "
-              f"spine {height - 2 * lane_h - 2 * args.edge:.3f} um, "
-              f"lane 1/2 channel {fabric_channel:.3f} um")
+        print(f"lane {lane_w:.3f} x {lane_h:.3f} um, channels {args.channel:.3f} um, "
+              f"die {width:.3f} x {height:.3f} um ({width * height:.0f} um2), "
+              f"spine {spine:.3f} um before the north row is put on whole rows")
 
 
 if __name__ == "__main__":

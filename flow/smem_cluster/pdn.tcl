@@ -53,8 +53,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 0.288 um M6 pins, whose own drop at a 10.8 um pitch was 6 mV of the 12 mV at
 # the lanes. The drop analysis draws each lane's current at the middle of its
 # pins, so the lane's centre line lies midway between a VDD and a VSS strap.
+# The offset counts from the lane's west edge to the first strap's centre.
+source [file join [file dirname [info script]] geometry.tcl]
+set strap_offset [dict get [cluster_geometry] strap_offset]
+
 define_pdn_grid -name lanes -macro -cells smem_lane -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe  -grid lanes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 3.618
+add_pdn_stripe  -grid lanes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $strap_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 

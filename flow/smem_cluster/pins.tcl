@@ -31,11 +31,48 @@ set_io_pin_constraint -region [format "right:%.3f-%.3f" $east_bottom $east_top] 
   seed_out_valid seed_out_ready seed_out_data[*]
 }
 
-# North edge above the lane 1/2 channel: memory fabric and its forwarded clock
-set north_x0 [expr {[dict get $frame fabric_x0] + 2.0}]
-set north_x1 [expr {[dict get $frame fabric_x1] - 2.0}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" $north_x0 $north_x1] -pin_names {
-  mem_req_valid mem_req_ready mem_req_data[*]
-  mem_rsp_valid mem_rsp_ready mem_rsp_data[*]
-  core_clk_out
+# North edge above the east end of lane 1: memory fabric and its forwarded
+# clock. Each pin stands on an M7 track between the lane's 0.544 um supply
+# straps, with 0.1 um to spare and two tracks from the next pin, so that its
+# wire can run straight down over the lane to the port registers in the spine.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set pitch  0.064
+set offset 0.016
+set strap_clear [expr {0.544 / 2 + 0.1}]
+
+set lane_x0 [lindex [dict get $frame columns] 1]
+set tracks {}
+set track [expr {int(ceil(([dict get $frame fabric_x0] + 1.0 - $offset) / $pitch))}]
+while {[set x [expr {$offset + $track * $pitch}]] < [dict get $frame fabric_x1] - 1.0} {
+  set from_strap [expr {fmod(fmod($x - $lane_x0 - [dict get $frame strap_offset], 2.7) + 2.7, 2.7)}]
+  if {$from_strap > $strap_clear && $from_strap < 2.7 - $strap_clear} {
+    lappend tracks $x
+    incr track 2
+  } else {
+    incr track
+  }
 }
+
+set north_pins {}
+foreach pattern {core_clk_out mem_req_valid mem_req_ready mem_req_data[*]
+                 mem_rsp_valid mem_rsp_ready mem_rsp_data[*]} {
+  foreach port [lsort -dictionary [get_ports $pattern]] {
+    lappend north_pins [get_full_name $port]
+  }
+}
+if {[llength $north_pins] > [llength $tracks]} {
+  utl::error FLW 31 "[llength $north_pins] fabric pins for [llength $tracks] free M7 tracks"
+}
+
+# Spread evenly over the free tracks
+set step [expr {double([llength $tracks]) / [llength $north_pins]}]
+set y [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set index 0
+foreach name $north_pins {
+  set x [lindex $tracks [expr {int($index * $step)}]]
+  place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.032 0.2} -force_to_die_boundary
+  incr index
+}
+utl::info FLW 32 [format "%d fabric pins on %d free M7 tracks from %.3f to %.3f um" \
+  [llength $north_pins] [llength $tracks] [lindex $tracks 0] [lindex $tracks end]]

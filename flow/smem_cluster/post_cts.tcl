@@ -3,13 +3,21 @@
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
 
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # -----------------------------------------------------------------------------
 # Forwarded clock
 # -----------------------------------------------------------------------------
-# core_clk_out leaves from the tree's leaf at the memory fabric port registers,
-# through one buffer next to its pin, so that the fabric sees the clock at the
-# latency of the registers that launch and capture its data. The tree builder
-# left the port behind its port buffer on the root net.
+# core_clk_out leaves from the tree's leaf at the memory fabric port
+# registers, through one buffer in the spine below its pin, so that the fabric
+# sees the clock at the latency of the registers that launch and capture its
+# data, plus that buffer and a wire over lane 1 as long as the data's. The
+# tree builder left the port behind its port buffer on the root net.
+source [file join [file dirname [info script]] geometry.tcl]
+set frame [cluster_geometry]
+
 set port     [$block findBTerm core_clk_out]
 set port_net [$port getNet]
 set root     $port_net
@@ -52,10 +60,12 @@ $port connect $out_net
 set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] core_clk_out_buffer]
 [$driver findITerm A] connect $leaf
 [$driver findITerm Y] connect $out_net
-set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-set core_box [$block getCoreArea]
-$driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-  [expr {[$core_box yMax] - 3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set pin_box  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_x [expr {max([to_dbu [expr {[dict get $frame fabric_x0] + 1.0}]],
+                        min([to_dbu [expr {[dict get $frame fabric_x1] - 2.0}]],
+                            ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+$driver setLocation $buffer_x [expr {[to_dbu [dict get $frame spine_top]] - 3 * $row_height}]
 $driver setPlacementStatus PLACED
 global_connect
 utl::info FLW 962 "core_clk_out driven from $leaf_name, which clocks [dict get $leaves $leaf_name] port registers."
@@ -69,6 +79,18 @@ utl::info FLW 962 "core_clk_out driven from $leaf_name, which clocks [dict get $
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
+
+# -----------------------------------------------------------------------------
+# Memory fabric inputs
+# -----------------------------------------------------------------------------
+# core_clk_out reaches its pin after the port registers' leaf, so the inputs'
+# hold slack is large (68 ps at the fast corner after global routing). The
+# repair after global routing still counted them as short of its hold margin
+# and put one to four buffers on each of them, which took up to 100 ps of
+# setup at the slow corner. Their nets are held from repair until global
+# routing ends.
+source [file join [file dirname [info script]] fabric_inputs.tcl]
+utl::info FLW 963 "[hold_fabric_inputs 1] memory fabric input nets held from repair."
 
 # -----------------------------------------------------------------------------
 # Budgets on the built tree, setup and hold repair

@@ -3,12 +3,16 @@
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
 
-# Rows narrower than 2 um, as between lane 3 and the die's east edge, are
-# dropped, because no supply strap would reach them.
+# Rows narrower than the channels, as in the channels between lanes and
+# beside the die's edges, are dropped, so that the channels carry wires only.
+# With rows there, the placer put the memory fabric's port buffers halfway up
+# the lane 1/2 channel, and their wires crowded the die's edge above lane 1 on
+# their way to it.
+set row_min_width [expr {$::env(CLUSTER_CHANNEL) + 1.0}]
 cut_rows \
   -halo_width_x   $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y   $::env(MACRO_ROWS_HALO_Y) \
-  -row_min_width  2.0
+  -row_min_width  $row_min_width
 
 # Rows are cut back to the PLL's keep-out ring as well, which is wider than the
 # lanes' halo, so that no tap, endcap or filler lands in it.
@@ -59,4 +63,4 @@ tapcell \
   -endcap_master  $::env(TAP_CELL_NAME) \
   -halo_width_x   $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y   $::env(MACRO_ROWS_HALO_Y) \
-  -row_min_width  2.0
+  -row_min_width  $row_min_width
