@@ -15,16 +15,16 @@ smem_cluster,setup_slack_ns,0.026301
 smem_cluster,synth_cells,13455
 smem_cluster,timed_endpoints,22326
 smem_cluster,wire_length_um,831273
-smem_lane,bench_steps_per_cycle,0.988
-smem_lane,cell_area_um2,5085.64
-smem_lane,core_area_um2,14539.9
-smem_lane,die_area_um2,15015.8
+smem_lane,bench_steps_per_cycle,0.9872
+smem_lane,cell_area_um2,5121.3
+smem_lane,core_area_um2,13453
+smem_lane,die_area_um2,15078.1
 smem_lane,excepted_endpoints,0
 smem_lane,exceptions,4
-smem_lane,hold_slack_ns,0.01006
+smem_lane,hold_slack_ns,0.011454
 smem_lane,period_ns,1.1765
-smem_lane,power_mw,27.9882
-smem_lane,setup_slack_ns,0.052014
-smem_lane,synth_cells,21323
-smem_lane,timed_endpoints,35544
-smem_lane,wire_length_um,196920
+smem_lane,power_mw,28.1298
+smem_lane,setup_slack_ns,0.02865
+smem_lane,synth_cells,21667
+smem_lane,timed_endpoints,35736
+smem_lane,wire_length_um,199740

@@ -79,11 +79,11 @@ reason = "scan flip-flops and the top's four chains are added in the layout, aft
 # Power
 # -----------------------------------------------------------------------------
 # The bump list feeds VDD, VSS and VDD_PLL at the M9 straps under each bump.
-# Each lane draws what its own sign-off run measured in its workload (28.0 mW),
+# Each lane draws what its own sign-off run measured in its workload (28.13 mW, lane-signoff-2),
 # so that the top's drop counts the lanes' current through the top's grid.
 [power]
 mode = "func"
-macro_mw.smem_lane = 28.0
+macro_mw.smem_lane = 28.13
 
 # -----------------------------------------------------------------------------
 # Clock domain crossings and asynchronous inputs
