@@ -2,81 +2,352 @@
 SMEM Seeding Cluster: Integration Notes
 ==========================================
 
-1. Hand-off
-===========
+1. Design
+=========
 
-The cluster is delivered as a hardened block with the views listed below. The
-chip holds four copies. Each view is built by the project's Makefile from the
-repository alone (``make handoff`` gathers them in ``build/handoff`` with
-their checksums), and none is kept in the repository.
+The seeding cluster ``smem_cluster`` is a hardened block that takes short
+reads on a 128-bit stream and returns seed records on a second one, fetching
+its index from the memory fabric through a tagged request and response port.
+It holds eight copies of the lane partition ``smem_lane``, a shared top in a
+spine between the two lane rows, and the PLL ``clk_pll``. The chip holds four
+clusters. Ports, registers and their outcomes are given in the interface
+specification, and the outline, the pin sides and the spine in the design
+specification, section 7.
 
-=====================  ==============================================================
-View                   Contents
-=====================  ==============================================================
-GDS                    The cluster with the eight lanes merged, streamed with the
-                       platform's layer map
-LEF abstract           Outline, signal pins, M9 supply pins, obstructions up to M9
-Liberty                Slow, typical and fast corners, each written in a session of
-                       its own from the functional SDC without its driving cells
-Netlist                The routed netlists of the top, with the lanes as instances,
-                       and of the lane
-SPEF                   Parasitics of the top and of the lane, for flat timing
-SDC                    One file per mode (``func``, ``shift``)
-PLL views              LEF, Liberty at three corners and the behavioural model
-Budgets                The lane's port budgets, in the lane's sign-off
-                       configuration
-=====================  ==============================================================
+2. Supplies and Bumps
+=====================
 
-2. Supplies
-===========
+The cluster has three supply nets, each a set of M9 pins of its abstract. They
+are listed below.
 
-The cluster is fed from a regular bump array over the die. ``VDD`` and ``VSS``
-bumps alternate in a checkerboard, and the sign-off takes the bumps as the feed
-points of the M9 mesh. ``VDD_PLL`` has one bump of its own above the PLL and
-reaches only the PLL's supply pin. It must never be joined to ``VDD`` at the
-chip level either. The PLL shares ``VSS`` with the core.
+=========  =========  ===============================================================
+Net        Bumps      Use
+=========  =========  ===============================================================
+VDD        64         Core supply, 0.70 V nominal, 0.63 V at the slow corner
+VSS        63         Ground of the core and of the PLL
+VDD_PLL    1          PLL supply, a core-voltage net of its own that draws 5 mA
+=========  =========  ===============================================================
 
-The static IR drop limit of 2% a rail is shared between the levels: 0.5% inside
-the lane and 1.5% from the bumps to the lane pins and the top's cells. The chip
-must hold the drop from its supply to the bumps outside these figures.
+The bumps stand on a square grid of 36 um pitch with 16 um pads, VDD and VSS
+alternating like a chessboard, so that the bumps of one rail are about 51 um
+apart. The grid is centred on the PLL's supply band, and the bump at its origin
+is VDD_PLL's own. Every grid position whose pad lies inside the die and covers
+a strap of its net takes a bump, so the counts above follow the outline. They
+are those of the bump list that the flow wrote for the layout of run
+top-signoff-1. A pad feeds each M9 strap of its net that it covers over the
+whole 16 um, and the sign-off takes a row of feed points one strap width apart
+along each such strap.
+
+VDD_PLL reaches only the PLL's supply pin. It must never be joined to VDD, at
+the chip level either. The PLL shares VSS with the core.
+
+The static drop limit of 2% a rail is shared between the levels: 0.5% inside
+the lane, and 1.5% from the bumps to the lane pins and the top's cells. The
+chip must hold the drop from its supplies to the bumps outside these figures.
+The measured figures are listed below (``make own`` on the layouts of runs
+lane-signoff-1 and top-signoff-1). They rest on the SRAMs' typical-only views
+and are estimates.
+
+=========  ==========  =========  ===========
+Rail       Lane        Top        Both levels
+=========  ==========  =========  ===========
+VDD        0.222%      0.940%     1.162%
+VSS        0.219%      0.928%     1.147%
+VDD_PLL    --          0.294%     0.294%
+=========  ==========  =========  ===========
+
+The whole cluster draws 233.3 mW in the throughput workload at the typical
+corner (run top-signoff-1), an estimate for the same reason.
 
 3. Clocks
 =========
 
-The chip supplies ``ref_clk`` (100 MHz, from a bump next to the PLL) and
-``fabric_clk`` (400 MHz, asynchronous). The core clock is made inside the
-cluster by the PLL and leaves on ``core_clk_out`` for the memory fabric, which
-must sample ``mem_req_*`` and launch ``mem_rsp_*`` on it. The memory port
-budgets of 765 ps each way count from the core clock's mean arrival at the port
-registers, which ``core_clk_out`` follows within the port skew. The fabric's
-router must therefore close its side of the memory port in 411 ps less its own
-clock skew to ``core_clk_out``.
+3.1 Clock Pins
+--------------
+
+The chip supplies two clocks and receives one, as listed below.
+
+==================  =====  ==========  ===========  =======================================
+Clock               Dir    Frequency   Uncertainty  Use
+                                       (setup)
+==================  =====  ==========  ===========  =======================================
+``ref_clk``         in     100 MHz     75 ps        PLL reference, scan shift clock of the
+                                                    core domain
+``fabric_clk``      in     400 MHz     75 ps        Reads in, seeds out, AHB-Lite
+``core_clk_out``    out    850 MHz     --           Forwarded core clock for the memory
+                                                    fabric
+==================  =====  ==========  ===========  =======================================
+
+``fabric_clk`` and ``ref_clk`` are asynchronous to each other and to the core
+clock. The hold uncertainty of every clock is 8 ps.
+
+3.2 Memory Fabric Port
+----------------------
+
+The core clock is made by the PLL inside the cluster and leaves on
+``core_clk_out``, one buffer and a wire after the leaf of the tree that clocks
+the memory port registers. The memory fabric samples ``mem_req_*`` and
+``mem_rsp_ready``, and launches ``mem_rsp_*`` and ``mem_req_ready``, on the
+rising edge of ``core_clk_out`` as it leaves the cluster's pin. Every budget
+of this port counts from that pin edge. The budgets are listed below.
+
+=======================================  ======  ======  =======================================
+Signals                                  Max     Min     Fabric's share
+=======================================  ======  ======  =======================================
+Outputs ``mem_req_valid``,               765 ps  0 ps    From the cluster's pin to the fabric's
+``mem_req_data`` and ``mem_rsp_ready``                   sampling register, with its clock skew
+                                                         to the pin edge
+Inputs ``mem_req_ready``,                765 ps  0 ps    From the pin edge that launches them to
+``mem_rsp_valid`` and ``mem_rsp_data``                   their arrival at the cluster's pin
+=======================================  ======  ======  =======================================
+
+The cluster keeps the rest of the 1,176.5 ps period, about 411 ps less the
+core clock's uncertainty, and pays the buffer and wire to the
+``core_clk_out`` pin out of it. A minimum of 0 ps means that the fabric must
+hold its inputs to the cluster past the pin edge, and that it may see the
+cluster's outputs change from that edge on.
+
+``core_clk_out`` follows the PLL. It stops while the PLL relocks after a
+change of PLL_CTRL and carries ``ref_clk`` in bypass and in scan shift. The
+core domain is held in reset whenever the clock is not valid, and
+``mem_rsp_ready`` stays high through every reset but the power-on reset
+(interface specification, section 5.2).
+
+3.3 Fabric Clock Ports
+----------------------
+
+Reads, seeds and AHB-Lite are timed against ``fabric_clk`` at the cluster's
+pins. Their budgets, the chip's share of each path, are listed below.
+
+========================================  ===========  ===========
+Interface                                 Max          Min
+========================================  ===========  ===========
+Reads in (``read_in_*``), both ways       530 ps       0 ps
+Seeds out (``seed_out_*``), both ways     530 ps       0 ps
+AHB-Lite (``ahb_*``), both ways           1,250 ps     0 ps
+========================================  ===========  ===========
+
+3.4 Reference Clock and PLL
+---------------------------
+
+``ref_clk`` comes from a bump next to the PLL. The PLL multiplies it to
+``ref_clk * divider / 2``, and its reset setting (divider 17, enabled, no
+bypass) gives 850 MHz from 100 MHz. PLL_CTRL reaches the PLL through
+registers clocked by ``ref_clk``, whose timing against the PLL's 200 ps setup
+and 100 ps hold is closed inside the cluster. The lock output is synchronized
+to each domain that reads it. The PLL's views are written from the clocking
+team's data, and its lock time is theirs. The behavioural model locks after 16 reference cycles of
+steady settings, so software must wait on STATUS and not on a fixed time.
 
 4. Resets
 =========
 
-At power-up ``por_rst_n`` and ``fabric_rst_n`` are asserted together, and held
-until ``ref_clk`` and ``fabric_clk`` run. ``por_rst_n`` must not be asserted at
-any other time, because it clears the count of outstanding memory requests,
-which is right only while the memory fabric is idle or in reset too. ``fabric_rst_n`` and ``core_rst_n`` may be
-asserted at any time, and the cluster drains the responses that are still
-outstanding before it sends a new request. The outcome of each reset for reads
-and seeds is given in the interface specification, section 7.
+The three reset inputs are active low, asserted asynchronously and released
+through each domain's synchronizer. At power-up ``por_rst_n`` and
+``fabric_rst_n`` are asserted together and held while ``ref_clk`` and
+``fabric_clk`` run, for at least four ``ref_clk`` cycles as the testbench
+does. The outcome of each reset alone is listed below. The reads and records
+that each drops are given in the interface specification, section 7.2.
+
+================  ====================================  ==================================  ======================
+Reset             Registers and domains                 Memory port                         Run
+================  ====================================  ==================================  ======================
+``por_rst_n``     Everything, the outstanding request   ``mem_req_valid`` and               Every cluster run at
+                  count included. Registers return to   ``mem_rsp_ready`` low until the     power-up; cluster
+                  their reset values.                   PLL has locked, or is bypassed,     ``por_reset``
+                                                        after the release
+``fabric_rst_n``  Fabric, ``ref_clk`` and core          Responses outstanding are drained   Cluster
+                  domains. Registers return to their    and discarded before the next       ``fabric_reset``
+                  reset values, and the PLL to its      request
+                  reset setting.
+``core_rst_n``    Core domain alone. Registers are      As for ``fabric_rst_n``             Cluster
+                  kept, and the configuration is sent                                       ``core_reset``
+                  again by the hardware.
+PLL change        Core domain alone, from a change of   As for ``fabric_rst_n``             Cluster
+                  PLL_CTRL until the PLL locks again                                        ``pll_change``
+================  ====================================  ==================================  ======================
+
+``fabric_rst_n`` and ``core_rst_n`` can be asserted at any time. The
+outstanding count survives them, so the cluster waits for every response that
+it is owed before it sends a new request.
+
+``por_rst_n`` asserted in mid-traffic, while the memory fabric still holds
+requests of the cluster, is made safe as well. The count is cleared but never
+falls below zero, and after the release no request is sent until the response
+port has been quiet for the time that the interface specification gives in
+section 7. Responses that arrive later are discarded. The fabric cannot return
+responses while ``por_rst_n`` is low, because ``mem_rsp_ready`` is low then.
 
 5. Test
 =======
 
-In the ``shift`` mode ``test_mode`` is high, the PLL is in bypass and
-``ref_clk`` clocks the core domain, so both ``ref_clk`` and ``fabric_clk`` shift
-at 10 ns. The cluster has 20 chains (interface specification, section 8). Each
-chain holds flip-flops of one clock only. The reset synchronizers are the only
-flip-flops off the chains.
+The cluster has full scan with 20 chains, each holding flip-flops of one clock
+(interface specification, section 8). With ``test_mode`` high the PLL is in
+bypass, so ``ref_clk`` clocks the core domain through the PLL's 80 ps
+reference-to-output arc, the clock gates are open and the reset inputs reach
+each domain directly. ``scan_en`` high shifts every flip-flop but the reset
+synchronizer stages. ``ref_clk`` and ``fabric_clk`` both shift at 10 ns. In
+functional mode ``scan_en`` and ``test_mode`` are held low.
 
-6. Software
-===========
+The chain lengths are listed below (``make own`` on the layouts of runs
+lane-signoff-1 and top-signoff-1).
 
-Software programs the configuration registers while every lane is disabled,
-then enables the lanes. To load a new index it disables the lanes, waits until
-STATUS shows every lane idle and no configuration pending, writes the new
-configuration and enables the lanes again. A write to PLL_CTRL holds the core
-domain in reset until the PLL locks again, and drops the reads in flight.
+=================  ==========  ===============================
+Chains             Clock       Flip-flops
+=================  ==========  ===============================
+0 to 15 (lanes)    core_clk    4,282 and 4,283 in each lane
+16 and 17          core_clk    1,274 and 1,275
+18                 fabric_clk  1,298
+19                 ref_clk     18
+=================  ==========  ===============================
+
+A load of the longest chain takes 4,283 shift cycles, 42.8 us at 10 ns. The
+kit's scan flip-flop has only an inverted output, so every flip-flop of a
+chain inverts, and the pattern source must take each chain's parity into
+account.
+
+6. Software Sequences
+=====================
+
+6.1 Bring-up
+------------
+
+The cluster is brought up with the sequence below.
+
+#. Hold ``por_rst_n``, ``fabric_rst_n`` and ``core_rst_n`` low with both
+   clocks running, then release them.
+#. Read ID (0x000) and check 0x534D454D.
+#. Write SAMPLE_BASE_LO and _HI, REF_BASE_LO and _HI, SA_COUNT, SEED_CFG and
+   CONTEXT_LIMIT (0x00C to 0x024). They can be written before the PLL locks.
+#. Write CTRL (0x004) with one bit for each lane to enable.
+#. Poll STATUS (0x008) until pll_lock and core_ready are 1. ``read_in_ready``
+   rises then, and reads can be sent.
+
+6.2 Configuration
+-----------------
+
+A new index is loaded with the sequence below. A write to a configuration
+register while any lane is enabled gets an ERROR response and changes nothing.
+
+#. Write CTRL = 0.
+#. Poll STATUS until lane_idle is 0xFF and cfg_pending is 0.
+#. Write the configuration registers.
+#. Write CTRL with the lanes to enable.
+
+Reads accepted while every lane is disabled wait in the cluster and are
+searched with the configuration in force when they are dispatched, which is
+the new one.
+
+6.3 PLL Change
+--------------
+
+A write to PLL_CTRL that changes a field holds the core domain in reset until
+the PLL locks again, and drops the reads in flight and the records not yet
+taken. The sequence below avoids that loss.
+
+#. Stop sending reads, and take records until every read has ended.
+#. Poll STATUS until lane_idle is 0xFF.
+#. Write PLL_CTRL (0x028): divider, enable and bypass.
+#. Poll STATUS until core_ready reads 0, then until pll_lock and core_ready
+   both read 1. A read in the transfer right after the write can still
+   return the old state.
+
+The configuration is sent to the core again by the hardware. With bypass set
+the core runs at ``ref_clk``. With enable clear and no bypass the core domain
+stays in reset.
+
+6.4 Counter Snapshot
+--------------------
+
+The step counters are read with the sequence below.
+
+#. Write any value to SNAPSHOT (0x02C).
+#. Poll STATUS until snapshot_busy is 0.
+#. Read CYCLE_COUNT (0x030) and STEP_COUNT0 to STEP_COUNT7 (0x040 to 0x05C).
+
+All nine values are taken in one core cycle. The steps a cycle of lane ``i``
+are the difference of STEP_COUNTi between two snapshots over that of
+CYCLE_COUNT, both modulo 2^32. Every reset of the core domain, a PLL change
+included, clears the live counters, so a difference across such a reset is
+void.
+
+7. Budgets
+==========
+
+The lane partition is timed at its own ports against budgets that split the
+core period between the lane and the top's wires to it. The budgets of each
+pin group are listed below, counted from the mean clock arrival at the lane's
+registers. The outside share is the top's and the inside share the lane's.
+The table is generated and taken from SMEM Lane Partition: Port Budgets,
+section 1, which also gives how each level uses its share at both corners.
+
+.. include:: lane_budgets.rst
+   :start-after: The ports are those of the interface specification, section 9.
+   :end-before: 2. Setup
+
+The top's port budgets are those of section 3.
+
+8. Hand-off Views
+=================
+
+``make handoff`` builds every view from the repository alone and gathers them,
+with their checksums, in ``build/handoff``. None of them is kept in the
+repository. The files are listed below.
+
+========================================  =======================================================
+File                                      Contents
+========================================  =======================================================
+``smem_cluster/smem_cluster.gds``         Cluster layout with the eight lanes merged, streamed with
+                                          the platform's layer map
+``smem_cluster/smem_cluster.lef``         Abstract: outline, 610 signal pins, VDD, VSS and VDD_PLL
+                                          on M9, obstructions on M1 to M9
+``smem_cluster/smem_cluster_ss.lib``      Timing at SS, 0.63 V, 100 C
+``smem_cluster/smem_cluster_tt.lib``      Timing at TT, 0.70 V, 25 C
+``smem_cluster/smem_cluster_ff.lib``      Timing at FF, 0.77 V, 0 C
+``smem_cluster/smem_cluster.v``           Routed netlist of the top, lanes as instances
+``smem_cluster/smem_cluster.spef``        Parasitics of the top
+``smem_cluster/smem_cluster_func.sdc``    Constraints, functional mode
+``smem_cluster/smem_cluster_shift.sdc``   Constraints, scan shift mode
+``smem_lane/smem_lane.v``                 Routed netlist of the lane
+``smem_lane/smem_lane.spef``              Parasitics of the lane, for flat timing of both levels
+``smem_lane/smem_lane.lef``               Abstract of the lane
+``smem_lane/smem_lane_{ss,tt,ff}.lib``    Timing of the lane at SS, TT and FF
+``clk_pll/clk_pll.lef``                   PLL abstract
+``clk_pll/clk_pll_{ss,tt,ff}.lib``        PLL timing, one set of figures at every corner
+``clk_pll/clk_pll_model.sv``              Behavioural PLL model for simulation
+``SHA256SUMS``                            Checksums of every other file
+========================================  =======================================================
+
+Each Liberty view is written in a session of its own from the functional
+constraints without their driving cells. The constraint files source the
+sign-off's SDC procedures for the mean clock arrival, which the chip's timer
+must read too. Flat timing of both levels reads the lane's SPEF on each of ``u_lane0``
+to ``u_lane7``.
+
+9. Not Checked
+==============
+
+The items below were not checked, or were checked only in part.
+
+* Crosstalk. Neither the sign-off nor the project's own checks analyse
+  crosstalk delay or noise, and at the top the router's crosstalk buffering is
+  off, after it had put 14,170 buffers on the nets over the lanes (run
+  top-route-1).
+* DRC. The deck ran only on the windows of 10 um that the sign-off draws: 360
+  windows, a fifth of the die, at the top (run top-signoff-1) and 36 of 156 in
+  the lane (run lane-route-2).
+* SRAMs. They have typical-only views, so every path through them, their
+  power and every drop figure are estimates.
+* Power grid. The drop is static, with each lane drawn as one figure of
+  28.0 mW. Dynamic drop and electromigration were not analysed.
+* Port paths in flat timing. They are judged by the sign-off's timing on the
+  lanes' views. Timed flat across both levels they read up to -17 ps of setup
+  and -50 ps of hold (``make own`` on the layouts of runs lane-signoff-1 and
+  top-signoff-1).
+* Scan. Only shift was simulated, through every chain. No capture patterns
+  were generated and no fault coverage was measured.
+* PLL. Its views and model come from the clocking team's figures. Lock time
+  and jitter were not checked here.
+* Collisions. The cases without a testbench run are marked in the interface
+  specification, section 10. Two liveness hazards of the miss unit, found by
+  reading the RTL, are listed in the design review table, section 2.

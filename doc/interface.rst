@@ -149,7 +149,23 @@ read that is not dropped by a reset (section 7) leaves exactly once.
 A request asks for one 16-byte beat at a 16-byte aligned byte address. The tag
 is ``{lane[2:0], slot[4:0]}``. Every request is answered by exactly one
 response carrying the same tag and the 16 bytes at that address. Responses may
-return in any order and after any delay.
+return in any order.
+
+The cluster relies on the two timing figures of the fabric listed below. Both
+count cycles of ``core_clk_out``.
+
+========================  ==========  ==============================================================
+Figure                    Limit       Measured
+========================  ==========  ==============================================================
+Request acceptance        8 cycles    From the first cycle in which a request is offered on
+                                      ``mem_req_valid`` to the cycle in which ``mem_req_ready`` takes it
+Response latency          500 cycles  From the acceptance of a request to its response, counting only
+                                      cycles in which ``mem_rsp_ready`` is high
+========================  ==========  ==============================================================
+
+The response latency sets the quiet time after a power-on reset (section 7.3).
+Both figures bound the time in which a lane's protected search step retires
+(specification, section 3.5).
 
 ============  =========  ============================================================
 Field         Bits       Meaning
@@ -207,15 +223,36 @@ bases past the last indexed position. Both base addresses must be multiples of
 5.4 Forwarded Core Clock
 ------------------------
 
-``core_clk_out`` carries the core clock to the memory fabric, so that the
-fabric samples ``mem_req_*`` and ``mem_rsp_ready`` and launches ``mem_rsp_*``
-and ``mem_req_ready`` on its rising edge. It is taken from the core clock tree
-at the latency of the memory port registers, so the port budgets of 765 ps hold
-against it within the port skew. It follows the PLL: it stops while the PLL
-relocks after a change of PLL_CTRL, and it carries ``ref_clk`` in bypass. The
-core domain is in reset whenever the clock is not valid (section 7), so no
-request is outstanding from a new clock phase except those counted by the
-outstanding count.
+``core_clk_out`` carries the core clock to the memory fabric. The fabric
+samples ``mem_req_valid``, ``mem_req_data`` and ``mem_rsp_ready`` and launches
+``mem_req_ready``, ``mem_rsp_valid`` and ``mem_rsp_data`` on its rising edge
+at the cluster's pin. Every port of the interface is timed at the pins against
+that edge, whatever the delay of ``core_clk_out`` behind the core clock inside
+the cluster. The windows are listed below, in ps after a rising edge of
+``core_clk_out`` at its pin, with the next edge 1,176.5 ps later.
+
+=============================================  =========  ==============  =============
+Ports                                          Launched   Earliest        Settled by
+                                               by         change
+=============================================  =========  ==============  =============
+``mem_req_valid``, ``mem_req_data``,           cluster    0               411.5
+``mem_rsp_ready``
+``mem_req_ready``, ``mem_rsp_valid``,          fabric     0               765
+``mem_rsp_data``
+=============================================  =========  ==============  =============
+
+The cluster's outputs settle within 411.5 ps of the edge that launches them,
+which leaves the fabric 765 ps to the next edge, and they hold their value
+until after the next edge. The fabric's outputs may change from the edge on and
+must settle within 765 ps, and the cluster samples them at the next edge. The
+cluster meets its windows with 35 ps of setup and 8 ps of hold uncertainty in
+hand, at both the slow and the fast corner. In scan shift (section 8) the
+clock runs at 10 ns, and each side takes half of the period.
+
+``core_clk_out`` follows the PLL: it stops while the PLL relocks after a change
+of PLL_CTRL, and it carries ``ref_clk`` in bypass. The core domain is in reset
+whenever the clock is not valid (section 7), so no request is outstanding from
+a new clock phase except those counted by the outstanding count.
 
 6. AHB-Lite Registers
 =====================
@@ -331,7 +368,7 @@ to each domain by the domain's own synchronizer. Their scope is listed below.
 Reset             Resets
 ================  ========================================================================
 ``por_rst_n``     Everything, the outstanding request count included. Asserted at power-up
-                  together with ``fabric_rst_n``.
+                  together with ``fabric_rst_n``, and may also be asserted alone at any time.
 ``fabric_rst_n``  The cluster: fabric domain (registers, read input, seed output),
                   ``ref_clk`` domain (PLL control) and core domain. Not the outstanding count.
 ``core_rst_n``    The core domain alone: lanes, dispatch, miss arbiter, fill return,
@@ -376,6 +413,34 @@ keeps every lane in reset until the outstanding count is zero. Responses that
 arrive meanwhile are discarded, and the fill return registers are cleared by
 the core reset, so no response from before the reset reaches a lane. Then the configuration is sent again (section
 6.3), and ``read_in_ready`` rises once it has been applied.
+
+The power-on reset clears the outstanding count, while the fabric can still
+hold requests from before it. After ``por_rst_n`` is released the cluster
+therefore also waits until no response has been accepted for 512 consecutive
+core cycles with ``mem_rsp_ready`` high. That is longer than the fabric's
+response latency (section 5.1), so by then every request from before the reset
+has been answered. The outcome of ``por_rst_n`` asserted in mid-traffic is
+given below.
+
+=====================================================  =======================================================
+Item                                                   Outcome
+=====================================================  =======================================================
+Reads and seed records in flight                       As for a cluster reset (section 7.2)
+Registers                                              Back to their reset values
+Response offered while ``por_rst_n`` is asserted       Not accepted, because ``mem_rsp_ready`` is low
+                                                       (section 7.4)
+Response to a request from before the reset            Accepted and discarded, and the outstanding count
+                                                       stays at zero
+First memory request after the reset                   Not before 512 consecutive core cycles without a
+                                                       response, counted from the rise of ``mem_rsp_ready``
+                                                       and restarted by every response accepted
+``read_in_ready`` and STATUS.core_ready                Low until that quiet time has passed and the
+                                                       configuration has been applied
+=====================================================  =======================================================
+
+The quiet time follows every release of ``por_rst_n``, at power-up too. The
+lanes then leave reset and clear their caches before their first request
+(specification, section 3.4).
 
 7.4 Ports During Reset
 ----------------------
@@ -474,3 +539,222 @@ domain's reset one cycle later. That reset leaves its synchronizer on the
 second core clock edge after its release and then waits one more cycle for
 the drain check (section 7.3), so a lane sees ``rst_n`` low for at least three
 core cycles while the clock runs.
+
+10. Ordering and Collisions
+===========================
+
+Requests can meet on one address or resource in the places listed in this
+section. Each entry gives the outcome, or states that the order is free, and
+names the testbench run that exercises it as bench and run (``cluster alias``,
+for example). The testbenches check every record against the reference model
+in its order within a read, every memory response against the memory image
+and every tag against the tags outstanding.
+
+10.1 Memory Port and Caches
+---------------------------
+
+The meetings at the memory port and in a lane's caches are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Shown by
+   * - Two lanes miss on one line or sample address
+     - Each lane sends its own requests under its own tags. The cluster does
+       not merge them, so the fabric sees the address once for each lane, and
+       each response fills only the lane named in its tag. Their order is
+       free.
+     - Every cluster run with reads (``basic``, ``workload``, ``alias``,
+       ``exact``, ``reseed``, ``core_reset``, ``fabric_reset``,
+       ``pll_change``, ``reindex``)
+   * - Several lanes offer a miss request in one cycle
+     - Each lane has one request register in the top. The top serves them in
+       round-robin order, starting after the lane served last, and sends one
+       request a core cycle. A lane whose register is full sees
+       ``miss_ready`` low. The requests of one lane leave in the order that
+       the lane offered them.
+     - Every cluster run with reads
+   * - Several miss entries of one lane have requests to send
+     - The lowest entry goes first, and a line's four beats go in order. The
+       order between entries is fixed, not round-robin.
+     - Every lane and cluster run
+   * - Two contexts of one lane miss on one cache index
+     - Only one fill for each sample index and each line index is in flight.
+       The later miss sends nothing, and its context waits for that fill and
+       replays.
+     - Every lane run, most often lane ``alias`` and ``starvation``
+   * - A fill completes between a pass's lookup and its miss decision
+     - The pass sends nothing and replays at once.
+     - Every lane run, across the latency sweep of lane ``fill_offsets``
+   * - A miss of another context would replace an index that the protection
+       holder uses
+     - The miss is refused, its context is marked and replays later. The
+       protection passes to the next marked context in round-robin order
+       when the holder's step retires (design specification, section 3.5).
+     - Lane ``alias`` (its second part, the ``evict`` case) and
+       ``starvation``; the pipeline model
+   * - A miss finds no free miss entry
+     - It sends nothing and its context waits for the next fill. A holder of
+       the protection takes the next entry that is freed.
+     - Lane ``alias``, ``basic`` and ``starvation``; no cluster run
+   * - A fill and a lookup of one sample or prefix-table word
+     - The fill takes the SRAM port in the cycle in which its issue bubble is
+       in S1, so write and read never share a cycle. A pass issued before the
+       write uses the old word with its old tag, a later pass the new word.
+     - Lane ``fill_offsets`` (every fill latency of 1 to 8 cycles); the
+       pipeline model
+   * - A fill and a read of one reference-cache word
+     - The line's valid bit is cleared when its entry is taken, before its
+       first request. The beats are written while their bubbles are in S3,
+       and the tag is set only after the fourth beat. No pass uses a line in
+       part, and a pass that looked up the line before its valid bit fell
+       uses the old line whole.
+     - Lane ``fill_offsets``; lane and cluster ``alias``
+   * - A cache clear and a sample fill in one cycle
+     - Cannot occur. The clear takes the port, but it runs only after a reset
+       and on an enable while the lane holds no read, and then no fill is
+       outstanding.
+     - None; the clear itself runs in lane ``reset`` and ``enable_clear``
+   * - A line valid bit cleared and set in one cycle
+     - Cannot occur, because no entry is taken in a cycle in which a fill
+       completes. The clear would win.
+     - None
+   * - Two memory responses close together
+     - The port takes one response a core cycle and passes it to one lane.
+       A lane takes at most one fill beat a cycle and accepts every beat.
+     - Every cluster run with reads
+   * - A response while the core domain is in reset or draining
+     - It is accepted, counted and discarded. No request is sent until every
+       request sent before the reset is answered (section 7.3).
+     - Cluster ``core_reset``, ``fabric_reset`` and ``pll_change``
+   * - ``por_rst_n`` while requests are outstanding
+     - The outstanding count never falls below zero. After the release no
+       request is sent until the response port has been quiet for the time
+       given in section 7, and late responses are discarded.
+     - Cluster ``por_reset``
+
+10.2 Reads and Records
+----------------------
+
+The meetings on the read and record paths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Shown by
+   * - A header that several lanes could take
+     - Reads leave the read input in arrival order. The dispatcher picks in
+       round-robin order among the enabled lanes that showed
+       ``dispatch_ready`` and have no beat of it in flight. Which lane takes a
+       read is free.
+     - Every cluster run with reads
+   * - A query refill and a dispatch write on the read buffer in one cycle
+     - The refill goes first. The beat's write waits, and ``dispatch_ready``
+       stays low while it waits.
+     - Lane ``basic`` and ``throughput``; cluster ``workload``
+   * - Written reads and free contexts
+     - Reads take contexts in the order in which they were written, each the
+       lowest free context, while fewer than CONTEXT_LIMIT are active. A read
+       takes the lowest free read slot.
+     - Every lane run
+   * - Several contexts ready to issue
+     - One issues a cycle, in round-robin order. A fill beat or the cache
+       clear takes the issue slot, and no context issues in that cycle.
+     - Every lane run
+   * - Two records in one cycle
+     - Within a lane this cannot occur, because stage S6 writes at most one
+       record a cycle. Across lanes the top takes records in round-robin
+       order, one record a grant and at most one every second core cycle.
+     - Cluster ``workload``, ``basic``, ``exact``, ``reseed`` and
+       ``reindex``
+   * - Record order
+     - The records of one read leave in the order in which the lane found
+       them, which is increasing search start, with the end record last. The
+       order between reads, and so between lanes, is free.
+     - Every lane and cluster run
+   * - A record finds the lane's result queue full
+     - The context waits in the draining state, and its records still enter
+       the queue in order.
+     - Lane ``backpressure``
+   * - Reads accepted while every lane is disabled, then a new configuration
+     - Each read is searched with the configuration in force when it is
+       dispatched, so reads that wait in the read input take the new one.
+     - Cluster ``reindex``
+
+10.3 Registers, Clocks and Resets
+---------------------------------
+
+The meetings between AHB-Lite accesses and the core side are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Shown by
+   * - A write and a read of one register back to back
+     - The read returns the value written.
+     - Cluster ``ahb``
+   * - A write to a type C register while a lane is enabled
+     - ERROR, and the register keeps its value. The check uses CTRL as it
+       stands after the data phase of the transfer before, so a CTRL write
+       just ahead counts.
+     - Cluster ``ahb``; no run places the write right after a CTRL write
+   * - A CTRL write while lanes search
+     - A copy that changes only lane_enable applies at once. A disabled lane
+       takes no new header and finishes the reads it holds. A lane that the
+       dispatcher is sending a read to stays enabled until it has taken the
+       read's last beat.
+     - Cluster ``basic``; no run disables a lane in the middle of a dispatch
+   * - A copy that changes other fields while a lane holds a read
+     - The core side disables every lane and applies the copy once every lane
+       is idle and the dispatcher has been quiet for 15 core cycles.
+     - None with a lane holding a read; every cluster run waits for the quiet
+       dispatcher at power-up
+   * - A write to CTRL or a type C register while a copy is crossing
+     - STATUS.cfg_pending stays 1. When the handshake completes, a new copy
+       with the latest values is sent, so a value overwritten before it was
+       sent never reaches the core.
+     - Cluster ``reindex``, ``fabric_reset`` and ``ahb``
+   * - Register writes while the core domain is in reset
+     - The registers keep them. The whole copy is sent once the core domain
+       is out of reset and drained, written or not, and ``read_in_ready``
+       rises after it has been applied.
+     - Every cluster run, which programs the registers while the PLL first
+       locks; cluster ``core_reset`` and ``pll_change`` without new writes
+   * - A write to SNAPSHOT while snapshot_busy is high
+     - Ignored.
+     - None
+   * - A core reset during a snapshot
+     - snapshot_busy stays high until the core domain is out of reset and
+       has captured the counters. The values are of one core cycle, before
+       or after the reset.
+     - None
+   * - A write to PLL_CTRL that changes no field
+     - No effect, and the core domain is not held.
+     - None
+   * - A write to PLL_CTRL during a change (while the earlier value crosses
+       or the PLL relocks)
+     - Taken at once. The latest value is sent when the earlier handshake
+       completes, and the core domain stays in reset until the PLL has
+       locked with it (section 6.5).
+     - None
+   * - ``fabric_rst_n`` during a PLL change
+     - PLL_CTRL and the ``ref_clk`` registers return to the reset setting,
+       and the core domain stays in reset until the PLL has locked with it.
+     - None
+   * - A reset of the core domain with beats in the read input or records in
+       the seed output
+     - Both sides of both FIFOs are flushed, with the outcome of section 7.2.
+     - Cluster ``core_reset``, ``fabric_reset`` and ``pll_change``
+   * - A read beat or an AHB-Lite access in the first cycle after a reset
+     - The beat waits until ``read_in_ready`` rises. The access is answered
+       once ``ahb_hreadyout`` is high.
+     - Cluster ``core_reset``, ``fabric_reset``, ``pll_change`` and ``ahb``

@@ -39,6 +39,26 @@ The RTL of both levels is frozen at commit 3fd3414, the last RTL change (the
 protection handover of section 3.5). A later RTL change needs a reason from a
 report, a review or a failing test, and is listed here with it.
 
+The RTL changes made since the freeze are listed below.
+
+====  ==========================================  ===================  ==========================================
+Item  Change                                      Unit                 Reason
+====  ==========================================  ===================  ==========================================
+1     The outstanding request count stops at      Miss arbiter         Design review, weakness W1: a power-on
+      zero, and after a power-on reset no                              reset in mid-traffic let late responses
+      request leaves until the response port                           wrap the count, so the drain never ended
+      has been quiet for 512 core cycles                               and the core domain stayed in reset.
+      (section 5.2).
+2     The reserved fields of the seed record      Result collection    Run top-route-1: a trial layout missed
+      are formed as zeros at the top instead                           the slew limit (341 ps against 320 ps)
+      of being taken from the lanes.                                   on the long wires from the lanes' tied
+                                                                       record bits.
+3     The entry that the protection's holder      Cache fill           Design review, weaknesses W2 and W3:
+      waits for sends its requests first, and                          other contexts' entries and fills could
+      the holder replays only for a fill of the                        postpone the holder's step, which had
+      index that it misses (section 3.5).                              no bound in cycles.
+====  ==========================================  ===================  ==========================================
+
 2. Function
 ===========
 
@@ -297,7 +317,10 @@ and its replay finds the second. The rules are listed below.
 * Only one fill per sample index and one per line index is in flight. A miss
   whose index is busy sends nothing, and its context replays later. The index
   is judged busy at the cache lookup, so a fill that ends between a pass's
-  lookup and its miss decision makes the pass send nothing and replay.
+  lookup and its miss decision makes the pass send nothing and replay. The
+  holder of the protection (below) replays in this way only for a fill of the
+  index that it misses, or, when it finds no free entry, for a fill that frees
+  one in the cycle of its decision. Other fills leave its decision standing.
 * A miss that finds no free entry sends nothing and replays later. A context
   whose index is busy waits for that index's fill. One that finds no free
   entry or meets the protection waits for the next fill to complete. Only a
@@ -321,14 +344,50 @@ and its replay finds the second. The rules are listed below.
   The handover keeps one context from taking the protection again and again
   while another waits, and the entry claim keeps the holder from waiting for
   an entry behind the other contexts.
+* Entries send their requests lowest entry first, but the entry that the
+  holder waits for, its own or the one that fills its index, goes ahead of all
+  others. Only a request already offered on ``miss_valid`` stays ahead of it.
 
-The protection bounds the wait of a refused context in holders and fills, not
-in cycles. A refused context takes the protection after at most ``N - 1``
-holders, where ``N`` is the number of active contexts. A holder's step needs at
-most three fills of its own (its sample and its two lines), and each may first
-wait for one fill of the same index that was already in flight and for the next
-entry to be freed. The time that a fill takes rests on the memory fabric's
-response time, and the lane sets no limit on it in cycles.
+A refused context takes the protection after at most ``N - 1`` holders, where
+``N`` is the number of active contexts. The holder's step then retires within a
+bound in core cycles, which rests on two figures at the lane's ports: ``F``, the
+longest time from a miss request taken (``miss_valid`` and ``miss_ready`` high)
+to its fill beat, and ``M``, the longest time that ``miss_ready`` stays low
+while ``miss_valid`` is high. The terms of the bound are listed below.
+
+===========================  ===================  ====================================================
+Term                         Core cycles at most  Reason
+===========================  ===================  ====================================================
+Issue wait ``W``             ``5N + 27``          Round-robin issue lets every other context pass
+                                                  once (``N - 1``), and each fill beat takes one issue
+                                                  slot. At most 32 beats are outstanding, and each of
+                                                  the other passes can add one entry of 4 beats.
+Issue to miss decision       3                    S1 to S4.
+Fill wait ``R``              ``5M + F + 8``       The awaited entry's 4 requests follow at most one
+                                                  request already offered, so the last is taken within
+                                                  ``5(M + 1)``. Its beat arrives within ``F``, and the
+                                                  holder is ready 3 cycles later. With no entry free,
+                                                  the first entry in request order completes within
+                                                  the same time.
+Waits in one step            9                    Three indices (the sample and two lines), each with
+                                                  at most a fill of another context already in
+                                                  flight, a wait for a free entry and its own fill.
+                                                  Once filled, the index is protected and hits.
+Miss decision to retirement  2                    S4 to S6.
+===========================  ===================  ====================================================
+
+The first miss decision as holder comes within ``W + 3`` cycles, and each wait
+is followed by a replay to the next decision, so the step retires within
+``(W + 3) + 9 (R + W + 3) + 2 = 50N + 45M + 9F + 374`` core cycles.
+
+In the cluster, ``M`` and ``F`` follow from the memory fabric's figures
+(interface specification, section 5.1): a request is accepted within
+``A = 8`` cycles of its offer and answered within ``L = 500`` cycles. A lane's
+request waits in the spine behind at most ten others (seven lanes' capture
+registers, the arbitration stage and the port register with its skid
+register), so ``M <= 10A + 3 = 83`` and ``F <= 11A + L + 5 = 593``. With 12
+contexts the holder's step retires within 10,046 core cycles (11.8 us). The
+bound takes every wait at its longest at once.
 
 A fill and a lookup of the same SRAM are kept apart by a bubble from the issue
 stage. Sample and prefix-table fills are written in the cycle in which their
@@ -402,6 +461,21 @@ section 7. Functional flip-flops use synchronous resets, because no scan
 flip-flop of the kit has an asynchronous one. Only the reset synchronizers use
 asynchronous clears.
 
+The count of outstanding memory requests survives every reset but the
+power-on reset, and the drain after a core reset waits for it to reach zero.
+A power-on reset clears the count while the memory fabric may still hold
+requests from before it, so the count no longer tells when the last of them
+has been answered. Two rules cover this. A response that finds the count at
+zero leaves it at zero. After the power-on reset the core domain stays in
+reset, and no request leaves, until no response has been accepted for 512
+consecutive core cycles with ``mem_rsp_ready`` high. The fabric answers every
+request within 500 such cycles (interface specification, section 5.1), and the
+margin of 12 cycles covers the port register, which counts a response one
+cycle late. Every response to a request from before the reset has therefore
+arrived when the quiet time ends. The quiet time also follows every
+power-up, and it adds 512 core cycles (0.6 us) to the time until
+STATUS.core_ready rises.
+
 5.3 Modes
 ---------
 
@@ -429,41 +503,173 @@ core-voltage net and bump, draws 5 mA and is never joined to ``VDD``.
 7.1 Lane
 --------
 
-The lane is 128.736 x 116.640 um. It was sized from a trial placement with
-scan flip-flops, the clock tree and hold buffers in, so that cells, taps and
-SRAMs fill 54% of the core (runs lane-place-1 and lane-route-2 give 53.9% and
-54.7%). The five SRAMs (2,819 um2 together) stand unturned in two columns with
-their pin edges facing the logic: the sample cache, the prefix-table cache and
-the read buffer on the west side, mirrored so that their pins face east, and
-the two reference caches together on the east side. The search pipeline runs
-between them, from the ports on the south edge up past the caches and back.
-All 610 signal pins lie on the south edge on vertical layers, grouped by
-interface. Signals are routed on M1 to M6.
+The lane is 133.920 um wide and 112.590 um tall (15,078 um2). Its width is 310
+steps of 0.432 um, the pitch at which the 0.054 um placement site and the
+vertical tracks of M3 (0.036 um) and M5 (0.048 um) line up, and its height is
+417 rows of 0.27 um. The core stands 0.864 um in from the east and west edges
+and 1.08 um in from the north and south edges, which leaves 409 rows and
+14,598 um2.
+
+The shape follows from the cluster's 2:1 outline (section 7.2). A cluster of
+lanes w wide and h tall, with three plain channels of width c in each row, a
+spine of height s and an edge margin e all round, is 4w + 3c + 2e wide and
+2h + s + 2e tall. Twice the height equals the width when
+
+.. code-block:: text
+
+    w - h = (2s + 2e - 3c) / 4
+
+With e = 2.16 um, channels of 11 um and a spine of 57 um, the lane must be
+21.33 um wider than tall. The core must hold the routed lane's cells and taps
+(about 5,150 um2 with the clock tree and hold buffers) and its five SRAMs
+(2,819 um2) at 54% utilization, which takes about 14,700 um2. The outline of
+310 steps by 417 rows is exactly 21.33 um wider than tall and comes closest to
+that core.
+
+The five SRAMs stand unturned in two columns with their pin edges facing the
+logic. Each column starts at the core's north edge and the SRAMs keep 2 um
+apart. Each lower edge is moved down onto a row boundary, and the router then
+rounds it up to its 0.048 um grid, by 0.02 um at most. The west column holds
+105.6 um of SRAMs and two gaps in a core 110.43 um tall, so the read buffer
+ends 0.55 um above the core's south edge. The SRAMs are placed as the
+following table gives (run lane-reshape-1).
+
+=====================  ======  ======  ======  =================
+SRAM                   Size    Column  Orient  Lower left (um)
+=====================  ======  ======  ======  =================
+Sample cache           256x64  west    MY      (0.864, 69.408)
+Prefix-table cache     256x32  west    MY      (0.864, 25.392)
+Read buffer            128x64  west    MY      (0.864, 1.632)
+Reference cache, even  256x64  east    R0      (116.336, 69.408)
+Reference cache, odd   256x64  east    R0      (116.336, 25.392)
+=====================  ======  ======  ======  =================
+
+The search pipeline runs between the columns, from the ports on the south edge
+up past the caches and back. All 610 signal pins lie on the south edge between
+the columns (19.58 to 114.34 um), alternating between M3 and M5 and grouped by
+interface. The supply pins are the M6 straps (section 9). Signals are routed on
+M1 to M6. Run lane-reshape-1 measured 52.4% utilization after placement and
+54.8% on the routed lane, the difference being the clock tree and 2,072 hold
+buffers.
 
 7.2 Cluster
 -----------
 
-The cluster is a 2:1 rectangle of 595.62 x 297.81 um. Its height holds two
-lane rows, the spine and an edge margin of 2.16 um on each side, and its width
-is twice the height. Lanes 0 to 3 form the north row (R0, pins facing south)
-and lanes 4 to 7 the south row, mirrored (MX) on the same columns so that
-their pins face north. The plain channels between lanes 0 and 1, 2 and 3, 4
-and 5, and 6 and 7 are 9.94 um wide. The width that the lanes and the plain
-channels leave, about 56 um, goes to the channel between lanes 1 and 2, which
-carries the memory fabric wires from the north edge to the spine and holds the
-memory port registers at its north end, fenced there. The channel between
-lanes 5 and 6 lies below it and is as wide.
+Lanes 0 to 3 form the north row (R0, pins facing south) and lanes 4 to 7 the
+south row, mirrored (MX) on the same columns so that their pins face north.
+The four columns stand at one pitch, so the six channels between neighbouring
+lanes (0/1, 1/2, 2/3, 4/5, 5/6, 6/7) are equal. With lanes ``w`` wide and ``h``
+tall, channels ``c``, an edge margin ``e`` and a spine ``s``, the die is
+``4w + 3c + 2e`` wide and ``2h + s + 2e`` tall, and the 2:1 outline gives
 
-The spine is 60 um tall. The west pin band takes about 16 um and the PLL with
-its 6 um ring takes 36 um, so 52 um would do, but at 52 um the ring would
-reach the north lane row and block the routes to lane 0's pins. At 60 um the
-ring clears that row by 2 um and the PLL stands mostly in the spine's north
-half, 6 um in from the west edge. The ring is blocked for cells, and for
-signal routing on M1 to M6 but for slots in front of the PLL's pins. The read
-input, AHB-Lite, reset and test pins lie on the west edge below the PLL, the
-seed output pins on the east edge at the spine, and the memory fabric pins and
-``core_clk_out`` on the north edge above the lane 1/2 channel. The top routes
-signals on M1 to M7.
+.. code-block:: text
+
+    s = 2w + 1.5c - 2h - e
+
+The spine must hold, from the north row down, a 2 um gap that keeps the routes
+to lane 0's pins open, the PLL with its 6 um ring (36 um), 1 um, the west pin
+band of 17 um and 1 um, which is 57 um. With w = 133.920 um, h = 112.590 um and
+e = 2.16 um this takes c >= 11.0 um. The lane origins must sit on the 0.432 um
+grid of section 7.1, so ``c`` is a multiple of it, and 11.232 um (26 steps) is
+the narrowest that serves. The north row is put on whole rows, which moves it
+down by 0.108 um. The resulting figures are listed below.
+
+=============================  ====================================================
+Item                           Value
+=============================  ====================================================
+Die                            573.696 x 286.848 um, 164,564 um2 (limit 168,000)
+Channels, all six              11.232 um (limit 12 um)
+Edge margins                   2.16 um west, east and south, 2.268 um north
+Spine                          57.24 um, y = 114.75 to 171.99 um
+PLL                            (6.000, 139.968) um, R0
+PLL ring                       (0, 133.968) to (42, 169.968) um, 2.02 um below the
+                               north row
+West pin band                  y = 115.97 to 132.97 um
+Fabric band                    x = 233.232 to 281.232 um, over the east end of lane 1
+Port register fence            (234.232, 159.99) to (280.232, 171.99) um
+=============================  ====================================================
+
+The channels hold no cell rows and carry wires only. The rows that the lanes'
+1 um halo left in them drew the memory fabric's port buffers halfway up the
+lane 1/2 channel, and the wires to them crowded the die's edge above lane 1
+(134 gcell edges over capacity at placement, against 15 without the rows, run
+top-reshape-1). The spine's logic fills 9.4% of its rows, so the spine has
+free space, most of it at its east end. The floorplan check measures the
+channels and the strips that are clear along a whole lane side, which are
+the edge margins and 1.08 um towards the spine.
+
+The memory fabric pins and ``core_clk_out`` stand on the north edge above the
+east end of lane 1, each on an M7 track between the lane's supply straps and
+two tracks from the next. Their wires run straight down over lane 1 on M7,
+where the straps at 2.7 um leave about 30 tracks between each pair, to the
+port registers, which are fenced at the spine's north edge under the pins.
+``core_clk_out`` leaves the port registers' leaf of the tree through one buffer
+in the spine below its pin, so its wire crosses the lane beside the data.
+
+This arrangement was chosen over port registers in the lane 1/2 channel for
+the port timing. The fabric times both directions at the pins against
+``core_clk_out`` (interface specification, section 5.4). An output's wire over
+the lane is matched by the clock's, so its window is set by the registers'
+clock-to-output time against the clock buffer wherever the registers stand.
+An input pays the crossing twice, in the clock and in the data: at the slow
+corner ``core_clk_out`` reaches its pin 75 to 80 ps after the port registers'
+clock, and a response bit takes 163 ps from its pin to its register. The
+budget of 765 ps and the 35 ps of setup uncertainty leave 376 ps of the
+period, and the worst response input keeps 87 ps of it (run top-reshape-3).
+Registers in the channel would have given the inputs most of the crossing
+back, which they do not need. The same delay of ``core_clk_out`` gives every
+input at least 47 ps of hold at the fast corner without a hold buffer. Placed
+in the spine, the registers stand next to the arbiter and the fill return
+logic that they serve, and the channel stays a plain one that carries wires
+only.
+
+The read input, AHB-Lite, reset and test pins lie on the west edge below the
+PLL and the seed output pins on the east edge at the spine. The top routes
+signals on M2 to M7.
+
+The figures of run top-reshape-3 at each stage are given below, each corner
+timed in a session of its own (``make cluster-report``), with the lane's views
+from its final placement (an estimate until the lane is signed off). The
+placement figures use ideal clocks, and hold there is the 8 ps of uncertainty
+before the tree. Slacks are in ps.
+
+=====================  ==========  ==========  ==========  ==========
+Figure                 Placement   Clock tree  Global      Final
+                                               route
+=====================  ==========  ==========  ==========  ==========
+Setup, slow            64.5        8.8         18.2        30.9
+Hold, slow             -8.0        44.8        53.6        37.7
+Setup, fast            181.6       152.1       172.4       198.5
+Hold, fast             -8.0        18.8        14.6        13.7
+mem_* input setup      66.9        25.2        47.8        71.6
+mem_* input hold       64.2        82.9        59.3        47.2
+mem_* output setup     123.0       122.7       162.4       143.2
+mem_* output hold      109.0       61.2        27.7        37.9
+Cells                  20,002      20,845      21,556      21,556
+Hold buffers           0           523         763         763
+=====================  ==========  ==========  ==========  ==========
+
+The port figures are the worse corner of each: input setup and output setup
+at the slow corner, input and output hold at the fast one. The global route
+left 1 gcell edge over capacity at placement and 32 tracks over after the
+repairs, and the detailed route ended with no violation. Run top-reshape-1
+differed in one point. The repair after global routing counted the memory
+fabric inputs as short of its 20 ps hold margin, although the one traced had
+68 ps of hold slack at the fast corner, and put one to four buffers on 136 of
+the 137 inputs (373 in all). The inputs' setup at the slow corner fell to
+37 ps. Their nets are now
+held from repair from the clock tree to the end of global routing, which gave
+812 hold buffers in place of 1,200 (run top-reshape-2). Run top-reshape-3 adds
+the clock uncertainty on ``core_clk_out``. The sign-off's slack and clocks
+checks, run alone on its final layout, passed with 14 ps of setup (a scan
+output's path from lane 6) and 17 ps of hold, and at the memory fabric port
+with 70 ps of input setup, 48 ps of input hold and 36 ps of output hold. The
+other sign-off checks were not run on it.
+
+The floorplan check (``make cluster-check``) passes on run top-reshape-3. On
+the layout of commit 0246305, rebuilt by ``make cluster-check-old``, it fails
+on the channels 1/2 and 5/6 (56.16 um each) and on the port registers, which
+stood in that channel outside the spine.
 
 8. Clock Trees
 ==============
