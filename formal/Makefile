@@ -12,8 +12,9 @@ CFLAGS_MODEL := -O2 -mcx16
 DEADLOCK_miss_protocol            := stuck
 DEADLOCK_miss_protocol_one_entry  := stuck
 DEADLOCK_pipeline                 := stuttering
+DEADLOCK_pipeline_three           := stuttering
 
-RUNS    := miss_protocol miss_protocol_one_entry pipeline
+RUNS    := miss_protocol miss_protocol_one_entry pipeline pipeline_three
 LOGS    := $(RUNS:%=$(BUILD)/%.log)
 
 .PHONY: model mutants clean FORCE
@@ -33,6 +34,20 @@ $(BUILD)/%.m: %.m | $(BUILD)
 $(BUILD)/miss_protocol_one_entry.m: miss_protocol.m | $(BUILD)
 	sed 's/^  ENTRY_COUNT   : 2;$$/  ENTRY_COUNT   : 1;/' $< > $@
 	! cmp -s $< $@
+
+# A third context and a second line index, so that two contexts can refill
+# while the holder waits. The reads are fixed, lines have two beats and the
+# memory may refuse a request three cycles in a row, to stay within the time.
+$(BUILD)/pipeline_three.m: pipeline.m | $(BUILD)
+	sed -e 's/^  CONTEXT_COUNT     : 2;$$/  CONTEXT_COUNT     : 3;/' \
+	    -e 's/^  ENTRY_COUNT       : 2;$$/  ENTRY_COUNT       : 3;/' \
+	    -e 's/^  LINE_BEATS        : 4;$$/  LINE_BEATS        : 2;/' \
+	    -e 's/^  LINE_INDEX_COUNT  : 1;$$/  LINE_INDEX_COUNT  : 2;/' \
+	    -e 's/^  ACCEPT_GAP        : 1;$$/  ACCEPT_GAP        : 3;/' \
+	    -e 's/^  HOLD_LIMIT        : 59;$$/  HOLD_LIMIT        : 71;/' \
+	    -e 's/^  AGE_CHECK         : true;$$/  AGE_CHECK         : false;/' \
+	    -e 's/^  FIXED_READS       : false;$$/  FIXED_READS       : true;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 8
 
 # The logs are rebuilt on every call, so that a missing tool fails the target.
 $(BUILD)/%.log: $(BUILD)/%.m FORCE
@@ -70,7 +85,7 @@ mutants: | $(BUILD)
 	  if timeout $(LIMIT) $$base > $$base.log; then echo "$$name: not detected"; exit 1; fi; \
 	  if ! grep -q "error(s) found" $$base.log; then echo "$$name: no verdict"; exit 1; fi; \
 	  if ! grep -Eq "$$expect" $$base.log; then echo "$$name: failed on another check"; exit 1; fi; \
-	  echo "$$name: $$(grep -m1 -E 'failed|violated|deadlock' $$base.log | sed 's/^[[:space:]]*//')"; \
+	  echo "$$name: $$(grep -m1 -E 'failed|violated|deadlock|undefined' $$base.log | sed 's/^[[:space:]]*//')"; \
 	done
 
 clean:

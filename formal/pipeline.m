@@ -11,32 +11,45 @@ const
   ENTRY_COUNT       : 2;
   LINE_BEATS        : 4;
   TAG_COUNT         : 2;
+  LINE_INDEX_COUNT  : 1;
   STAGE_COUNT       : 6;
   MEMORY_GAP        : 1;
+  ACCEPT_GAP        : 1;
   AGE_LIMIT         : 32;
+  HOLD_LIMIT        : 59;
   FILL_BUFFER_DEPTH : 3;
   PROTECTION        : true;
   HANDOVER          : true;
+  RELEASE_WAKES     : true;
+  AGE_CHECK         : true;
+  FIXED_READS       : false;
+  HOLDER_FIRST      : true;
+  HOLDER_OWN_REPLAY : true;
 
   SLOT_COUNT        : ENTRY_COUNT * LINE_BEATS;
   NO_RESPONSE       : SLOT_COUNT;
-  PROGRAM_COUNT     : TAG_COUNT * (TAG_COUNT + 1);
+  LINE_CHOICES      : LINE_INDEX_COUNT * TAG_COUNT;
+  PROGRAM_COUNT     : TAG_COUNT * (LINE_CHOICES + 1);
 
 type
   context_id    : 0..CONTEXT_COUNT-1;
   entry_id      : 0..ENTRY_COUNT-1;
   beat_id       : 0..LINE_BEATS-1;
+  beat_count    : 0..LINE_BEATS;
   tag_id        : 0..TAG_COUNT-1;
+  line_index    : 0..LINE_INDEX_COUNT-1;
   stage_id      : 1..STAGE_COUNT;
   slot_id       : 0..SLOT_COUNT-1;
   response_id   : 0..SLOT_COUNT;
   program_id    : 0..PROGRAM_COUNT-1;
   age_count     : 0..AGE_LIMIT;
+  hold_count    : 0..HOLD_LIMIT;
   gap_count     : 0..MEMORY_GAP;
+  refusal_count : 0..ACCEPT_GAP;
   buffer_count  : 0..STAGE_COUNT;
 
   fill_kind     : enum { SAMPLE, LINE };
-  context_state : enum { FREE, READY, WAITING };
+  context_state : enum { FREE, READY, WAITING, WAITING_ANY };
   stage_kind    : enum { EMPTY, STEP, BUBBLE };
 
   -- Memory content is symbolic: a word holds the address it was read from.
@@ -51,33 +64,46 @@ type
     data  : tag_id;
   end;
 
+  line_set : record
+    valid : boolean;
+    tag   : tag_id;
+    words : array [beat_id] of line_word;
+  end;
+
   -- A read is one step: a sample rank and, unless the prefix values decide
   -- the step in S2, one reference line. Age counts issue slots since dispatch.
   context_entry : record
     state     : context_state;
     rank      : tag_id;
     uses_line : boolean;
+    index     : line_index;
     line      : tag_id;
     age       : age_count;
+    waits_on  : entry_id;
   end;
 
-  -- A bubble carries the reference beat that it writes in S3.
+  -- A bubble carries the reference beat that it writes in S3. A step notes
+  -- the fills that have completed since its lookup, by cache and index.
   stage_entry : record
-    kind       : stage_kind;
-    context    : context_id;
-    missed     : boolean;
-    sample     : sample_word;
-    fill_valid : boolean;
-    fill_entry : entry_id;
-    fill_beat  : beat_id;
-    fill_word  : line_word;
+    kind          : stage_kind;
+    context       : context_id;
+    missed        : boolean;
+    filled_sample : boolean;
+    filled_line   : array [line_index] of boolean;
+    sample        : sample_word;
+    fill_valid    : boolean;
+    fill_entry    : entry_id;
+    fill_beat     : beat_id;
+    fill_word     : line_word;
   end;
 
   miss_entry : record
     busy    : boolean;
     kind    : fill_kind;
     tag     : tag_id;
+    index   : line_index;
     owner   : context_id;
+    sent    : beat_count;
     written : array [beat_id] of boolean;
   end;
 
@@ -103,18 +129,23 @@ var
 
   -- caches
   sample         : sample_word;
-  line_valid     : boolean;
-  line_tag       : tag_id;
-  line_words     : array [beat_id] of line_word;
+  lines          : array [line_index] of line_set;
 
   -- cache fill
   entries        : array [entry_id] of miss_entry;
+  port_valid     : boolean;
+  port_entry     : entry_id;
+  port_beat      : beat_id;
+  refusals       : refusal_count;
   arrived        : fill_beat;
   holder_valid   : boolean;
   holder         : context_id;
   protect_sample : boolean;
   protect_line   : boolean;
+  protect_index  : line_index;
+  hold_cycles    : hold_count;
   refused        : array [context_id] of boolean;
+  next_line      : array [context_id] of tag_id;
 
   -- memory fabric
   fabric         : array [slot_id] of fabric_request;
@@ -129,14 +160,17 @@ begin
   return e * LINE_BEATS + b;
 end;
 
+function beats_of(kind : fill_kind) : beat_count;
+begin
+  if kind = LINE then
+    return LINE_BEATS;
+  end;
+  return 1;
+end;
+
 function in_pipe(c : context_id) : boolean;
 begin
   return exists s : stage_id do stages[s].kind = STEP & stages[s].context = c end;
-end;
-
-function fill_busy(kind : fill_kind) : boolean;
-begin
-  return exists e : entry_id do entries[e].busy & entries[e].kind = kind end;
 end;
 
 function any_pending() : boolean;
@@ -169,6 +203,8 @@ begin
   stages[s].kind := EMPTY;
   undefine stages[s].context;
   undefine stages[s].missed;
+  undefine stages[s].filled_sample;
+  undefine stages[s].filled_line;
   undefine stages[s].sample;
   stages[s].fill_valid := false;
   undefine stages[s].fill_entry;
@@ -190,19 +226,48 @@ begin
   entries[e].busy := false;
   undefine entries[e].kind;
   undefine entries[e].tag;
+  undefine entries[e].index;
   undefine entries[e].owner;
+  undefine entries[e].sent;
   undefine entries[e].written;
 end;
 
-procedure load_program(c : context_id; p : program_id);
+procedure make_ready(c : context_id);
 begin
   contexts[c].state := READY;
-  contexts[c].rank := p % TAG_COUNT;
-  contexts[c].uses_line := p / TAG_COUNT < TAG_COUNT;
-  if contexts[c].uses_line then
-    contexts[c].line := p / TAG_COUNT;
+  undefine contexts[c].waits_on;
+end;
+
+-- With FIXED_READS, context 0 reads rank 1 and line tag 0 of index 0 again
+-- and again, and every other context reads rank 0 and the other tag each
+-- time on an index of its own, so that its next read misses its line.
+procedure load_program(c : context_id; p : program_id);
+var choice : 0..LINE_CHOICES;
+begin
+  make_ready(c);
+  if FIXED_READS then
+    contexts[c].uses_line := true;
+    if c = 0 then
+      contexts[c].rank := 1;
+      contexts[c].index := 0;
+      contexts[c].line := 0;
+    else
+      contexts[c].rank := 0;
+      contexts[c].index := (c - 1) % LINE_INDEX_COUNT;
+      contexts[c].line := next_line[c];
+      next_line[c] := (next_line[c] + 1) % TAG_COUNT;
+    end;
   else
-    undefine contexts[c].line;
+    contexts[c].rank := p % TAG_COUNT;
+    choice := p / TAG_COUNT;
+    contexts[c].uses_line := choice < LINE_CHOICES;
+    if contexts[c].uses_line then
+      contexts[c].index := choice / TAG_COUNT;
+      contexts[c].line := choice % TAG_COUNT;
+    else
+      undefine contexts[c].index;
+      undefine contexts[c].line;
+    end;
   end;
   contexts[c].age := 0;
 end;
@@ -212,8 +277,10 @@ begin
   contexts[c].state := FREE;
   undefine contexts[c].rank;
   undefine contexts[c].uses_line;
+  undefine contexts[c].index;
   undefine contexts[c].line;
   undefine contexts[c].age;
+  undefine contexts[c].waits_on;
 end;
 
 procedure release_protection();
@@ -222,6 +289,19 @@ begin
   undefine holder;
   protect_sample := false;
   protect_line := false;
+  undefine protect_index;
+  hold_cycles := 0;
+end;
+
+-- A context that was refused or found no free entry waits for the next fill,
+-- and also for the end of the protection, which may come first.
+procedure wake_any_waiters();
+begin
+  for k : context_id do
+    if contexts[k].state = WAITING_ANY then
+      make_ready(k);
+    end;
+  end;
 end;
 
 -- The protection passes to the next refused context in round-robin order.
@@ -242,12 +322,45 @@ begin
       refused[next] := false;
     end;
   end;
+  if RELEASE_WAKES then
+    wake_any_waiters();
+  end;
 end;
 
-procedure wake(e : entry_id);
+-- A completed fill wakes its owner, the contexts that wait on its index and
+-- those that wait for any fill. Every step between its lookup and its miss
+-- decision notes the cache and index that were filled.
+procedure complete(e : entry_id);
 begin
-  contexts[entries[e].owner].state := READY;
+  for k : context_id do
+    if contexts[k].state = WAITING & contexts[k].waits_on = e then
+      make_ready(k);
+    end;
+  end;
+  wake_any_waiters();
+  for s := 1 to 3 do
+    if stages[s].kind = STEP then
+      if entries[e].kind = SAMPLE then
+        stages[s].filled_sample := true;
+      else
+        stages[s].filled_line[entries[e].index] := true;
+      end;
+    end;
+  end;
   free_entry(e);
+end;
+
+-- A pass replays when a fill has completed since its lookup. The holder
+-- replays only for a fill of the index that it misses.
+function overtaken(s : stage_id; c : context_id; kind : fill_kind; index : line_index) : boolean;
+begin
+  if HOLDER_OWN_REPLAY & holder_valid & holder = c then
+    if kind = SAMPLE then
+      return stages[s].filled_sample;
+    end;
+    return stages[s].filled_line[index];
+  end;
+  return stages[s].filled_sample | exists i : line_index do stages[s].filled_line[i] end;
 end;
 
 procedure write_sample(e : entry_id; data : tag_id);
@@ -255,7 +368,7 @@ begin
   sample.valid := true;
   sample.tag := entries[e].tag;
   sample.data := data;
-  wake(e);
+  complete(e);
 end;
 
 -- Sample fills are written with the bubble in S1, reference fills ride the
@@ -278,9 +391,11 @@ begin
   clear_arrived();
 end;
 
--- A miss that is refused, finds its index busy or finds no free entry sends
--- nothing, and the context replays once its bubble has written back.
-procedure miss(c : context_id; kind : fill_kind; tag : tag_id);
+-- The miss decision. A pass that a fill has overtaken since its lookup sends
+-- nothing and replays. Otherwise a refused miss waits for the next fill, a
+-- miss on a busy index waits for that fill, and a miss with a free entry
+-- takes the lowest one and waits for it.
+procedure miss(c : context_id; kind : fill_kind; tag : tag_id; index : line_index; changed : boolean);
 var
   blocked : boolean;
   taken   : boolean;
@@ -288,24 +403,37 @@ begin
   if PROTECTION & !holder_valid then
     holder_valid := true;
     holder := c;
+    hold_cycles := 0;
     protect_sample := true;
     protect_line := kind = LINE;
+    if kind = LINE then
+      protect_index := index;
+    end;
+  end;
+  if changed then
+    return;
   end;
 
   blocked := false;
   if PROTECTION & holder != c then
     if kind = SAMPLE then
       blocked := protect_sample;
-    else
-      blocked := protect_line;
+    elsif protect_line then
+      blocked := protect_index = index;
     end;
   end;
   if blocked then
     refused[c] := true;
+    contexts[c].state := WAITING_ANY;
     return;
   end;
-  if fill_busy(kind) then
-    return;
+
+  for e : entry_id do
+    if entries[e].busy & entries[e].kind = kind & (kind = SAMPLE | entries[e].index = index) then
+      contexts[c].state := WAITING;
+      contexts[c].waits_on := e;
+      return;
+    end;
   end;
 
   taken := false;
@@ -315,24 +443,21 @@ begin
       entries[e].busy := true;
       entries[e].kind := kind;
       entries[e].tag := tag;
+      if kind = LINE then
+        entries[e].index := index;
+        lines[index].valid := false;
+      end;
       entries[e].owner := c;
+      entries[e].sent := 0;
       for b : beat_id do
         entries[e].written[b] := false;
       end;
       contexts[c].state := WAITING;
-
-      -- the requests leave one a cycle, the model sends them at once
-      if kind = LINE then
-        line_valid := false;
-      end;
-      for b : beat_id do
-        if kind = LINE | b = 0 then
-          fabric[slot_of(e, b)].pending := true;
-          fabric[slot_of(e, b)].kind := kind;
-          fabric[slot_of(e, b)].tag := tag;
-        end;
-      end;
+      contexts[c].waits_on := e;
     end;
+  end;
+  if !taken then
+    contexts[c].state := WAITING_ANY;
   end;
 end;
 
@@ -344,6 +469,7 @@ ruleset first : program_id; second : program_id do
   startstate "power-up"
   begin
     for c : context_id do
+      next_line[c] := 0;
       load_program(c, c = 0 ? first : second);
       refused[c] := false;
     end;
@@ -356,13 +482,19 @@ ruleset first : program_id; second : program_id do
     sample.valid := false;
     undefine sample.tag;
     undefine sample.data;
-    line_valid := false;
-    undefine line_tag;
-    undefine line_words;
+    for i : line_index do
+      lines[i].valid := false;
+      undefine lines[i].tag;
+      undefine lines[i].words;
+    end;
 
     for e : entry_id do
       free_entry(e);
     end;
+    port_valid := false;
+    undefine port_entry;
+    undefine port_beat;
+    refusals := 0;
     clear_arrived();
     release_protection();
 
@@ -380,12 +512,14 @@ end;
 -- =============================================================================
 
 -- One rule firing is one core cycle. The parameters are the memory's choice of
--- response and the next read of a context that has ended one.
-ruleset response : response_id; program : program_id do
+-- response, whether it takes the offered request, and the next read of a
+-- context that has ended one.
+ruleset response : response_id; accept : boolean; program : program_id do
   rule "cycle"
     (response = NO_RESPONSE -> !(any_pending() & idle_cycles = MEMORY_GAP)) &
     (response != NO_RESPONSE -> fabric[response].pending) &
-    (program != 0 -> some_context_free())
+    (!accept -> port_valid & refusals < ACCEPT_GAP) &
+    (program != 0 -> some_context_free() & !FIXED_READS)
   ==>
   var
     pending_before : boolean;
@@ -394,9 +528,11 @@ ruleset response : response_id; program : program_id do
     bank_read      : boolean;
     bank_write     : boolean;
     issued         : boolean;
+    loaded         : boolean;
     c              : context_id;
     e              : entry_id;
     b              : beat_id;
+    i              : line_index;
   begin
     pending_before := any_pending();
     sample_read := false;
@@ -427,13 +563,17 @@ ruleset response : response_id; program : program_id do
           stages[1].kind := STEP;
           stages[1].context := c;
           stages[1].missed := false;
+          stages[1].filled_sample := false;
+          for i : line_index do
+            stages[1].filled_line[i] := false;
+          end;
           sample_read := true;
           stages[1].sample := sample;
         end;
       end;
 
       -- bounded response: every read retires within AGE_LIMIT issued steps
-      if issued then
+      if AGE_CHECK & issued then
         for k : context_id do
           if contexts[k].state != FREE then
             assert contexts[k].age < AGE_LIMIT "step retires within the age limit";
@@ -452,16 +592,17 @@ ruleset response : response_id; program : program_id do
       bank_write := true;
       e := stages[3].fill_entry;
       b := stages[3].fill_beat;
-      line_words[b] := stages[3].fill_word;
+      i := entries[e].index;
+      lines[i].words[b] := stages[3].fill_word;
       stages[3].fill_valid := false;
       undefine stages[3].fill_entry;
       undefine stages[3].fill_beat;
       undefine stages[3].fill_word;
       entries[e].written[b] := true;
       if forall k : beat_id do entries[e].written[k] end then
-        line_tag := entries[e].tag;
-        line_valid := true;
-        wake(e);
+        lines[i].tag := entries[e].tag;
+        lines[i].valid := true;
+        complete(e);
       end;
     end;
 
@@ -470,15 +611,16 @@ ruleset response : response_id; program : program_id do
       c := stages[3].context;
       if contexts[c].uses_line then
         bank_read := true;
-        if line_valid & line_tag = contexts[c].line then
+        i := contexts[c].index;
+        if lines[i].valid & lines[i].tag = contexts[c].line then
           for k : beat_id do
-            assert !isundefined(line_words[k].tag) &
-                   line_words[k].tag = contexts[c].line & line_words[k].beat = k
+            assert !isundefined(lines[i].words[k].tag) &
+                   lines[i].words[k].tag = contexts[c].line & lines[i].words[k].beat = k
               "line hit returns another address";
           end;
         else
           stages[3].missed := true;
-          miss(c, LINE, contexts[c].line);
+          miss(c, LINE, contexts[c].line, i, overtaken(3, c, LINE, i));
         end;
       end;
     end;
@@ -496,10 +638,11 @@ ruleset response : response_id; program : program_id do
           "sample hit returns another rank";
         if holder_valid & holder = c & contexts[c].uses_line then
           protect_line := true;
+          protect_index := contexts[c].index;
         end;
       else
         stages[2].missed := true;
-        miss(c, SAMPLE, contexts[c].rank);
+        miss(c, SAMPLE, contexts[c].rank, 0, overtaken(2, c, SAMPLE, 0));
       end;
     end;
     undefine stages[2].sample;
@@ -519,6 +662,55 @@ ruleset response : response_id; program : program_id do
         retire_holder(c);
       end;
       free_context(c);
+    end;
+
+    -- bounded wait of the holder, in cycles from taking the protection
+    if holder_valid then
+      assert hold_cycles < HOLD_LIMIT "holder's step retires within the hold limit";
+      hold_cycles := hold_cycles + 1;
+    end;
+
+    -- -------------------------------------------------------------------------
+    -- Miss requests, one a cycle, lowest entry first after the holder's
+    -- -------------------------------------------------------------------------
+    if port_valid & accept then
+      e := port_entry;
+      b := port_beat;
+      fabric[slot_of(e, b)].pending := true;
+      fabric[slot_of(e, b)].kind := entries[e].kind;
+      fabric[slot_of(e, b)].tag := entries[e].tag;
+      port_valid := false;
+      undefine port_entry;
+      undefine port_beat;
+    end;
+    if port_valid then
+      refusals := refusals + 1;
+    else
+      refusals := 0;
+      loaded := false;
+
+      -- the entry that the holder waits for goes first
+      if HOLDER_FIRST & holder_valid then
+        if contexts[holder].state = WAITING then
+          e := contexts[holder].waits_on;
+          if entries[e].sent < beats_of(entries[e].kind) then
+            loaded := true;
+            port_valid := true;
+            port_entry := e;
+            port_beat := entries[e].sent;
+            entries[e].sent := entries[e].sent + 1;
+          end;
+        end;
+      end;
+      for k : entry_id do
+        if !loaded & entries[k].busy & entries[k].sent < beats_of(entries[k].kind) then
+          loaded := true;
+          port_valid := true;
+          port_entry := k;
+          port_beat := entries[k].sent;
+          entries[k].sent := entries[k].sent + 1;
+        end;
+      end;
     end;
 
     -- -------------------------------------------------------------------------
@@ -555,6 +747,8 @@ end;
 
 invariant "a waiting context owns a busy entry"
   forall c : context_id do
-    contexts[c].state = WAITING ->
-      exists e : entry_id do entries[e].busy & entries[e].owner = c end
+    (contexts[c].state = WAITING ->
+       !isundefined(contexts[c].waits_on) & entries[contexts[c].waits_on].busy) &
+    (contexts[c].state = WAITING_ANY ->
+       (exists e : entry_id do entries[e].busy end) | (RELEASE_WAKES & holder_valid))
   end;

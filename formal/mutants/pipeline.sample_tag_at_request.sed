@@ -2,7 +2,7 @@
 # pipeline.sample_tag_at_request.sed : sample tag written with the request
 # -----------------------------------------------------------------------------
 # expect: sample hit returns another rank
-/^      contexts\[c\]\.state := WAITING;$/a\
+/^      entries\[e\]\.owner := c;$/a\
       if kind = SAMPLE then\
         sample.tag := tag;\
       end;

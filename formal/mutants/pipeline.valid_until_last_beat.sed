@@ -2,4 +2,4 @@
 # pipeline.valid_until_last_beat.sed : line valid kept until the last beat
 # -----------------------------------------------------------------------------
 # expect: line hit returns another address
-s/^        line_valid := false;$/        line_valid := line_valid;/
+s/^        lines\[index\]\.valid := false;$/        lines[index].valid := lines[index].valid;/
