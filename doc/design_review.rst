@@ -168,9 +168,9 @@ runs named in the runs table.
 2. Open Weaknesses
 ==================
 
-The weaknesses below were found after RTL freeze, by reading the RTL or from
-mutants that no test can catch. None was shown by a failing run, so the RTL
-was not changed for them. Each is listed with its effect.
+The weaknesses below were found after RTL freeze, by reading the RTL, from
+mutants that no test can catch, or from runs. W1 to W3 were later taken to
+runs and fixed (section 3, items L3 and L4). Each is listed with its effect.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +206,110 @@ was not changed for them. Each is listed with its effect.
        clear on enable always repeats) can have no effect at the ports.
      - Lane mutants 11, 17, 18 and 108 survive. Their traces equal the
        design's at every port in all eleven lane runs. No proof settled them.
+   * - W5
+     - A context that neither holds the protection nor has been refused
+       waits behind other contexts' refills and replays. Lane run
+       ``holder_order`` shows one step of 14,592 cycles against the 8,202
+       that the specification's bound gives for any step (``N`` times the
+       holder's bound). A rotating request order was tried and brought it
+       to 9,920 cycles at a lower throughput (0.9520 steps a cycle), so it
+       was not kept.
+     - The holder's own step meets its bound. ``holder_order`` stays in
+       ``make sim`` as a failing run and is listed as open.
+   * - W6
+     - The flow's bound on ``scan_en`` (5,000 ps, in the flow only) has no
+       proof, and capture and ``scan_en`` switching are timed in no mode.
+     - The sign-off holds ``scan_en`` by case analysis in both modes.
+   * - W7
+     - The cluster's Liberty view reads input hold up to 34 ps better than
+       the cluster's own sign-off, because the view carries no on-chip
+       variation of the cluster's clock tree, and it cannot carry the
+       memory port against ``core_clk_out``.
+     - The view check (``make handoff-check``) fails on these groups. The
+       integration notes tell the chip to time the cluster's inputs from
+       its constraints or to add that hold margin.
+
+3. Review of the Signed-off Layout
+==================================
+
+The layouts of runs lane-signoff-1 and top-signoff-1, their constraints and
+their records were read again against the requirements. The findings below
+were each taken to a test or run, fixed at the cause where that failed, and
+both levels were laid out and signed off again (runs lane-signoff-2 and
+top-signoff-2). Results are from those runs, from ``make sim`` and from
+``make model`` at commit 5a06040.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 14 14
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - The channel between lanes 1 and 2 was 56 um wide over the full die
+       height, and its south half held no logic: a plain channel of 56 um
+       against 12 um. The own channel check measured only four channels.
+     - High
+     - The lane is shaped to the outline (133.920 x 112.590 um, 21.3 um
+       wider than tall), so that the 2:1 outline leaves six equal channels
+       of 11.232 um and a 57.24 um spine. The fabric wires cross lane 1 on
+       M7 to port registers fenced at the top of the spine.
+     - Own channel check (all six channels and every empty gap), die-area
+       goals of both levels
+     - Pass: channels 11.232 um, dies 15,078 and 164,564 um2; the check
+       fails on the layout of commit 0246305 (56.16 um)
+   * - L2
+     - The ``mem_*`` budgets counted from the mean ``core_clk`` arrival at
+       the top's registers, while the fabric samples and launches on
+       ``core_clk_out`` at its pin, one buffer and a wire later.
+     - High
+     - Every ``mem_*`` port is constrained against ``core_clk_out`` at its
+       pin, 765 ps max and 0 ps min both ways.
+     - Top sign-off timing groups
+     - Pass: worst ``mem_*`` input setup +25.3 ps, output hold +35.9 ps
+       (top-signoff-2)
+   * - L3
+     - Weakness W1: ``por_rst_n`` alone in mid-traffic wrapped the
+       outstanding count, so the drain never ended.
+     - High
+     - The count stops at zero, and no request leaves until the response
+       port has been quiet for 512 core cycles.
+     - Cluster run ``por_reset``, also in the mutant draw
+     - Pass; fails on commit 3fd3414
+   * - L4
+     - Weaknesses W2 and W3: lowest-entry-first requests and replay on any
+       completed fill could postpone the protection holder's step.
+     - High
+     - The holder's entry is requested first, and the holder replays only
+       for the fill that it waits for. The specification bounds the
+       holder's step in cycles.
+     - Lane runs ``holder_order``, ``holder_replay``, ``holder_release``;
+       pipeline model with both rule sets
+     - Holder bound met. Miss: ``holder_order`` still fails, because a
+       context outside the protection took 14,592 cycles for one step
+       against 8,202 (section 2, W5). Model: no counterexample at two and
+       three contexts.
+   * - L5
+     - The top had 24,301 cells against the planned 15,000, with no
+       breakdown.
+     - Medium
+     - Breakdown recorded by class and unit. Lane clock balancing was
+       tried and not kept (821 hold buffers against 763). The reserved
+       record fields are formed at the top. The planned size is set from
+       the breakdown.
+     - Cell breakdown of top-signoff-2, own cell target
+     - 22,631 cells: 3,887 flip-flops, 8,724 logic, 1,634 hold buffers and
+       8,114 repeaters and port buffers, 6,464 of them on the lane buses
+   * - L6
+     - 5,414 excepted endpoints under 32 exceptions with no list, and no
+       proof for the exceptions inside one clock.
+     - Medium
+     - Each exception listed with its endpoints and reason; the scan port
+       bounds proved by equivalence with ``scan_en`` low, the reset
+       synchronizers' clear held by an assertion.
+     - Exception records of both runs, cluster testbench assertions
+     - Pass; the flow-only bound on ``scan_en`` has no proof (section 2)

@@ -23,8 +23,8 @@ are listed below.
 =========  =========  ===============================================================
 Net        Bumps      Use
 =========  =========  ===============================================================
-VDD        64         Core supply, 0.70 V nominal, 0.63 V at the slow corner
-VSS        63         Ground of the core and of the PLL
+VDD        56         Core supply, 0.70 V nominal, 0.63 V at the slow corner
+VSS        55         Ground of the core and of the PLL
 VDD_PLL    1          PLL supply, a core-voltage net of its own that draws 5 mA
 =========  =========  ===============================================================
 
@@ -33,9 +33,9 @@ alternating like a chessboard, so that the bumps of one rail are about 51 um
 apart. The grid is centred on the PLL's supply band, and the bump at its origin
 is VDD_PLL's own. Every grid position whose pad lies inside the die and covers
 a strap of its net takes a bump, so the counts above follow the outline. They
-are those of the bump list that the flow wrote for the layout of run
-top-signoff-1. A pad feeds each M9 strap of its net that it covers over the
-whole 16 um, and the sign-off takes a row of feed points one strap width apart
+are those of the bump list that the flow wrote for the present outline of
+573.696 x 286.848 um. A pad feeds each M9 strap of its net that it covers over
+the whole 16 um, and the sign-off takes a row of feed points one strap width apart
 along each such strap.
 
 VDD_PLL reaches only the PLL's supply pin. It must never be joined to VDD, at
@@ -46,7 +46,10 @@ the lane, and 1.5% from the bumps to the lane pins and the top's cells. The
 chip must hold the drop from its supplies to the bumps outside these figures.
 The measured figures are listed below (``make own`` on the layouts of runs
 lane-signoff-1 and top-signoff-1). They rest on the SRAMs' typical-only views
-and are estimates.
+and are estimates. Both layouts predate the reshaped lane and outline, and the
+top then had 64 VDD and 63 VSS bumps. The reshaped lane drops 0.220% on VDD
+and 0.217% on VSS in its own sign-off (run lane-signoff-2). The reshaped top's
+drop is that of its own sign-off run, which the table does not yet include.
 
 =========  ==========  =========  ===========
 Rail       Lane        Top        Both levels
@@ -101,11 +104,15 @@ Inputs ``mem_req_ready``,                765 ps  0 ps    From the pin edge that 
 ``mem_rsp_valid`` and ``mem_rsp_data``                   their arrival at the cluster's pin
 =======================================  ======  ======  =======================================
 
-The cluster keeps the rest of the 1,176.5 ps period, about 411 ps less the
-core clock's uncertainty, and pays the buffer and wire to the
-``core_clk_out`` pin out of it. A minimum of 0 ps means that the fabric must
-hold its inputs to the cluster past the pin edge, and that it may see the
-cluster's outputs change from that edge on.
+Seen at the pins, the cluster's outputs settle within 411.5 ps of the edge
+that launches them, and the fabric's outputs must settle within 765 ps of
+theirs. A minimum of 0 ps means that either side's outputs may change from the
+pin edge on, and not before it. The windows are those of the interface
+specification, section 5.4. The cluster meets them at both corners with 35 ps
+of setup and 8 ps of hold uncertainty in hand, and the delay of
+``core_clk_out`` behind the port registers' clock lies inside the cluster and
+is counted in its windows. No skew between the cluster's registers and
+``core_clk_out`` is left to the fabric.
 
 ``core_clk_out`` follows the PLL. It stops while the PLL relocks after a
 change of PLL_CTRL and carries ``ref_clk`` in bypass and in scan shift. The
@@ -116,8 +123,10 @@ core domain is held in reset whenever the clock is not valid, and
 3.3 Fabric Clock Ports
 ----------------------
 
-Reads, seeds and AHB-Lite are timed against ``fabric_clk`` at the cluster's
-pins. Their budgets, the chip's share of each path, are listed below.
+Reads, seeds and AHB-Lite are timed against ``fabric_clk``. As in the
+cluster's sign-off, their budgets count from the mean arrival of
+``fabric_clk`` at the cluster's port registers, not from the edge at its pin.
+The budgets, the chip's share of each path, are listed below.
 
 ========================================  ===========  ===========
 Interface                                 Max          Min
@@ -126,6 +135,15 @@ Reads in (``read_in_*``), both ways       530 ps       0 ps
 Seeds out (``seed_out_*``), both ways     530 ps       0 ps
 AHB-Lite (``ahb_*``), both ways           1,250 ps     0 ps
 ========================================  ===========  ===========
+
+The mean arrival lies the cluster's ``fabric_clk`` insertion delay after the
+edge at the pin. Counted from the pin, the chip's share is therefore the
+budget plus the insertion delay on the cluster's inputs, and the budget less
+the insertion delay on its outputs. The insertion delay is an estimate, the
+mean of the earliest and latest clock tree paths of the Liberty view, which
+``make handoff-check`` prints for each corner. On the views of run
+top-signoff-1 it was about 262 ps at the slow corner and 163 ps at the fast
+one, and it must be read again from the views that are handed over.
 
 3.4 Reference Clock and PLL
 ---------------------------
@@ -155,7 +173,9 @@ Reset             Registers and domains                 Memory port             
 ``por_rst_n``     Everything, the outstanding request   ``mem_req_valid`` and               Every cluster run at
                   count included. Registers return to   ``mem_rsp_ready`` low until the     power-up; cluster
                   their reset values.                   PLL has locked, or is bypassed,     ``por_reset``
-                                                        after the release
+                                                        after the release. No request
+                                                        before the response port has
+                                                        been quiet for 512 core cycles.
 ``fabric_rst_n``  Fabric, ``ref_clk`` and core          Responses outstanding are drained   Cluster
                   domains. Registers return to their    and discarded before the next       ``fabric_reset``
                   reset values, and the PLL to its      request
@@ -173,10 +193,11 @@ it is owed before it sends a new request.
 
 ``por_rst_n`` asserted in mid-traffic, while the memory fabric still holds
 requests of the cluster, is made safe as well. The count is cleared but never
-falls below zero, and after the release no request is sent until the response
-port has been quiet for the time that the interface specification gives in
-section 7. Responses that arrive later are discarded. The fabric cannot return
-responses while ``por_rst_n`` is low, because ``mem_rsp_ready`` is low then.
+falls below zero, and after the release no request is sent until no response
+has been accepted for 512 consecutive core cycles (interface specification,
+section 7.3). Responses that arrive later are discarded. The fabric cannot
+return responses while ``por_rst_n`` is low, because ``mem_rsp_ready`` is low
+then.
 
 5. Test
 =======
@@ -290,9 +311,10 @@ The top's port budgets are those of section 3.
 8. Hand-off Views
 =================
 
-``make handoff`` builds every view from the repository alone and gathers them,
-with their checksums, in ``build/handoff``. None of them is kept in the
-repository. The files are listed below.
+``make handoff`` builds every view from the repository alone and gathers them
+in ``build/handoff``, with a manifest that gives each file's size, SHA-256,
+run and commit. None of them is kept in the repository. The files are listed
+below.
 
 ========================================  =======================================================
 File                                      Contents
@@ -308,14 +330,17 @@ File                                      Contents
 ``smem_cluster/smem_cluster.spef``        Parasitics of the top
 ``smem_cluster/smem_cluster_func.sdc``    Constraints, functional mode
 ``smem_cluster/smem_cluster_shift.sdc``   Constraints, scan shift mode
+``smem_lane/smem_lane.gds``               Lane layout, as merged into the cluster's GDS
 ``smem_lane/smem_lane.v``                 Routed netlist of the lane
 ``smem_lane/smem_lane.spef``              Parasitics of the lane, for flat timing of both levels
 ``smem_lane/smem_lane.lef``               Abstract of the lane
 ``smem_lane/smem_lane_{ss,tt,ff}.lib``    Timing of the lane at SS, TT and FF
+``smem_lane/smem_lane_{func,shift}.sdc``  Constraints of the lane, which hold its port budgets
 ``clk_pll/clk_pll.lef``                   PLL abstract
 ``clk_pll/clk_pll_{ss,tt,ff}.lib``        PLL timing, one set of figures at every corner
 ``clk_pll/clk_pll_model.sv``              Behavioural PLL model for simulation
-``SHA256SUMS``                            Checksums of every other file
+``MANIFEST.csv``                          Every other file with its size, SHA-256, run and commit
+``SHA256SUMS``                            The same checksums, for ``sha256sum -c``
 ========================================  =======================================================
 
 Each Liberty view is written in a session of its own from the functional
@@ -323,6 +348,14 @@ constraints without their driving cells. The constraint files source the
 sign-off's SDC procedures for the mean clock arrival, which the chip's timer
 must read too. Flat timing of both levels reads the lane's SPEF on each of ``u_lane0``
 to ``u_lane7``.
+
+``make handoff-check`` reads the set back as the chip will use it. It checks
+every file against the manifest, times a chip top that holds the cluster by
+its Liberty view alone against the port budgets and compares the slacks with
+the cluster's sign-off, and reads the LEF abstract, the GDS and the PLL's
+views against the design specification. The timing and abstract checks are
+also shown to fail on a broken view. The timing check prints the ``fabric_clk``
+insertion delay of section 3.3 for each corner.
 
 9. Not Checked
 ==============
@@ -338,12 +371,24 @@ The items below were not checked, or were checked only in part.
   the lane (run lane-route-2).
 * SRAMs. They have typical-only views, so every path through them, their
   power and every drop figure are estimates.
-* Power grid. The drop is static, with each lane drawn as one figure of
-  28.0 mW. Dynamic drop and electromigration were not analysed.
+* Power grid. The drop is static, with each lane drawn as one figure, its
+  own sign-off's workload power (28.13 mW from run lane-signoff-2, 28.0 mW in
+  run top-signoff-1). Dynamic drop and electromigration were not analysed.
 * Port paths in flat timing. They are judged by the sign-off's timing on the
   lanes' views. Timed flat across both levels they read up to -17 ps of setup
   and -50 ps of hold (``make own`` on the layouts of runs lane-signoff-1 and
   top-signoff-1).
+* Input hold through the Liberty view. The view reads the hold slack of the
+  cluster's ``fabric_clk`` inputs up to 34 ps better than the sign-off
+  (``make handoff-check`` on the views of run top-signoff-1), because it
+  carries no on-chip variation of the cluster's own clock tree. The chip must
+  add that much hold uncertainty at the cluster's inputs, or time them from
+  the cluster's constraints.
+* Memory port in the Liberty view. The view has no arcs against
+  ``core_clk_out``, because the core clock starts inside the cluster, so the
+  memory port cannot be timed through it. The chip takes that port from the
+  cluster's functional constraints and the interface specification,
+  section 5.4.
 * Scan. Only shift was simulated, through every chain. No capture patterns
   were generated and no fault coverage was measured.
 * PLL. Its views and model come from the clocking team's figures. Lock time

@@ -36,12 +36,12 @@ Port                   Dir    Width  Clock         Function
 ``seed_out_ready``     in     1      fabric_clk    Seed record taken when high with valid
 ``seed_out_data``      out    128    fabric_clk    Seed record (section 4)
 ``core_clk_out``       out    1      --            Forwarded core clock for the memory fabric (section 5.4)
-``mem_req_valid``      out    1      core_clk      Memory request valid
-``mem_req_ready``      in     1      core_clk      Memory request accepted when high with valid
-``mem_req_data``       out    48     core_clk      ``{tag[7:0], address[39:0]}``
-``mem_rsp_valid``      in     1      core_clk      Memory response valid
-``mem_rsp_ready``      out    1      core_clk      Response accepted when high with valid
-``mem_rsp_data``       in     136    core_clk      ``{tag[7:0], data[127:0]}``
+``mem_req_valid``      out    1      core_clk_out  Memory request valid
+``mem_req_ready``      in     1      core_clk_out  Memory request accepted when high with valid
+``mem_req_data``       out    48     core_clk_out  ``{tag[7:0], address[39:0]}``
+``mem_rsp_valid``      in     1      core_clk_out  Memory response valid
+``mem_rsp_ready``      out    1      core_clk_out  Response accepted when high with valid
+``mem_rsp_data``       in     136    core_clk_out  ``{tag[7:0], data[127:0]}``
 ``ahb_hsel``           in     1      fabric_clk    AHB-Lite slave select
 ``ahb_haddr``          in     32     fabric_clk    Address
 ``ahb_htrans``         in     2      fabric_clk    Transfer type
@@ -61,8 +61,10 @@ Port                   Dir    Width  Clock         Function
 ``scan_out``           out    20     --            Scan chain outputs (section 8)
 =====================  =====  =====  ============  ====================================================
 
-The supplies ``VDD``, ``VSS`` and ``VDD_PLL`` are bumps on M9 and have no RTL
-port.
+The memory fabric ports are timed at the cluster's pins against the rising
+edge of ``core_clk_out`` at its pin (section 5.4), not against the core clock
+inside the cluster. The supplies ``VDD``, ``VSS`` and ``VDD_PLL`` are bumps on
+M9 and have no RTL port.
 
 All valid and ready pairs follow the usual rule: a transfer takes place on a
 rising clock edge at which both are high, and a source that has raised valid
@@ -579,16 +581,25 @@ The meetings at the memory port and in a lane's caches are listed below.
      - Every cluster run with reads
    * - Several miss entries of one lane have requests to send
      - The lowest entry goes first, and a line's four beats go in order. The
-       order between entries is fixed, not round-robin.
-     - Every lane and cluster run
+       order between entries is fixed, not round-robin. The one exception is
+       the entry that the protection holder waits for, its own or the one
+       that fills its index. It goes ahead of all others, and only a request
+       already offered on ``miss_valid`` stays ahead of it (design
+       specification, section 3.5).
+     - Every lane and cluster run; the holder's entry behind lower entries in
+       lane ``holder_order``
    * - Two contexts of one lane miss on one cache index
      - Only one fill for each sample index and each line index is in flight.
        The later miss sends nothing, and its context waits for that fill and
        replays.
      - Every lane run, most often lane ``alias`` and ``starvation``
    * - A fill completes between a pass's lookup and its miss decision
-     - The pass sends nothing and replays at once.
-     - Every lane run, across the latency sweep of lane ``fill_offsets``
+     - The pass sends nothing and replays at once. The protection holder
+       replays in this way only for a fill of the index that it misses, or,
+       when it finds no free entry, for a fill that frees one. Any other fill
+       leaves the holder's decision standing.
+     - Every lane run, across the latency sweep of lane ``fill_offsets``; the
+       holder's case in lane ``holder_replay``
    * - A miss of another context would replace an index that the protection
        holder uses
      - The miss is refused, its context is marked and replays later. The

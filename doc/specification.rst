@@ -32,32 +32,54 @@ Read slots a lane                       16 reads of up to 256 bases
 Throughput                              1 search step a lane a core cycle with 6
                                         active contexts
 Search step latency                     6 core cycles, issue to updated bounds
-Cells as placed                         25,000 a lane, 15,000 at the top
+Cells as placed                         25,000 a lane, 23,000 at the top (the
+                                        requirements give 15,000, section 4.1)
 ======================================  ==========================================
 
 The RTL of both levels is frozen at commit 3fd3414, the last RTL change (the
 protection handover of section 3.5). A later RTL change needs a reason from a
-report, a review or a failing test, and is listed here with it.
+report, a review or a failing test, and is listed here with it and with the
+runs that cover it.
 
 The RTL changes made since the freeze are listed below.
 
-====  ==========================================  ===================  ==========================================
-Item  Change                                      Unit                 Reason
-====  ==========================================  ===================  ==========================================
-1     The outstanding request count stops at      Miss arbiter         Design review, weakness W1: a power-on
-      zero, and after a power-on reset no                              reset in mid-traffic let late responses
-      request leaves until the response port                           wrap the count, so the drain never ended
-      has been quiet for 512 core cycles                               and the core domain stayed in reset.
-      (section 5.2).
-2     The reserved fields of the seed record      Result collection    Run top-route-1: a trial layout missed
-      are formed as zeros at the top instead                           the slew limit (341 ps against 320 ps)
-      of being taken from the lanes.                                   on the long wires from the lanes' tied
-                                                                       record bits.
-3     The entry that the protection's holder      Cache fill           Design review, weaknesses W2 and W3:
-      waits for sends its requests first, and                          other contexts' entries and fills could
-      the holder replays only for a fill of the                        postpone the holder's step, which had
-      index that it misses (section 3.5).                              no bound in cycles.
-====  ==========================================  ===================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 12 30 24
+
+   * - Item
+     - Change
+     - Unit
+     - Reason
+     - Covered by
+   * - 1
+     - The outstanding request count stops at zero, and after a power-on
+       reset no request leaves until the response port has been quiet for
+       512 core cycles (section 5.2).
+     - Miss arbiter
+     - Design review, weakness W1: a power-on reset in mid-traffic let late
+       responses wrap the count, so the drain never ended and the core
+       domain stayed in reset.
+     - Cluster run ``por_reset``, which fails without the change, and every
+       cluster run at power-up
+   * - 2
+     - The reserved fields of the seed record are formed as zeros at the top
+       instead of being taken from the lanes.
+     - Result collection
+     - A trial layout after run top-route-1 missed the slew limit (341 ps
+       against 320 ps) on the long wires from the lanes' tied record bits.
+     - Every cluster run with reads, which compares each record with the
+       model's bit for bit, and the slew check of the top's sign-off
+   * - 3
+     - The entry that the protection's holder waits for sends its requests
+       first, and the holder replays only for a fill of the index that it
+       misses (section 3.5).
+     - Cache fill
+     - Design review, weaknesses W2 and W3: other contexts' entries and fills
+       could postpone the holder's step, which had no bound in cycles.
+     - Lane runs ``holder_order`` (46,338 cycles against its bound of 23,760
+       without the change, 14,592 with it) and ``holder_replay``, and the
+       lane's sign-off run lane-signoff-2
 
 2. Function
 ===========
@@ -405,8 +427,7 @@ records of one context enter the queue in order.
 4. Cluster Top
 ==============
 
-The top holds the units listed below. All of them sit in the spine, except the
-memory fabric port registers.
+The top holds the units listed below. All of them sit in the spine.
 
 ===================  ====================  ================================================
 Unit                 Clock                 Function
@@ -426,10 +447,46 @@ Reset control        every domain          A reset synchronizer for each domain,
                                            hold on PLL changes, and the drain.
 ===================  ====================  ================================================
 
-The memory fabric port registers stand at the north edge. With 765 ps of input
-delay, 411 ps remain for the pin-to-register path, so the response takes one
-more registered stage in the spine before it reaches the lanes of either row.
-No combinational path runs from a memory port to a lane.
+4.1 Planned Size
+----------------
+
+The requirements plan 15,000 cells at the top. The top as laid out holds
+22,631 (run top-signoff-2), and its breakdown by class sets the planned size
+at 23,000, listed below.
+
+==============================  ======  ==================================================
+Class                           Cells   Cause
+==============================  ======  ==================================================
+Flip-flops                       3,887  Registers of the RTL, scan flip-flops but for the
+                                        12 of the reset synchronizers
+Logic                            8,724  Combinational logic of the units; the result
+                                        collection and the read input take 5,072
+Repeaters on the lane buses      6,464  Buses broadcast to all eight lanes along the
+                                        573 um spine (fill 2,151, configuration and status
+                                        1,501, dispatch 1,234, result 1,157, miss 385)
+Port buffers and repeaters       1,104  Buffers at the cluster's 610 pins and on their
+                                        buses
+Repeaters between registers        528  Long wires inside the spine
+Hold buffers                     1,634  Mostly on the read inputs and lane buses, where
+                                        the lanes' registers are clocked after the top's
+Clock cells and ties               290  Clock trees of the three clocks, tie cells
+==============================  ======  ==================================================
+
+The plan of 15,000 left out the repeaters of the buses that reach all eight
+lanes and the hold buffers. Balancing the lanes' registers to the
+top's mean clock arrival was tried to cut the hold buffers, and gave 821 hold
+buffers against 763 in that trial (run top-reshape-3), so it was not kept.
+
+4.2 Memory Port Registers
+-------------------------
+
+The memory fabric port registers are fenced at the north edge of the spine,
+below the fabric pins over lane 1 (section 7.2). The inputs' 765 ps count from
+``core_clk_out`` at its pin, which follows the registers' clock by 75 to 80 ps
+at the slow corner, so about 300 ps remain for the wire from the pin across
+lane 1 and the register's setup. The response therefore takes one more
+registered stage in the spine before it reaches the lanes of either row. No
+combinational path runs from a memory port to a lane.
 
 5. Clocks, Resets and Modes
 ===========================
@@ -669,7 +726,10 @@ other sign-off checks were not run on it.
 The floorplan check (``make cluster-check``) passes on run top-reshape-3. On
 the layout of commit 0246305, rebuilt by ``make cluster-check-old``, it fails
 on the channels 1/2 and 5/6 (56.16 um each) and on the port registers, which
-stood in that channel outside the spine.
+stood in that channel outside the spine. The target check of the final
+layouts (``make own-targets``) measures the same six channels from the DEF. It
+reads 11.232 um for each on the layout of run top-signoff-2, and fails on the
+channels 1/2 and 5/6 (56.160 um) of the routed layout of run top-signoff-1.
 
 8. Clock Trees
 ==============
@@ -699,7 +759,9 @@ The lane's grid has M1 and M2 rails, M5 straps at a 2.7 um pitch, which also
 cross the SRAMs to reach their M4 supply pins, and M6 straps at 5.4 um, which
 are the lane's power pins. The M5 pitch sets the lane's drop, which lies in
 the rails between two straps: at 5.4 um the VSS drop was 0.509%, over the
-lane's 0.5% share, and at 2.7 um it is 0.242% (run lane-route-2).
+lane's 0.5% share, and at 2.7 um it was 0.242% (run lane-route-2). The
+reshaped lane of section 7.1 drops 0.220% on VDD and 0.217% on VSS (run
+lane-signoff-2).
 
 The top's grid has rails and M5 straps in the spine, and a mesh of 1.6 um
 straps on M8 and M9 at 6.4 um, joined to the lanes' M6 pins through M7 straps

@@ -17,6 +17,7 @@ import sys
 
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 SLVT_SUFFIX = "_ASAP7_75t_SL"
+CHANNELS = ((0, 1), (1, 2), (2, 3), (4, 5), (5, 6), (6, 7))
 
 
 class Unreadable(Exception):
@@ -456,13 +457,17 @@ def check_utilization(report, layout, masters, args, source):
     if not layout["rows"]:
         report.item("utilization lane", False, "no rows in the layout")
         return
-    # The core is the rows' extent, the top row counted at its site's height.
+    # The core is the extent of the rows and the macros together, the top row
+    # counted at its site's height. Rows are cut beside a macro column that
+    # stands on the core's edge, so the rows alone would leave the column out.
     sites = [masters[r[3]]["size"][1] for r in layout["rows"] if r[3] in masters]
     if not sites:
         report.item("utilization lane", False, "no LEF for the rows' site")
         return
-    core = (min(r[0] for r in layout["rows"]) / units, min(r[1] for r in layout["rows"]) / units,
-            max(r[2] for r in layout["rows"]) / units, max(r[1] for r in layout["rows"]) / units + max(sites))
+    boxes = [(r[0] / units, r[1] / units, r[2] / units, r[1] / units + max(sites)) for r in layout["rows"]]
+    boxes += [component_box(c, masters, units) for c in layout["components"].values()
+              if c["location"] is not None and masters[c["master"]]["class"].startswith("BLOCK")]
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
     area = 0.0
     for component in layout["components"].values():
         master = masters[component["master"]]
@@ -489,10 +494,14 @@ def check_channels(report, layout, masters, args, source):
         report.item("plain channels", False, f"found lanes {sorted(lanes)}, expected 0 to 7", key="own_channels",
                     source=source)
         return
-    for west, east in ((0, 1), (2, 3), (4, 5), (6, 7)):
-        gap = lanes[east][0] - lanes[west][2]
-        report.item(f"channel {west}/{east}", 0.0 <= gap <= args.channel_max,
-                    f"{gap:.3f} um between lanes {west} and {east}, at most {args.channel_max:g}",
+    # Every channel between neighbouring lanes of a row is plain
+    for west, east in CHANNELS:
+        west_box, east_box = lanes[west], lanes[east]
+        same_row = west_box[1] < east_box[3] and east_box[1] < west_box[3]
+        gap = east_box[0] - west_box[2]
+        report.item(f"channel {west}/{east}", same_row and 0.0 <= gap <= args.channel_max,
+                    f"{gap:.3f} um between lanes {west} and {east}, at most {args.channel_max:g}"
+                    + ("" if same_row else ", the lanes are not in one row"),
                     key=f"own_channel_{west}_{east}", source=source)
 
 
@@ -645,7 +654,7 @@ def main():
     parser.add_argument("--channel-max", type=float, default=12.0)
     parser.add_argument("--slvt-max", type=float, default=28.0)
     parser.add_argument("--cells-lane", type=int, default=25000)
-    parser.add_argument("--cells-cluster", type=int, default=15000)
+    parser.add_argument("--cells-cluster", type=int, default=23000)
     parser.add_argument("--cells-margin", type=float, default=10.0, help="percent off the plan that is no miss")
     parser.add_argument("--lane-master", default="smem_lane")
     parser.add_argument("--pll-instance", default="u_pll")

@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
 # targets_bad_cluster.def : top layout that misses every layout target
 # -----------------------------------------------------------------------------
-# Channel 0/1 is 14 um wide, three of four cells are SLVT, a buffer and a wire
-# on M3 lie in the PLL's ring, VDD_PLL also reaches a buffer's VDD pin, and
-# one of its M8 straps touches a VDD strap. The divider net may cross the ring.
+# Channels 0/1, 1/2 and 5/6 are 14, 24 and 28 um wide, lane 7 stands out of
+# its row, three of four cells are SLVT, a buffer and a wire on M3 lie in the
+# PLL's ring, VDD_PLL also reaches a buffer's VDD pin, and one of its M8
+# straps touches a VDD strap. The divider net may cross the ring.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -18,7 +19,7 @@ COMPONENTS 13 ;
     - u_lane4 smem_lane + FIXED ( 2000 2000 ) FS ;
     - u_lane5 smem_lane + FIXED ( 132000 2000 ) FS ;
     - u_lane6 smem_lane + FIXED ( 280000 2000 ) FS ;
-    - u_lane7 smem_lane + FIXED ( 410000 2000 ) FS ;
+    - u_lane7 smem_lane + FIXED ( 410000 122000 ) FS ;
     - u_pll clk_pll + FIXED ( 6000 150000 ) N ;
     - buffer0 BUFx2_ASAP7_75t_SL + PLACED ( 38000 160000 ) N ;
     - buffer1 BUFx2_ASAP7_75t_SL + PLACED ( 100000 130000 ) N ;
