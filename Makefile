@@ -236,6 +236,8 @@ include $(PROJECT_DIR)/scripts/records/records.mk
 # the top, runs the sign-off command whole on each level and the project's own
 # checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
+# --release for a release run, which also takes the release bars
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -243,8 +245,8 @@ signoff:
 	$(MAKE) --no-print-directory lane-final || status=1; \
 	$(MAKE) --no-print-directory lane-views LANE_VIEWS_SOURCE=6_final || status=1; \
 	$(MAKE) --no-print-directory cluster-final || status=1; \
-	signoff run signoff/smem_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_lane || status=1; \
-	signoff run signoff/smem_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smem_cluster || status=1; \
+	signoff run signoff/smem_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_lane || status=1; \
+	signoff run signoff/smem_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_cluster || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	exit $$status
 

@@ -221,8 +221,8 @@ runs and fixed (section 3, items L3 and L4). Each is listed with its effect.
        proof, and capture and ``scan_en`` switching are timed in no mode.
      - The sign-off holds ``scan_en`` by case analysis in both modes.
    * - W7
-     - The cluster's Liberty view reads input hold up to 34 ps better than
-       the cluster's own sign-off, because the view carries no on-chip
+     - The cluster's Liberty view reads input hold up to 30.4 ps better than
+       the cluster's own sign-off (top-signoff-2), because the view carries no on-chip
        variation of the cluster's clock tree, and it cannot carry the
        memory port against ``core_clk_out``.
      - The view check (``make handoff-check``) fails on these groups. The

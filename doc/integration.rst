@@ -44,23 +44,20 @@ the chip level either. The PLL shares VSS with the core.
 The static drop limit of 2% a rail is shared between the levels: 0.5% inside
 the lane, and 1.5% from the bumps to the lane pins and the top's cells. The
 chip must hold the drop from its supplies to the bumps outside these figures.
-The measured figures are listed below (``make own`` on the layouts of runs
-lane-signoff-1 and top-signoff-1). They rest on the SRAMs' typical-only views
-and are estimates. Both layouts predate the reshaped lane and outline, and the
-top then had 64 VDD and 63 VSS bumps. The reshaped lane drops 0.220% on VDD
-and 0.217% on VSS in its own sign-off (run lane-signoff-2). The reshaped top's
-drop is that of its own sign-off run, which the table does not yet include.
+The measured figures are listed below (the sign-off runs lane-signoff-2 and
+top-signoff-2, summed by ``make own``). They rest on the SRAMs' typical-only
+views and are estimates.
 
 =========  ==========  =========  ===========
 Rail       Lane        Top        Both levels
 =========  ==========  =========  ===========
-VDD        0.222%      0.940%     1.162%
-VSS        0.219%      0.928%     1.147%
-VDD_PLL    --          0.294%     0.294%
+VDD        0.220%      1.075%     1.295%
+VSS        0.217%      1.084%     1.301%
+VDD_PLL    --          0.215%     0.215%
 =========  ==========  =========  ===========
 
-The whole cluster draws 233.3 mW in the throughput workload at the typical
-corner (run top-signoff-1), an estimate for the same reason.
+The whole cluster draws 234.2 mW in the throughput workload at the typical
+corner (run top-signoff-2), an estimate for the same reason.
 
 3. Clocks
 =========
@@ -142,7 +139,7 @@ budget plus the insertion delay on the cluster's inputs, and the budget less
 the insertion delay on its outputs. The insertion delay is an estimate, the
 mean of the earliest and latest clock tree paths of the Liberty view, which
 ``make handoff-check`` prints for each corner. On the views of run
-top-signoff-1 it was about 262 ps at the slow corner and 163 ps at the fast
+top-signoff-2 it is 294.5 ps at the slow corner and 178.9 ps at the fast
 one, and it must be read again from the views that are handed over.
 
 3.4 Reference Clock and PLL
@@ -211,18 +208,18 @@ synchronizer stages. ``ref_clk`` and ``fabric_clk`` both shift at 10 ns. In
 functional mode ``scan_en`` and ``test_mode`` are held low.
 
 The chain lengths are listed below (``make own`` on the layouts of runs
-lane-signoff-1 and top-signoff-1).
+lane-signoff-2 and top-signoff-2).
 
 =================  ==========  ===============================
 Chains             Clock       Flip-flops
 =================  ==========  ===============================
-0 to 15 (lanes)    core_clk    4,282 and 4,283 in each lane
-16 and 17          core_clk    1,274 and 1,275
+0 to 15 (lanes)    core_clk    4,299 and 4,300 in each lane
+16 and 17          core_clk    1,279 and 1,280
 18                 fabric_clk  1,298
 19                 ref_clk     18
 =================  ==========  ===============================
 
-A load of the longest chain takes 4,283 shift cycles, 42.8 us at 10 ns. The
+A load of the longest chain takes 4,300 shift cycles, 43.0 us at 10 ns. The
 kit's scan flip-flop has only an inverted output, so every flip-flop of a
 chain inverts, and the pattern source must take each chain's parity into
 account.
@@ -375,12 +372,13 @@ The items below were not checked, or were checked only in part.
   own sign-off's workload power (28.13 mW from run lane-signoff-2, 28.0 mW in
   run top-signoff-1). Dynamic drop and electromigration were not analysed.
 * Port paths in flat timing. They are judged by the sign-off's timing on the
-  lanes' views. Timed flat across both levels they read up to -17 ps of setup
-  and -50 ps of hold (``make own`` on the layouts of runs lane-signoff-1 and
-  top-signoff-1).
+  lanes' views. Timed flat across both levels, with the mean clock arrival
+  taken over the lanes' registers too, they read +24.8 ps of setup and
+  -14.0 ps of hold in the functional mode (run flat-2, on the layouts of runs
+  lane-signoff-2 and top-signoff-2).
 * Input hold through the Liberty view. The view reads the hold slack of the
-  cluster's ``fabric_clk`` inputs up to 34 ps better than the sign-off
-  (``make handoff-check`` on the views of run top-signoff-1), because it
+  cluster's ``fabric_clk`` inputs up to 30.4 ps better than the sign-off
+  (``make handoff-check`` on the views of run top-signoff-2), because it
   carries no on-chip variation of the cluster's own clock tree. The chip must
   add that much hold uncertainty at the cluster's inputs, or time them from
   the cluster's constraints.

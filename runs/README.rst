@@ -156,3 +156,47 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 3,492.9 (with taps)
      - 24,301
+   * - `lane-reshape-1 <smem_lane/lane-signoff-2.rst>`_
+     - smem_lane, 133.920 x 112.590 um
+     - 0246305
+     - routed, sign-off but record: pass
+     - +20.2
+     - 0
+     - +10.6 (flow)
+     - 0
+     - 0
+     - --
+     - 26,026
+   * - `lane-signoff-2 <smem_lane/lane-signoff-2.rst>`_
+     - smem_lane, holder changes
+     - 32bd602
+     - routed, whole sign-off: SIGNOFF PASS
+     - +28.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,121.3
+     - 25,999
+   * - `top-reshape-3 <smem_cluster/top-signoff-2.rst>`_
+     - smem_cluster, 2:1 outline, six 11.232 um channels
+     - da4afe9
+     - routed, sign-off timing only
+     - +14.3
+     - 0
+     - +17.0
+     - 32 after repair
+     - 0
+     - --
+     - 21,556
+   * - `top-signoff-2 <smem_cluster/top-signoff-2.rst>`_
+     - smem_cluster, final lane views
+     - da4afe9
+     - routed, whole sign-off: SIGNOFF PASS
+     - +25.3
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 3,100.9 (with taps)
+     - 22,631

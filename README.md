@@ -11,53 +11,63 @@ of the PLL, which is integrated as a black box.
 
 ![Routed cluster](runs/smem_cluster/routed.png)
 
-The routed cluster (run top-signoff-1): two rows of four lanes, the spine
-between them with the PLL at its west end, and the memory fabric channel
-between lanes 1 and 2 reaching the north edge.
+The routed cluster (run top-signoff-2): two rows of four lanes on a 2:1
+outline of 573.696 x 286.848 um, six plain channels of 11.232 um between
+them, the spine between the rows with the PLL at its west end, and the memory
+fabric wires crossing lane 1 on M7 from the north edge to their port
+registers at the top of the spine.
 
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
 figures, each with the run that made it (runs/README.rst). Both levels are
-signed off: the lane (SIGNOFF PASS, run lane-signoff-1, commit f3ca266) and the
-top (SIGNOFF PASS, run top-signoff-1, commit 343dbbe), whose level check read
-the lane's run. One own target is missed: the top's cells as placed against
-the plan (open in `signoff/pending`).
+signed off: the lane (SIGNOFF PASS, run lane-signoff-2) and the top (SIGNOFF
+PASS, run top-signoff-2, layouts of commit da4afe9), whose level check read
+the lane's run. Three own items are open in `signoff/pending`: one foreign net
+in a PLL pin slot of the ring, the lane run `holder_order`, and the Liberty
+view's port timing against the sign-off.
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +52.0 ps setup, +10.1 ps hold, sign-off, both modes | lane-signoff-1 |
-| Core clock, top | 850 MHz at SS | +26.3 ps setup, +13.5 ps hold, sign-off, both modes, lanes by their views | top-signoff-1 |
-| Flat timing across levels | met | register paths met in both modes: setup +51 ps, hold +12 ps at FF (view-based +26 and +14 ps) | `make own-flat`, top-signoff-1 |
-| Throughput | at least 0.95 steps a cycle, lowest lane | 0.9559 (cluster), 0.988 (lane) | `make sim`, commit 3fd3414 |
+| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +28.7 ps setup, +11.5 ps hold, sign-off, both modes | lane-signoff-2 |
+| Core clock, top | 850 MHz at SS | +25.3 ps setup, +3.2 ps hold, sign-off, both modes, lanes by their views | top-signoff-2 |
+| Flat timing across levels | met | register paths met in both modes and corners: setup +49.0 ps, hold +3.2 ps; recovery and removal met | `make own-flat`, flat-2 |
+| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +25.3 ps, output hold +35.9 ps | top-signoff-2 |
+| Throughput | at least 0.95 steps a cycle, lowest lane | 0.9589 (cluster), 0.9872 (lane) | `make sim` |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
-| Lane cells as placed | 25,000 | 25,779 with 12 contexts (24,386 with 11 in a trial) | `make own-targets`, lane-signoff-1, lane-cts-11 |
-| Top cells as placed | 15,000 | 24,301, open: a third are scan flip-flops and their inverters, half repeaters on the broadcast buses | top-signoff-1 |
-| Lane utilization | 54% | 54.7% | lane-signoff-1 |
-| SLVT share | at most 28% of cells | 3.6% lane, 8.6% top | `make own-targets`, lane-signoff-1, top-signoff-1 |
-| Plain channels | at most 12 um | 9.94 um | `make own-targets` |
-| PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | met: no cell and no foreign net below M7 in the ring, VDD_PLL on the PLL only | `make own-targets` |
-| Static IR drop, lane | at most 0.5% a rail | 0.219% VSS, 0.222% VDD | lane-signoff-1 |
-| Static IR drop, top | at most 1.5% a rail | 0.940% VDD, 0.928% VSS, 0.294% VDD_PLL | top-signoff-1 |
-| Static IR drop, both levels | at most 2% a rail | 1.162% VDD, 1.147% VSS, 0.294% VDD_PLL | `make own-targets` |
-| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-1 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20, top 26 of 30 and 18 of 20 | lane-signoff-1, top-signoff-1 |
-| Coverage | 90% lines and branches | 100% lines, 99.6% and 99.8% branches | `make ci` |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS, top PASS | lane-signoff-1, top-signoff-1 |
+| Lane cells as placed | 25,000 | 25,999 | `make own-targets`, lane-signoff-2 |
+| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 22,631 | `make own-targets`, top-signoff-2 |
+| Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-2 |
+| Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-2 |
+| Lane utilization | 54% | 54.7% | lane-signoff-2 |
+| SLVT share | at most 28% of cells | 3.9% lane, 8.9% top | `make own-targets` |
+| Plain channels | at most 12 um | 11.232 um, all six | `make own-targets`, `make cluster-check` |
+| PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | no cells, VDD_PLL apart; open: one foreign net 0.23 um into a pin slot | `make own-targets`, top-signoff-2 |
+| Static IR drop, lane | at most 0.5% a rail | 0.220% VDD, 0.217% VSS | lane-signoff-2 |
+| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.215% VDD_PLL | top-signoff-2 |
+| Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.215% VDD_PLL | `make own-targets` |
+| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-2 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | lane-signoff-2, top-signoff-2 |
+| Hand-off views | match the sign-off | abstract 15 of 15; timing view 8 groups more than 10 ps off (open) | `make handoff-check` |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS, top PASS | lane-signoff-2, top-signoff-2 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
 
 ## Status
 
-The RTL is frozen at commit 3fd3414 (the design specification, section 1).
-Closed: the specification and interface, the reference model and its cases,
-the protocol models, the RTL of both levels, both testbenches, both levels to
-GDS with the lane's views and the lanes merged into the top, the whole
-sign-off of both levels and the project's own checks. Open items stand in
-`signoff/pending` with their figures: the top's cell count against the plan's
-15,000. Weaknesses found after freeze, none shown by a failing run, are listed
-in the design review table's section 2.
+The RTL was frozen at commit 3fd3414; three changes followed, each with its
+reason in the specification's change list (section 1): the power-on reset in
+mid-traffic, the protection holder's request order and replay rule, and the
+seed record's reserved fields. Closed: the specification and interface, the
+reference model, the protocol models, the RTL of both levels, both
+testbenches, both levels to GDS on the 2:1 outline, the whole sign-off of both
+levels, flat timing across both, the lane's budget table
+(`doc/lane_budgets.rst`) and the hand-off views. Open, in `signoff/pending`
+with their figures: a foreign net in a PLL pin slot, the lane run
+`holder_order` (a context outside the protection waits longer than the
+specification's bound), and the Liberty view's port timing against the
+sign-off. Weaknesses are listed in the design review table's section 2.
 
 ## Build and test
 
@@ -73,8 +83,10 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 | `make lane-final`, `make lane-views` | Lane to GDS and its LEF and Liberty views |
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
 | `make own` | The project's own checks: four-state, scan shift, targets, flat timing |
-| `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` |
-| `make signoff` | Both levels to GDS, the whole sign-off of each, then the own checks (42 minutes from a clean checkout with `SIGNOFF_JOBS=10`, commit 40e7a0f) |
+| `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv` |
+| `make handoff-check` | The hand-off views as the chip will use them: timing through the Liberty view, the abstract read back, and both checks on bad inputs |
+| `make lane-budgets`, `make records` | The lane's budget table and the run records' tables, from a sign-off run |
+| `make signoff` | Both levels to GDS, the whole sign-off of each, then the own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make model` | The protocol models, outside CI |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
 
