@@ -22,8 +22,14 @@ RECORDS_LANE_RUN     ?=
 RECORDS_BEFORE       ?=
 RECORDS_BEFORE_RUN   ?= the earlier run
 
+# The paths are timed again in the sign-off's own timer, on the run's database.
+# The router's timer takes the inputs of a gate that carry one signal as
+# switching together, which gave an output hold path of top-signoff-2 4.75 ps
+# less slack than the sign-off.
+RECORDS_TIMER_EXE ?= openroad
+
 RECORDS_PY    = cd $(PROJECT_DIR) && $(PYTHON) $(RECORDS_DIR)/records.py
-RECORDS_TIMER = --timer "$(PNR_EXE) $(PNR_ARGS)" --build $(RECORDS_BUILD)
+RECORDS_TIMER = --timer "$(RECORDS_TIMER_EXE) -no_init -no_splash -threads $(THREADS) -exit" --build $(RECORDS_BUILD)
 
 .PHONY: records records-cells records-exceptions records-paths records-effects records-selftest
 

@@ -197,16 +197,22 @@ class Run:
         if relative in self.sources:
             return self.sources[relative]
         expected = self.inputs.get(relative)
-        candidate = os.path.join(self.root, relative)
-        if relative.startswith("build/") and self.build:
-            candidate = os.path.join(self.build, relative[len("build/"):])
         if expected is None:
             raise Failure(f"the sign-off report has no hash of {relative}")
-        if os.path.exists(candidate) and sha256(candidate) == expected:
-            self.sources[relative] = candidate
-            return candidate
+        candidates = [os.path.join(self.root, relative)]
         if relative.startswith("build/"):
-            raise Failure(f"{candidate} is not the copy of {relative} that the run read")
+            # A sign-off writes to BUILD/signoff/TOP, so the views of an earlier
+            # run may still stand in the build folder that holds its own folder.
+            inside = relative[len("build/"):]
+            holder = os.path.dirname(os.path.dirname(os.path.abspath(self.folder)))
+            candidates = [os.path.join(self.build or os.path.join(self.root, "build"), inside),
+                          os.path.join(holder, inside)]
+        for candidate in candidates:
+            if os.path.exists(candidate) and sha256(candidate) == expected:
+                self.sources[relative] = candidate
+                return candidate
+        if relative.startswith("build/"):
+            raise Failure(f"neither {' nor '.join(candidates)} is the copy of {relative} that the run read")
         self.sources[relative] = self.from_history(relative, expected)
         return self.sources[relative]
 
@@ -840,8 +846,9 @@ def find_reported(run, mode, corner, side, end, start, slack):
 
 
 def tcl_object(pin):
+    # The timer finds a bit of a bus port by its plain name, and no port by the escaped one.
     if "/" not in pin:
-        return f"[get_ports [exact {{{pin}}}]]"
+        return f"[get_ports {{{pin}}}]"
     return f"[get_pins [exact {{{pin}}}]]"
 
 
@@ -873,14 +880,13 @@ class Timer:
         environment = dict(os.environ)
         environment.update(
             RECORDS_LIBS=" ".join(libs),
-            RECORDS_NETLIST=os.path.join(run.folder, "layout", "final.v"),
-            RECORDS_TOP=run.report["top"],
+            RECORDS_DB=os.path.join(run.folder, "layout", "final.odb"),
             RECORDS_SPEF=os.path.join(run.folder, "parasitics", f"{corner}.spef"),
             RECORDS_SDC=" ".join(sdc),
             RECORDS_VARS=" ".join(session["vars"]),
             RECORDS_REQUESTS=os.path.join(folder, "requests.tcl"),
             RECORDS_OUT=os.path.join(folder, "report.rpt"))
-        for key in ("RECORDS_NETLIST", "RECORDS_SPEF"):
+        for key in ("RECORDS_DB", "RECORDS_SPEF"):
             if not os.path.exists(environment[key]):
                 raise Failure(f"{environment[key]} is missing")
         with open(os.path.join(folder, "session.log"), "w") as log:
@@ -957,8 +963,9 @@ def command_paths(args):
         f"of each mode at the {' and '.join(CORNER_NAMES[c] for c in args.corners)} corners of run "
         f"{args.run}. Start, end, slack, clock latencies and budgets are those of the sign-off's own "
         "reports. The split of the data path into cell and wire delay, the stage count and the hold "
-        "buffers on the path come from a second timing session on the run's netlist, parasitics and "
-        "constraints that reports the input pins too. Its slack differs from the sign-off's by at most "
+        "buffers on the path come from a second session of the sign-off's timer on the run's database, "
+        "parasitics and constraints, which reports the input pins too. Its slack differs from the "
+        "sign-off's by at most "
         f"{max(abs(r['again'] - r['slack']) for side in rows for r in rows[side]):.1f} ps on these paths "
         f"(the generator fails above {tolerance:.1f} ps). Times are in ps.\n")
     text.append(generated_note(args.command))
@@ -1158,7 +1165,7 @@ def command_effects(args):
     text.append(
         f"Each exception of run {args.run} that bounds or cuts paths inside one clock was taken out of "
         "a copy of its constraints, and its paths were timed once with it and once without it, on the "
-        "run's netlist and parasitics. Setup is timed at the slow corner and hold at the fast one. The "
+        "run's database and parasitics. Setup is timed at the slow corner and hold at the fast one. The "
         "worst path of each is given, with its slack in ps, and the number of its endpoints that it "
         "relaxes.\n")
     text.append(generated_note(args.command))

@@ -3,9 +3,9 @@
 # -----------------------------------------------------------------------------
 
 # Design as the sign-off read it
+suppress_message STA 1212
 foreach lib $::env(RECORDS_LIBS) { read_liberty $lib }
-read_verilog $::env(RECORDS_NETLIST)
-link_design $::env(RECORDS_TOP)
+read_db $::env(RECORDS_DB)
 
 # Instance names keep their dots, so the parasitics must divide by slashes.
 set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(RECORDS_SPEF)] 1]
@@ -22,6 +22,9 @@ foreach {name value} $::env(RECORDS_VARS) {
 }
 foreach sdc $::env(RECORDS_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
+
+# The constraints' set_load is timed wrongly until the parasitics are read again
+read_spef $::env(RECORDS_SPEF)
 
 # -----------------------------------------------------------------------------
 # Requests written by records.py
