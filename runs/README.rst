@@ -200,3 +200,14 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 3,100.9 (with taps)
      - 22,631
+   * - `release-1 <release-1.rst>`_
+     - both levels, clean checkout, release bars
+     - 2ba0906
+     - routed, whole sign-off of both: SIGNOFF PASS
+     - +28.7 / +25.3
+     - 0
+     - +11.5 / +3.2
+     - 0
+     - 0
+     - 5,121.3 / 3,100.9
+     - 25,999 / 22,631

@@ -5,9 +5,10 @@ lane-signoff-2: Worst Paths of the Lane
 The tables give the path with the least setup slack and the one with the least hold slack of each
 mode at the slow and fast corners of run lane-signoff-2. Start, end, slack, clock latencies and
 budgets are those of the sign-off's own reports. The split of the data path into cell and wire
-delay, the stage count and the hold buffers on the path come from a second timing session on the
-run's netlist, parasitics and constraints that reports the input pins too. Its slack differs from
-the sign-off's by at most 0.0 ps on these paths (the generator fails above 2.0 ps). Times are in ps.
+delay, the stage count and the hold buffers on the path come from a second session of the sign-off's
+timer on the run's database, parasitics and constraints, which reports the input pins too. Its slack
+differs from the sign-off's by at most 0.0 ps on these paths (the generator fails above 2.0 ps).
+Times are in ps.
 
 This file is written by ``scripts/records/records.py`` (``make records-paths
 RECORDS_LANE_RUN=lane-signoff-2``); edit the generator, not the file.

@@ -69,6 +69,25 @@ with their figures: a foreign net in a PLL pin slot, the lane run
 specification's bound), and the Liberty view's port timing against the
 sign-off. Weaknesses are listed in the design review table's section 2.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on commit 2ba0906. A clean checkout of it gave
+SIGNOFF PASS at both levels with the release bars (run release-1,
+runs/release-1.rst). Its changes over the first signed-off layouts (runs
+lane-signoff-1 and top-signoff-1) are listed below.
+
+- The lane is 133.920 x 112.590 um, so that the cluster is a 2:1 outline of
+  164,564 um2 with six plain channels of 11.232 um.
+- The memory fabric port is timed against `core_clk_out` at its pin.
+- `por_rst_n` alone in mid-traffic is safe: the outstanding count stops at
+  zero and requests wait for 512 quiet cycles of the response port.
+- The protection holder's fill entry is requested first, and the holder
+  replays only for the fill it waits for.
+- The seed record's reserved fields are formed at the top.
+- Hand-off set with a manifest, a check of the views as the chip uses them,
+  flat timing in both modes with recovery and removal, the lane's budget table,
+  and run records of cells, exceptions and worst paths.
+
 ## Build and test
 
 The project needs the installed `signoff` command (the sign-off), the EDA tools
