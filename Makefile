@@ -180,18 +180,23 @@ $(LANE_DIR)/3_place.def: $(LANE_DIR)/3_place.odb
 # -----------------------------------------------------------------------------
 # Each corner's view is written in a session of its own. The views come from
 # the placed database by default, so that the top can start early; the
-# hand-off views are made with LANE_VIEWS_SOURCE=6_final.
+# hand-off views are made with LANE_VIEWS_SOURCE=6_final. LANE_VIEWS_SPEF
+# names a folder with an extraction of each corner (SS.spef, TT.spef, FF.spef)
+# to use in place of the flow's.
 LANE_VIEWS_SOURCE ?= 3_place
+LANE_VIEWS_SPEF   ?=
 LANE_VIEWS_DIR    := $(LANE_DIR)/views
 
 lane-views: $(LANE_DIR)/$(LANE_VIEWS_SOURCE).odb
-	@rm -f $(LANE_VIEWS_DIR)/smem_lane.lef $(LANE_VIEWS_DIR)/smem_lane_*.lib
+	@rm -f $(LANE_VIEWS_DIR)/smem_lane.lef $(LANE_VIEWS_DIR)/smem_lane_*.lib $(LANE_VIEWS_DIR)/smem_lane_*.csv
 	@for corner in ss ff tt; do \
-	  echo "lane views: $$corner corner from $(LANE_VIEWS_SOURCE)"; \
+	  spef=$(if $(LANE_VIEWS_SPEF),$(LANE_VIEWS_SPEF)/$$(echo $$corner | tr a-z A-Z).spef); \
+	  echo "lane views: $$corner corner from $(LANE_VIEWS_SOURCE)$${spef:+ with $$spef}"; \
 	  $(LANE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEWS_SOURCE) VIEWS_DIR=$(LANE_VIEWS_DIR) \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(LANE_VIEWS_SOURCE) VIEWS_DIR=$(LANE_VIEWS_DIR) VIEW_SPEF=$$spef \
 	    VIEW_SDC=$(PROJECT_DIR)/constraints/smem_lane_func.sdc > /dev/null || exit 1; \
 	  test -s $(LANE_VIEWS_DIR)/smem_lane_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
+	  test -s $(LANE_VIEWS_DIR)/smem_lane_$${corner}_clocks.csv || { echo "no $$corner clock latencies"; exit 1; }; \
 	done
 	test -s $(LANE_VIEWS_DIR)/smem_lane.lef
 	@grep -h "^Error\|\[ERROR" $(LANE_DIR)/logs/views_*.log && exit 1 || true
@@ -232,20 +237,22 @@ include $(PROJECT_DIR)/scripts/records/records.mk
 # =============================================================================
 # Sign-off of both levels
 # =============================================================================
-# Builds the lane to GDS with its hand-off views from the final database, then
-# the top, runs the sign-off command whole on each level and the project's own
-# checks. Every step runs, and the target fails if any of them failed.
+# Builds the lane to GDS and signs it off, writes its views from the final
+# database with the sign-off's extraction, then builds the top, runs the
+# sign-off command whole on it and the project's own checks. Every step runs,
+# and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 # --release for a release run, which also takes the release bars
 SIGNOFF_FLAGS ?=
+LANE_SIGNOFF_VIEWS = lane-views LANE_VIEWS_SOURCE=6_final LANE_VIEWS_SPEF=$(SIGNOFF_OUT)/smem_lane/parasitics
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-final || status=1; \
-	$(MAKE) --no-print-directory lane-views LANE_VIEWS_SOURCE=6_final || status=1; \
-	$(MAKE) --no-print-directory cluster-final || status=1; \
 	signoff run signoff/smem_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_lane || status=1; \
+	$(MAKE) --no-print-directory $(LANE_SIGNOFF_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory cluster-final || status=1; \
 	signoff run signoff/smem_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_cluster || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	exit $$status
@@ -266,8 +273,11 @@ HANDOFF_FILES = \
   smem_cluster/smem_cluster_ss.lib=$(CLUSTER_DIR)/views/smem_cluster_ss.lib \
   smem_cluster/smem_cluster_tt.lib=$(CLUSTER_DIR)/views/smem_cluster_tt.lib \
   smem_cluster/smem_cluster_ff.lib=$(CLUSTER_DIR)/views/smem_cluster_ff.lib \
+  smem_cluster/smem_cluster_ss_clocks.csv=$(CLUSTER_DIR)/views/smem_cluster_ss_clocks.csv \
+  smem_cluster/smem_cluster_tt_clocks.csv=$(CLUSTER_DIR)/views/smem_cluster_tt_clocks.csv \
+  smem_cluster/smem_cluster_ff_clocks.csv=$(CLUSTER_DIR)/views/smem_cluster_ff_clocks.csv \
   smem_cluster/smem_cluster.v=$(CLUSTER_DIR)/6_final.v \
-  smem_cluster/smem_cluster.spef=$(CLUSTER_DIR)/6_final.spef \
+  smem_cluster/smem_cluster.spef=$(SIGNOFF_OUT)/smem_cluster/parasitics/SS.spef \
   smem_cluster/smem_cluster_func.sdc=$(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
   smem_cluster/smem_cluster_shift.sdc=$(PROJECT_DIR)/constraints/smem_cluster_shift.sdc \
   smem_lane/smem_lane.gds=$(LANE_DIR)/final/smem_lane.gds \
@@ -275,8 +285,11 @@ HANDOFF_FILES = \
   smem_lane/smem_lane_ss.lib=$(LANE_DIR)/views/smem_lane_ss.lib \
   smem_lane/smem_lane_tt.lib=$(LANE_DIR)/views/smem_lane_tt.lib \
   smem_lane/smem_lane_ff.lib=$(LANE_DIR)/views/smem_lane_ff.lib \
+  smem_lane/smem_lane_ss_clocks.csv=$(LANE_DIR)/views/smem_lane_ss_clocks.csv \
+  smem_lane/smem_lane_tt_clocks.csv=$(LANE_DIR)/views/smem_lane_tt_clocks.csv \
+  smem_lane/smem_lane_ff_clocks.csv=$(LANE_DIR)/views/smem_lane_ff_clocks.csv \
   smem_lane/smem_lane.v=$(LANE_DIR)/6_final.v \
-  smem_lane/smem_lane.spef=$(LANE_DIR)/6_final.spef \
+  smem_lane/smem_lane.spef=$(SIGNOFF_OUT)/smem_lane/parasitics/SS.spef \
   smem_lane/smem_lane_func.sdc=$(PROJECT_DIR)/constraints/smem_lane_func.sdc \
   smem_lane/smem_lane_shift.sdc=$(PROJECT_DIR)/constraints/smem_lane_shift.sdc \
   clk_pll/clk_pll.lef=$(PROJECT_DIR)/views/clk_pll/clk_pll.lef \
@@ -291,12 +304,12 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-gather
 
-# The lane's views are written again from its final database, whatever stage
-# the last lane-views took them from.
+# The views are written again from the final databases with the sign-off's
+# extraction, whatever the last lane-views took them from.
 handoff-views:
 	$(MAKE) --no-print-directory lane-final
-	$(MAKE) --no-print-directory lane-views LANE_VIEWS_SOURCE=6_final
-	$(MAKE) --no-print-directory cluster-views
+	$(MAKE) --no-print-directory $(LANE_SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory cluster-views CLUSTER_VIEWS_SPEF=$(SIGNOFF_OUT)/smem_cluster/parasitics
 
 handoff-gather:
 	$(PYTHON) $(PROJECT_DIR)/scripts/views/handoff_set.py --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \

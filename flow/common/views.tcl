@@ -37,7 +37,15 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.
+# VIEW_SPEF names another extraction of the same layout, such as the
+# sign-off's of this corner.
 set spef $::env(RESULTS_DIR)/$source.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set spef $::env(VIEW_SPEF)
+  if {![file exists $spef]} {
+    utl::error FLW 981 "no parasitics $spef"
+  }
+}
 if {[file exists $spef]} {
   read_spef $spef
 } else {
@@ -54,9 +62,33 @@ set_clock_latency -source 0 [all_clocks]
 # Views
 # -----------------------------------------------------------------------------
 file mkdir $views
-write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+set library $views/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner $library
 if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }
+
+# -----------------------------------------------------------------------------
+# Mean register latency of each clock port
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, which the
+# view cannot carry, so it is listed beside the view, for an ideal edge at the
+# clock pin. The view's check arcs
+# include the constraints' derates, while its delay arcs and clock tree paths
+# are nominal and take the user's own.
+set port_clocks {}
+foreach clock [all_clocks] {
+  set source [get_full_name [get_property $clock sources]]
+  set port [get_ports -quiet $source]
+  if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+    lappend port_clocks [get_name $clock] $source
+  }
+}
+set table [open $views/${name}_${corner}_clocks.csv w]
+puts $table "clock,port,mean_latency_ps"
+foreach {clock port} $port_clocks {
+  puts $table [format "%s,%s,%.2f" $clock $port [mean_clock_arrival $clock]]
+}
+close $table
 
 report_checks -path_delay min_max -format end -group_path_count 3

@@ -113,19 +113,24 @@ $(CLUSTER_DIR)/final/smem_cluster.gds: $(CLUSTER_DIR)/5_route.odb $(CLUSTER_LANE
 # Abstract for the chip: LEF and one Liberty view a corner
 # -----------------------------------------------------------------------------
 # Each corner's view is written in a session of its own, with the lanes' and
-# the PLL's views of the same corner.
-CLUSTER_VIEWS_DIR := $(CLUSTER_DIR)/views
+# the PLL's views of the same corner. CLUSTER_VIEWS_SPEF names a folder with
+# an extraction of each corner (SS.spef, TT.spef, FF.spef) to use in place of
+# the flow's.
+CLUSTER_VIEWS_DIR  := $(CLUSTER_DIR)/views
+CLUSTER_VIEWS_SPEF ?=
 
 cluster-views: $(CLUSTER_DIR)/final/smem_cluster.gds
-	@rm -f $(CLUSTER_VIEWS_DIR)/smem_cluster.lef $(CLUSTER_VIEWS_DIR)/smem_cluster_*.lib
+	@rm -f $(CLUSTER_VIEWS_DIR)/smem_cluster.lef $(CLUSTER_VIEWS_DIR)/smem_cluster_*.lib $(CLUSTER_VIEWS_DIR)/smem_cluster_*.csv
 	@for corner in ss ff tt; do \
-	  echo "cluster views: $$corner corner from 6_final"; \
+	  spef=$(if $(CLUSTER_VIEWS_SPEF),$(CLUSTER_VIEWS_SPEF)/$$(echo $$corner | tr a-z A-Z).spef); \
+	  echo "cluster views: $$corner corner from 6_final$${spef:+ with $$spef}"; \
 	  $(CLUSTER_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(CLUSTER_VIEWS_DIR) \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(CLUSTER_VIEWS_DIR) VIEW_SPEF=$$spef \
 	    VIEW_SDC=$(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
 	    VIEW_MACRO_LIBS="$(PROJECT_DIR)/views/clk_pll/clk_pll_$$corner.lib $(dir $(LANE_LEF))smem_lane_$$corner.lib" \
 	    > /dev/null || exit 1; \
 	  test -s $(CLUSTER_VIEWS_DIR)/smem_cluster_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
+	  test -s $(CLUSTER_VIEWS_DIR)/smem_cluster_$${corner}_clocks.csv || { echo "no $$corner clock latencies"; exit 1; }; \
 	done
 	test -s $(CLUSTER_VIEWS_DIR)/smem_cluster.lef
 	@grep -h "^Error\|\[ERROR" $(CLUSTER_DIR)/logs/views_*.log && exit 1 || true

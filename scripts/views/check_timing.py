@@ -3,6 +3,7 @@
 # check_timing.py : cluster timing views against the cluster's sign-off
 # -----------------------------------------------------------------------------
 import argparse
+import csv
 import os
 import re
 import shlex
@@ -122,6 +123,18 @@ def clock_tree_paths(library_path, clock):
     return found, root
 
 
+def mean_latency(path, clock):
+    """The mean register latency (ps) of a clock that the view's table lists."""
+    if not os.path.exists(path):
+        raise ValueError("no clock latency table %s" % path)
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle))
+    found = [row for row in rows if row.get("clock") == clock]
+    if len(found) != 1:
+        raise ValueError("%s: %d rows for %s" % (path, len(found), clock))
+    return float(found[0]["mean_latency_ps"])
+
+
 def view_arcs(root):
     return {name: liberty.arcs(group) for name, group in liberty.pins(liberty.cell(root, "smem_cluster")).items()}
 
@@ -212,7 +225,8 @@ def main():
     parser.add_argument("--signoff", required=True, help="the cluster's sign-off folder")
     parser.add_argument("--config", required=True, help="the cluster's sign-off configuration")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
-    parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--tolerance", type=float, required=True, help="ps the view may read better")
+    parser.add_argument("--tolerance-worse", type=float, required=True, help="ps the view may read worse")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     result = Result()
@@ -252,7 +266,7 @@ def main():
         library = os.path.join(arguments.views, "smem_cluster_%s.lib" % tag.lower())
         try:
             paths, root = clock_tree_paths(library, "fabric_clk")
-            insertion = (paths["min_clock_tree_path"] + paths["max_clock_tree_path"]) / 2
+            insertion = mean_latency(library[:-len(".lib")] + "_clocks.csv", "fabric_clk")
             cells = arguments.cells_slow if corner == "slow" else arguments.cells_fast
             report = os.path.join(arguments.out, "chip_%s.tsv" % corner)
             log = os.path.join(arguments.out, "chip_%s.log" % corner)
@@ -261,8 +275,8 @@ def main():
         except (RuntimeError, ValueError, OSError) as error:
             result.item("FAIL", "%s corner: %s" % (corner, error))
             continue
-        print("      %s corner: fabric_clk insertion delay %.1f ps, the mean of the view's clock tree paths "
-              "(%.1f and %.1f ps)" % (corner, insertion, paths["min_clock_tree_path"], paths["max_clock_tree_path"]))
+        print("      %s corner: fabric_clk mean register latency %.1f ps, the view's clock tree paths %.1f to %.1f ps"
+              % (corner, insertion, paths["min_clock_tree_path"], paths["max_clock_tree_path"]))
         arcs = view_arcs(root)
 
         # Ports that the view leaves untimed
@@ -308,7 +322,7 @@ def main():
                         verdict = "FAIL" if view < 0 else "OPEN"
                         result.item(verdict, "%s: view %s ps, no sign-off figure (no endpoint's worst path "
                                     "starts at these ports)" % (label, text(view)))
-                    elif abs(view - reference) > arguments.tolerance:
+                    elif not -arguments.tolerance_worse <= view - reference <= arguments.tolerance:
                         result.item("FAIL", "%s: view %s ps against sign-off %s ps, %+.1f ps apart"
                                     % (label, text(view), text(reference), view - reference))
                     elif view < 0:
@@ -332,8 +346,8 @@ def main():
             cells.extend([text(match[0][4]), text(match[0][5])] if match else ["-", "-"])
         print("%-6s %-7s %-6s %11s %11s %11s %11s" % (key + tuple(cells)))
     print()
-    print("%d passed, %d failed, %d open (tolerance %.0f ps)" % (result.passed, result.failed, result.open,
-                                                                 arguments.tolerance))
+    print("%d passed, %d failed, %d open (tolerance %.0f ps better, %.0f ps worse)"
+          % (result.passed, result.failed, result.open, arguments.tolerance, arguments.tolerance_worse))
     return 1 if result.failed else 0
 
 

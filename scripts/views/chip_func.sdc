@@ -32,6 +32,18 @@ set_clock_groups -asynchronous -group fabric_clk -group ref_clk -group core_clk_
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+# The chip's derates also reach the view's delay arcs. Its check arcs carry the
+# cluster's own variation already, and take none.
+set early_derate 0.95
+set late_derate  1.05
+set_timing_derate -early -cell_delay $early_derate
+set_timing_derate -late  -cell_delay $late_derate
+set_timing_derate -early -net_delay  $early_derate
+set_timing_derate -late  -net_delay  $late_derate
+
+# -----------------------------------------------------------------------------
 # Port drive and load
 # -----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {read_in_* seed_out_ready mem_req_ready mem_rsp_* ahb_h*}]
@@ -48,29 +60,30 @@ set_output_delay -clock core_clk_out -min 0   [get_ports {mem_req_valid mem_req_
 # -----------------------------------------------------------------------------
 # Reads in, seeds out and AHB-Lite, fabric_clk
 # -----------------------------------------------------------------------------
-# These budgets count from the fabric clock at the cluster's registers. The
-# chip's tree drives the cluster's pin early by the insertion delay that the
-# view gives, so that the cluster's registers are clocked with the chip's.
-# The budgets therefore start that much after the edge at the pin.
-proc at_registers {budget direction} {
-  set insertion $::env(FABRIC_INSERTION)
-  expr {$direction eq "input" ? $budget + $insertion : $budget - $insertion}
+# These budgets count from the fabric clock at the cluster's registers, whose
+# mean latency from the pin is listed beside the view. The chip's tree drives
+# the cluster's pin early by that much, so the budgets start that much after
+# the edge at the pin, late for the longest paths and early for the shortest.
+proc at_registers {budget direction delay} {
+  set derate [expr {$delay eq "max" ? $::late_derate : $::early_derate}]
+  set latency [expr {$::env(FABRIC_INSERTION) * $derate}]
+  expr {$direction eq "input" ? $budget + $latency : $budget - $latency}
 }
 
 # Reads in
-set_input_delay  -clock fabric_clk -max [at_registers 530 input]  [get_ports {read_in_valid read_in_data[*]}]
-set_input_delay  -clock fabric_clk -min [at_registers 0 input]    [get_ports {read_in_valid read_in_data[*]}]
-set_output_delay -clock fabric_clk -max [at_registers 530 output] [get_ports read_in_ready]
-set_output_delay -clock fabric_clk -min [at_registers 0 output]   [get_ports read_in_ready]
+set_input_delay  -clock fabric_clk -max [at_registers 530 input max]  [get_ports {read_in_valid read_in_data[*]}]
+set_input_delay  -clock fabric_clk -min [at_registers 0 input min]    [get_ports {read_in_valid read_in_data[*]}]
+set_output_delay -clock fabric_clk -max [at_registers 530 output max] [get_ports read_in_ready]
+set_output_delay -clock fabric_clk -min [at_registers 0 output min]   [get_ports read_in_ready]
 
 # Seeds out
-set_input_delay  -clock fabric_clk -max [at_registers 530 input]  [get_ports seed_out_ready]
-set_input_delay  -clock fabric_clk -min [at_registers 0 input]    [get_ports seed_out_ready]
-set_output_delay -clock fabric_clk -max [at_registers 530 output] [get_ports {seed_out_valid seed_out_data[*]}]
-set_output_delay -clock fabric_clk -min [at_registers 0 output]   [get_ports {seed_out_valid seed_out_data[*]}]
+set_input_delay  -clock fabric_clk -max [at_registers 530 input max]  [get_ports seed_out_ready]
+set_input_delay  -clock fabric_clk -min [at_registers 0 input min]    [get_ports seed_out_ready]
+set_output_delay -clock fabric_clk -max [at_registers 530 output max] [get_ports {seed_out_valid seed_out_data[*]}]
+set_output_delay -clock fabric_clk -min [at_registers 0 output min]   [get_ports {seed_out_valid seed_out_data[*]}]
 
 # AHB-Lite
-set_input_delay  -clock fabric_clk -max [at_registers 1250 input]  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
-set_input_delay  -clock fabric_clk -min [at_registers 0 input]     [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
-set_output_delay -clock fabric_clk -max [at_registers 1250 output] [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay -clock fabric_clk -min [at_registers 0 output]    [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay  -clock fabric_clk -max [at_registers 1250 input max]  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
+set_input_delay  -clock fabric_clk -min [at_registers 0 input min]     [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_hwdata[*]}]
+set_output_delay -clock fabric_clk -max [at_registers 1250 output max] [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock fabric_clk -min [at_registers 0 output min]    [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]

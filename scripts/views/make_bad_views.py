@@ -4,7 +4,9 @@
 # -----------------------------------------------------------------------------
 import argparse
 import csv
+import fnmatch
 import os
+import re
 import shutil
 import sys
 
@@ -33,6 +35,37 @@ def remove_arcs(path, pin_name):
     for timing in sorted(pin.find("timing"), key=lambda group: group.start, reverse=True):
         text = text[:timing.start] + text[timing.end:]
     return text
+
+
+@change("early_hold")
+def early_hold(path, pattern):
+    """Every hold arc of the pins that match a pattern made 30 ps shorter, a view that reads too well."""
+    text = open(path).read()
+    root = liberty.parse(text)
+    pins = [pin for name, pin in liberty.pins(liberty.cell(root, "smem_cluster")).items()
+            if fnmatch.fnmatchcase(name, pattern)]
+    groups = [timing for pin in pins for timing in pin.find("timing")
+              if timing.attributes.get("timing_type", "").startswith("hold_")]
+    if not groups:
+        raise ValueError("%s has no hold arc of a pin %s" % (path, pattern))
+
+    def shorter(match):
+        return '"%s"' % ",".join("%.2f" % (float(value) - 30) for value in match.group(1).split(","))
+
+    for timing in sorted(groups, key=lambda group: group.start, reverse=True):
+        body = re.sub(r'"([-\d.,eE]+)"', shorter, text[timing.start:timing.end])
+        text = text[:timing.start] + body + text[timing.end:]
+    return text
+
+
+@change("drop_clock")
+def drop_clock(path, clock):
+    """One clock's row taken out of a view's clock latency table."""
+    lines = open(path).read().splitlines()
+    kept = [line for line in lines if line.split(",")[0] != clock]
+    if len(kept) == len(lines):
+        raise ValueError("%s has no row of %s" % (path, clock))
+    return "\n".join(kept) + "\n"
 
 
 @change("opposite_edge")

@@ -13,16 +13,20 @@ VIEWS_CELLS_SLOW = $(wildcard $(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nl
 VIEWS_CELLS_FAST = $(wildcard $(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*)
 VIEWS_TECH_LEF   = $(wildcard $(VIEWS_KIT)/lef/asap7_tech_1x_*.lef)
 
-# A view may differ from the sign-off by no more than the hold uncertainty
-# and 2 ps of table rounding, so that a hold met through the view is met.
-VIEWS_TOLERANCE ?= 10
+# A view may read better than the sign-off by no more than the hold
+# uncertainty and 2 ps of table rounding, so that a check met through the view
+# is met in the cluster. It may read worse by 15 ps, since its arcs take the
+# clock pin with no slew and its budgets the mean register (see README).
+VIEWS_TOLERANCE       ?= 10
+VIEWS_TOLERANCE_WORSE ?= 15
 
 # $(call views_timing,HANDOFF,OUT) and $(call views_abstract,HANDOFF)
 views_timing = $(PYTHON) $(VIEWS_SCRIPTS)/check_timing.py --rtl $(PROJECT_DIR)/rtl/top/smem_cluster.sv \
   --views $(1)/smem_cluster --cells-slow $(VIEWS_CELLS_SLOW) --cells-fast $(VIEWS_CELLS_FAST) \
   --chip-sdc $(VIEWS_SCRIPTS)/chip_func.sdc --cluster-sdc $(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
   --signoff $(VIEWS_SIGNOFF) --config $(PROJECT_DIR)/signoff/smem_cluster.toml \
-  --timer "$(PNR_EXE) $(PNR_ARGS)" --tolerance $(VIEWS_TOLERANCE) --out $(2)
+  --timer "$(PNR_EXE) $(PNR_ARGS)" --tolerance $(VIEWS_TOLERANCE) \
+  --tolerance-worse $(VIEWS_TOLERANCE_WORSE) --out $(2)
 
 views_abstract = $(PYTHON) $(VIEWS_SCRIPTS)/check_abstract.py --rtl $(PROJECT_DIR)/rtl/top/smem_cluster.sv \
   --lef $(1)/smem_cluster/smem_cluster.lef --tech-lef $(VIEWS_TECH_LEF) --gds $(1)/smem_cluster/smem_cluster.gds \
