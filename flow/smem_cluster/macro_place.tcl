@@ -75,34 +75,75 @@ dict with frame {
   create_blockage -region [list $ring_x0 $ring_y0 $ring_x1 $spine_top]
 }
 
-# No signal routing below M7 in the ring. Slots in the east side on M4 and M5
-# let the PLL's own nets reach its pins, which all face east. Supply straps
-# may cross the ring.
+# No signal routing below M7 in the ring but for the PLL's own nets. Supply
+# straps may cross the ring.
 proc ring_obstruction {layer x0 y0 x1 y1} {
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    return
+  }
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set box [odb::dbObstruction_create [ord::get_db_block] $tech_layer \
     [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
   $box setExceptPGNetsObstruction
 }
 
-# The PLL's pins lie off the M4 tracks, so each slot leaves 0.3 um on either
-# side of its pin for the jog and the via that reach it.
-set slot_margin 0.3
-set slots {}
+# Pin corridors
+# Each PLL pin gets one M4 track across the ring's east side: through an M4
+# pin, or through the span of an M5 pin, which its net reaches by a via down.
+# The router keeps a wire the wide-metal spacing away from an obstruction, so
+# a corridor one wire and two such spacings tall holds exactly one wire, on
+# its track. The pin can be reached no other way, so that wire is the pin's
+# own net and fills the corridor from the pin to the ring's edge. Open slots
+# admitted any net, and one of them took a foreign net's jog.
+set m4      [[ord::get_db_tech] findLayer M4]
+set m5      [[ord::get_db_tech] findLayer M5]
+set m4_grid [$block findTrackGrid $m4]
+if {$m4_grid eq "NULL"} {
+  utl::error FLW 10 "no M4 tracks to lay the PLL pin corridors on"
+}
+set ring_dbu      [to_dbu $::env(CLUSTER_PLL_RING)]
+set corridor_half [expr {([$m4 getWidth] / 2 + [$m4 getSpacing $ring_dbu $ring_dbu]) / double($dbu)}]
+set pocket_margin [expr {[$m5 getSpacing $ring_dbu $ring_dbu] / double($dbu)}]
+
+set corridors {}
+set pockets   {}
 foreach iterm [$pll getITerms] {
-  if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set pin_box [$iterm getBBox]
-  lappend slots [list \
-    [expr {[$pin_box yMin] / double($dbu) - $slot_margin}] \
-    [expr {[$pin_box yMax] / double($dbu) + $slot_margin}]]
+  set centre  [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set track   ""
+  foreach y [$m4_grid getGridY] {
+    if {$y >= [$pin_box yMin] && $y <= [$pin_box yMax] &&
+        ($track eq "" || abs($y - $centre) < abs($track - $centre))} {
+      set track $y
+    }
+  }
+  if {$track eq ""} {
+    utl::error FLW 11 "PLL pin [$mterm getName] spans no M4 track"
+  }
+  set track [expr {$track / double($dbu)}]
+  lappend corridors [list [expr {$track - $corridor_half}] [expr {$track + $corridor_half}] [$mterm getName]]
+
+  # An M5 pin keeps the wide-metal spacing of open M5 around it for the via
+  # down to its corridor. Only that corridor leads into the pocket.
+  set pin_layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+  if {[$pin_layer getName] eq "M5"} {
+    lappend pockets [list \
+      [expr {[$pin_box xMin] / double($dbu) - $pocket_margin}] [expr {[$pin_box yMin] / double($dbu) - $pocket_margin}] \
+      [expr {[$pin_box xMax] / double($dbu) + $pocket_margin}] [expr {[$pin_box yMax] / double($dbu) + $pocket_margin}]]
+  } elseif {[$pin_layer getName] ne "M4"} {
+    utl::error FLW 12 "PLL pin [$mterm getName] is on [$pin_layer getName], not on M4 or M5"
+  }
 }
-set slots [lsort -real -index 0 $slots]
+set corridors [lsort -real -index 0 $corridors]
+set pockets   [lsort -real -index 1 $pockets]
 
 # The PLL's own obstructions on M4 and M5 stop short of its east face to leave
-# room for its pins, and other nets ran along that strip from slot to slot.
-# The ring's east side therefore covers the strip too, but for the slots.
+# room for its pins, and other nets could run along that strip between them.
+# The ring's east side therefore covers the strip too.
 set pin_reach 0.6
 
 dict with frame {
@@ -115,17 +156,34 @@ dict with frame {
     ring_obstruction $layer $pll_x $pll_y1 $pll_x1 $ring_y1
     if {$layer ni {M4 M5}} {
       ring_obstruction $layer $pll_x1 $ring_y0 $ring_x1 $ring_y1
-      continue
     }
-    set y $ring_y0
-    foreach slot $slots {
-      ring_obstruction $layer $east_x0 $y $ring_x1 [lindex $slot 0]
-      set y [lindex $slot 1]
-    }
-    ring_obstruction $layer $east_x0 $y $ring_x1 $ring_y1
   }
-  utl::info FLW 7 [format "PLL at %.3f %.3f um, ring %.3f %.3f to %.3f %.3f um, %d pin slots" \
-    $pll_x $pll_y $ring_x0 $ring_y0 $ring_x1 $ring_y1 [llength $slots]]
+
+  # M4, but for the corridors
+  set y $ring_y0
+  foreach corridor $corridors {
+    lassign $corridor y0 y1 name
+    if {$y0 < $y - 1e-6 || $y0 < $ring_y0 || $y1 > $ring_y1} {
+      utl::error FLW 13 "the corridor of PLL pin $name overlaps another or leaves the ring"
+    }
+    ring_obstruction M4 $east_x0 $y $ring_x1 $y0
+    set y $y1
+  }
+  ring_obstruction M4 $east_x0 $y $ring_x1 $ring_y1
+
+  # M5, but for the pockets
+  set y $ring_y0
+  foreach pocket $pockets {
+    lassign $pocket x0 y0 x1 y1
+    ring_obstruction M5 $east_x0 $y $ring_x1 $y0
+    ring_obstruction M5 $east_x0 $y0 $x0 $y1
+    ring_obstruction M5 $x1 $y0 $ring_x1 $y1
+    set y $y1
+  }
+  ring_obstruction M5 $east_x0 $y $ring_x1 $ring_y1
+
+  utl::info FLW 7 [format "PLL at %.3f %.3f um, ring %.3f %.3f to %.3f %.3f um, %d pin corridors, %d M5 pockets" \
+    $pll_x $pll_y $ring_x0 $ring_y0 $ring_x1 $ring_y1 [llength $corridors] [llength $pockets]]
 }
 
 # -----------------------------------------------------------------------------
