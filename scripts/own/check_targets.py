@@ -552,6 +552,28 @@ def check_pll(report, layout, masters, args, source):
                 + ("" if routed else "; the layout is not routed"),
                 key="own_pll_ring_wires", source=source)
 
+    # The PLL's own nets cross the ring only on its pins' layers, in the east side that faces the pins
+    east = (pll_box[2] - args.pll_pin_reach, ring[1], ring[2], ring[3])
+    strays = {}
+    for net in sorted(own):
+        for layer, box in layout["signal_shapes"].get(net, []):
+            index = metal_index(layer)
+            if index is None or index >= limit:
+                continue
+            box = um_box(box, units)
+            if not overlaps(box, ring) or contains(pll_box, box):
+                continue
+            inside = (max(box[0], ring[0]), max(box[1], ring[1]), min(box[2], ring[2]), min(box[3], ring[3]))
+            if layer not in args.pll_pin_layers or not contains(east, inside):
+                strays.setdefault(net, set()).add(layer)
+    report.item("PLL ring own wires", bool(own) and not strays,
+                f"{len(strays)} of {len(own)} PLL nets below {args.ring_layer} in the ring off "
+                f"{' and '.join(args.pll_pin_layers)} in its east side"
+                + (f", such as {', '.join(f'{n} ({sorted(l)[0]})' for n, l in list(strays.items())[:3])}"
+                   if strays else "")
+                + ("" if own else "; no net reaches the PLL"),
+                key="own_pll_ring_own_wires", source=source)
+
 
 def check_supply(report, layout, masters, args, source):
     supply, core = args.pll_supply, args.core_supply
@@ -660,6 +682,8 @@ def main():
     parser.add_argument("--pll-instance", default="u_pll")
     parser.add_argument("--pll-ring", type=float, default=6.0)
     parser.add_argument("--ring-layer", default="M7", help="lowest layer that signals may use over the ring")
+    parser.add_argument("--pll-pin-layers", nargs="+", default=["M4", "M5"])
+    parser.add_argument("--pll-pin-reach", type=float, default=0.6, help="um inside the PLL's east face")
     parser.add_argument("--pll-supply", default="VDD_PLL")
     parser.add_argument("--core-supply", default="VDD")
     parser.add_argument("--ir-lane", required=True, help="report.json of the lane's sign-off run")
