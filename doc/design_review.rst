@@ -221,13 +221,18 @@ runs and fixed (section 3, items L3 and L4). Each is listed with its effect.
        proof, and capture and ``scan_en`` switching are timed in no mode.
      - The sign-off holds ``scan_en`` by case analysis in both modes.
    * - W7
-     - The cluster's Liberty view reads input hold up to 30.4 ps better than
-       the cluster's own sign-off (top-signoff-2), because the view carries no on-chip
-       variation of the cluster's clock tree, and it cannot carry the
-       memory port against ``core_clk_out``.
-     - The view check (``make handoff-check``) fails on these groups. The
-       integration notes tell the chip to time the cluster's inputs from
-       its constraints or to add that hold margin.
+     - The cluster's Liberty view read input hold up to 30.4 ps better than
+       the cluster's own sign-off (top-signoff-2). The views had been written
+       with the flow's extraction, which reads the cluster's clock tree 7%
+       faster than the sign-off's, and the chip counted the budgets from the
+       mean of the view's clock tree paths with no derate. The view cannot
+       carry the memory port against ``core_clk_out``.
+     - The views are written with the sign-off's extraction and list the
+       budget reference register's early and late latency, which the chip
+       constraints use with the cluster's derates. The view check passes on
+       the views of top-signoff-3 (every group within 2.6 ps better and
+       15.6 ps worse). The memory port stays with the constraints and the
+       interface specification.
 
 3. Review of the Signed-off Layout
 ==================================

@@ -133,14 +133,16 @@ Seeds out (``seed_out_*``), both ways     530 ps       0 ps
 AHB-Lite (``ahb_*``), both ways           1,250 ps     0 ps
 ========================================  ===========  ===========
 
-The mean arrival lies the cluster's ``fabric_clk`` insertion delay after the
-edge at the pin. Counted from the pin, the chip's share is therefore the
-budget plus the insertion delay on the cluster's inputs, and the budget less
-the insertion delay on its outputs. The insertion delay is an estimate, the
-mean of the earliest and latest clock tree paths of the Liberty view, which
-``make handoff-check`` prints for each corner. On the views of run
-top-signoff-2 it is 294.5 ps at the slow corner and 178.9 ps at the fast
-one, and it must be read again from the views that are handed over.
+The budgets start at a register of mean latency, which lies that latency
+after the edge at the pin. Counted from the pin, the chip's share is therefore
+the budget plus that latency on the cluster's inputs, and the budget less it
+on the outputs, with the register's late latency for setup and its early
+latency for hold, as the cluster's sign-off takes them. The clock latency
+table beside each Liberty view (section 8) names the register and gives both
+latencies for an ideal edge at the pin. On the views of run top-signoff-3 they
+are 232.0 ps early and 277.1 ps late at the slow corner, and 144.9 ps and
+173.2 ps at the fast one. They must be read again from the views that are
+handed over.
 
 3.4 Reference Clock and PLL
 ---------------------------
@@ -323,8 +325,10 @@ File                                      Contents
 ``smem_cluster/smem_cluster_ss.lib``      Timing at SS, 0.63 V, 100 C
 ``smem_cluster/smem_cluster_tt.lib``      Timing at TT, 0.70 V, 25 C
 ``smem_cluster/smem_cluster_ff.lib``      Timing at FF, 0.77 V, 0 C
+``smem_cluster/*_clocks.csv``             Budget reference register of ``fabric_clk`` and ``ref_clk``
+                                          with its early and late latency at each corner
 ``smem_cluster/smem_cluster.v``           Routed netlist of the top, lanes as instances
-``smem_cluster/smem_cluster.spef``        Parasitics of the top
+``smem_cluster/smem_cluster.spef``        Parasitics of the top, the sign-off's extraction
 ``smem_cluster/smem_cluster_func.sdc``    Constraints, functional mode
 ``smem_cluster/smem_cluster_shift.sdc``   Constraints, scan shift mode
 ``smem_lane/smem_lane.gds``               Lane layout, as merged into the cluster's GDS
@@ -332,6 +336,8 @@ File                                      Contents
 ``smem_lane/smem_lane.spef``              Parasitics of the lane, for flat timing of both levels
 ``smem_lane/smem_lane.lef``               Abstract of the lane
 ``smem_lane/smem_lane_{ss,tt,ff}.lib``    Timing of the lane at SS, TT and FF
+``smem_lane/smem_lane_*_clocks.csv``      Budget reference register of the lane's ``clk`` with its
+                                          early and late latency at each corner
 ``smem_lane/smem_lane_{func,shift}.sdc``  Constraints of the lane, which hold its port budgets
 ``clk_pll/clk_pll.lef``                   PLL abstract
 ``clk_pll/clk_pll_{ss,tt,ff}.lib``        PLL timing, one set of figures at every corner
@@ -341,9 +347,13 @@ File                                      Contents
 ========================================  =======================================================
 
 Each Liberty view is written in a session of its own from the functional
-constraints without their driving cells. The constraint files source the
-sign-off's SDC procedures for the mean clock arrival, which the chip's timer
-must read too. Flat timing of both levels reads the lane's SPEF on each of ``u_lane0``
+constraints without their driving cells, with the sign-off's extraction of the
+same layout. The view's check arcs include the block's own derates (5% early
+and late on cells and nets, 10% on the SRAMs), which no derate of the chip
+reaches. Its delay arcs and clock tree paths are nominal and take the chip's
+derates. The lane's views that the top's sign-off reads are written the same
+way, after the lane's sign-off. The constraint files source the sign-off's SDC
+procedures for the mean clock arrival, which the chip's timer must read too. Flat timing of both levels reads the lane's SPEF on each of ``u_lane0``
 to ``u_lane7``.
 
 ``make handoff-check`` reads the set back as the chip will use it. It checks
@@ -352,7 +362,11 @@ its Liberty view alone against the port budgets and compares the slacks with
 the cluster's sign-off, and reads the LEF abstract, the GDS and the PLL's
 views against the design specification. The timing and abstract checks are
 also shown to fail on a broken view. The timing check prints the ``fabric_clk``
-insertion delay of section 3.3 for each corner.
+latencies of section 3.3 for each corner. On the views of run top-signoff-3
+the worst slack of each port group through the view lies between 2.6 ps better
+and 15.6 ps worse than the sign-off's (the setup of ``seed_out_ready``, whose
+long input net the view lumps into a pin capacitance; every other group within
+4.3 ps), against a tolerance of 10 ps better and 20 ps worse.
 
 9. Not Checked
 ==============
@@ -376,12 +390,6 @@ The items below were not checked, or were checked only in part.
   taken over the lanes' registers too, they read +24.8 ps of setup and
   -14.0 ps of hold in the functional mode (run flat-2, on the layouts of runs
   lane-signoff-2 and top-signoff-2).
-* Input hold through the Liberty view. The view reads the hold slack of the
-  cluster's ``fabric_clk`` inputs up to 30.4 ps better than the sign-off
-  (``make handoff-check`` on the views of run top-signoff-2), because it
-  carries no on-chip variation of the cluster's own clock tree. The chip must
-  add that much hold uncertainty at the cluster's inputs, or time them from
-  the cluster's constraints.
 * Memory port in the Liberty view. The view has no arcs against
   ``core_clk_out``, because the core clock starts inside the cluster, so the
   memory port cannot be timed through it. The chip takes that port from the

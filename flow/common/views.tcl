@@ -69,25 +69,32 @@ if {$corner eq "tt"} {
 }
 
 # -----------------------------------------------------------------------------
-# Mean register latency of each clock port
+# Budget reference of each clock port
 # -----------------------------------------------------------------------------
-# Port budgets count from the mean clock arrival at the registers, which the
-# view cannot carry, so it is listed beside the view, for an ideal edge at the
-# clock pin. The view's check arcs
-# include the constraints' derates, while its delay arcs and clock tree paths
-# are nominal and take the user's own.
-set port_clocks {}
+# Port budgets count from the clock at a register of mean latency, which the
+# view cannot carry, so that register's early and late latency is listed
+# beside the view, for an ideal edge at the clock pin. The early and late
+# latencies lie further apart than the derates alone, since slews differ too.
+# The view's check arcs include the constraints' derates, while its delay arcs
+# and clock tree paths are nominal and take the user's own.
+set table [open $views/${name}_${corner}_clocks.csv w]
+puts $table "clock,port,reference,early_ps,late_ps"
 foreach clock [all_clocks] {
   set source [get_full_name [get_property $clock sources]]
   set port [get_ports -quiet $source]
-  if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
-    lappend port_clocks [get_name $clock] $source
+  if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
+    continue
   }
-}
-set table [open $views/${name}_${corner}_clocks.csv w]
-puts $table "clock,port,mean_latency_ps"
-foreach {clock port} $port_clocks {
-  puts $table [format "%s,%s,%.2f" $clock $port [mean_clock_arrival $clock]]
+  if {[lindex [$clock waveform] 0] != 0} {
+    utl::error FLW 982 "[get_name $clock] does not rise at 0"
+  }
+  set reference [at_mean_arrival [get_name $clock]]
+  if {[lsearch $reference -reference_pin] < 0} {
+    utl::error FLW 983 "no register of mean latency on [get_name $clock]"
+  }
+  set pin [lindex $reference end]
+  puts $table [format "%s,%s,%s,%.2f,%.2f" [get_name $clock] $source [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 close $table
 

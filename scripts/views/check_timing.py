@@ -123,8 +123,8 @@ def clock_tree_paths(library_path, clock):
     return found, root
 
 
-def mean_latency(path, clock):
-    """The mean register latency (ps) of a clock that the view's table lists."""
+def reference_latency(path, clock):
+    """Early and late latency (ps) of a clock's budget reference register, from the view's table."""
     if not os.path.exists(path):
         raise ValueError("no clock latency table %s" % path)
     with open(path) as handle:
@@ -132,7 +132,7 @@ def mean_latency(path, clock):
     found = [row for row in rows if row.get("clock") == clock]
     if len(found) != 1:
         raise ValueError("%s: %d rows for %s" % (path, len(found), clock))
-    return float(found[0]["mean_latency_ps"])
+    return float(found[0]["early_ps"]), float(found[0]["late_ps"]), found[0]["reference"]
 
 
 def view_arcs(root):
@@ -142,9 +142,10 @@ def view_arcs(root):
 # =============================================================================
 # Figures
 # =============================================================================
-def run_timer(command, libraries, netlist, sdc, insertion, report, log):
+def run_timer(command, libraries, netlist, sdc, latency, report, log):
     environment = dict(os.environ, CHIP_LIBS=" ".join(libraries), CHIP_NETLIST=netlist, CHIP_TOP=CHIP_TOP,
-                       CHIP_SDC=sdc, CHIP_REPORT=report, FABRIC_INSERTION="%.3f" % insertion)
+                       CHIP_SDC=sdc, CHIP_REPORT=report, FABRIC_EARLY="%.3f" % latency[0],
+                       FABRIC_LATE="%.3f" % latency[1])
     if os.path.exists(report):
         os.remove(report)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "chip_timing.tcl")
@@ -266,17 +267,18 @@ def main():
         library = os.path.join(arguments.views, "smem_cluster_%s.lib" % tag.lower())
         try:
             paths, root = clock_tree_paths(library, "fabric_clk")
-            insertion = mean_latency(library[:-len(".lib")] + "_clocks.csv", "fabric_clk")
+            latency = reference_latency(library[:-len(".lib")] + "_clocks.csv", "fabric_clk")
             cells = arguments.cells_slow if corner == "slow" else arguments.cells_fast
             report = os.path.join(arguments.out, "chip_%s.tsv" % corner)
             log = os.path.join(arguments.out, "chip_%s.log" % corner)
-            chip = run_timer(arguments.timer, cells + [library], netlist, arguments.chip_sdc, insertion, report, log)
+            chip = run_timer(arguments.timer, cells + [library], netlist, arguments.chip_sdc, latency, report, log)
             signoff = signoff_figures(os.path.join(arguments.signoff, "timing", "func", tag, "sta.tsv"), set(directions))
         except (RuntimeError, ValueError, OSError) as error:
             result.item("FAIL", "%s corner: %s" % (corner, error))
             continue
-        print("      %s corner: fabric_clk mean register latency %.1f ps, the view's clock tree paths %.1f to %.1f ps"
-              % (corner, insertion, paths["min_clock_tree_path"], paths["max_clock_tree_path"]))
+        print("      %s corner: fabric_clk budget reference %s, %.1f ps early and %.1f ps late; "
+              "the view's clock tree paths %.1f to %.1f ps"
+              % (corner, latency[2], latency[0], latency[1], paths["min_clock_tree_path"], paths["max_clock_tree_path"]))
         arcs = view_arcs(root)
 
         # Ports that the view leaves untimed

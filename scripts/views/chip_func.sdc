@@ -36,12 +36,10 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # The chip's derates also reach the view's delay arcs. Its check arcs carry the
 # cluster's own variation already, and take none.
-set early_derate 0.95
-set late_derate  1.05
-set_timing_derate -early -cell_delay $early_derate
-set_timing_derate -late  -cell_delay $late_derate
-set_timing_derate -early -net_delay  $early_derate
-set_timing_derate -late  -net_delay  $late_derate
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
 
 # -----------------------------------------------------------------------------
 # Port drive and load
@@ -60,13 +58,13 @@ set_output_delay -clock core_clk_out -min 0   [get_ports {mem_req_valid mem_req_
 # -----------------------------------------------------------------------------
 # Reads in, seeds out and AHB-Lite, fabric_clk
 # -----------------------------------------------------------------------------
-# These budgets count from the fabric clock at the cluster's registers, whose
-# mean latency from the pin is listed beside the view. The chip's tree drives
-# the cluster's pin early by that much, so the budgets start that much after
-# the edge at the pin, late for the longest paths and early for the shortest.
+# These budgets count from the fabric clock at a register of the cluster's mean
+# latency, whose early and late latency from the pin are listed beside the
+# view. The chip's tree drives the cluster's pin early by that much, so the
+# budgets start that much after the edge at the pin, late for the longest paths
+# and early for the shortest.
 proc at_registers {budget direction delay} {
-  set derate [expr {$delay eq "max" ? $::late_derate : $::early_derate}]
-  set latency [expr {$::env(FABRIC_INSERTION) * $derate}]
+  set latency [expr {$delay eq "max" ? $::env(FABRIC_LATE) : $::env(FABRIC_EARLY)}]
   expr {$direction eq "input" ? $budget + $latency : $budget - $latency}
 }
 

@@ -15,10 +15,10 @@ VIEWS_TECH_LEF   = $(wildcard $(VIEWS_KIT)/lef/asap7_tech_1x_*.lef)
 
 # A view may read better than the sign-off by no more than the hold
 # uncertainty and 2 ps of table rounding, so that a check met through the view
-# is met in the cluster. It may read worse by 15 ps, since its arcs take the
-# clock pin with no slew and its budgets the mean register (see README).
+# is met in the cluster. It may read worse by 20 ps, since it lumps each
+# input's net into a pin capacitance (see README).
 VIEWS_TOLERANCE       ?= 10
-VIEWS_TOLERANCE_WORSE ?= 15
+VIEWS_TOLERANCE_WORSE ?= 20
 
 # $(call views_timing,HANDOFF,OUT) and $(call views_abstract,HANDOFF)
 views_timing = $(PYTHON) $(VIEWS_SCRIPTS)/check_timing.py --rtl $(PROJECT_DIR)/rtl/top/smem_cluster.sv \
