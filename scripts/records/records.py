@@ -846,10 +846,12 @@ def find_reported(run, mode, corner, side, end, start, slack):
 
 
 def tcl_object(pin):
-    # The timer finds a bit of a bus port by its plain name, and no port by the escaped one.
+    # The timer finds a bit of a bus port or pin by its plain name, and none by the escaped one, while
+    # an instance named after a register bit needs its brackets escaped.
     if "/" not in pin:
         return f"[get_ports {{{pin}}}]"
-    return f"[get_pins [exact {{{pin}}}]]"
+    instance, port = pin.rsplit("/", 1)
+    return f"[get_pins [join [list [exact {{{instance}}}] {{{port}}}] /]]"
 
 
 def path_request(label, side, start, end):
