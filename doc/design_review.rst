@@ -136,8 +136,9 @@ runs named in the runs table.
        ever while requests keep moving.
      - High
      - One waiting context holds a protection of its indices until its step
-       retires, and hands it to a refused context, which the pipeline model
-       showed to be needed against starvation.
+       retires, and hands it to a marked context, which the pipeline model
+       showed to be needed against starvation. A context is marked by any
+       miss outside the protection (section 2, W5).
      - Pipeline model with and without the protection; run ``alias``
      - Pass: lane ``evict``, which livelocks with the protection removed; pipeline model, which also led to the handover
    * - S4
@@ -170,7 +171,8 @@ runs named in the runs table.
 
 The weaknesses below were found after RTL freeze, by reading the RTL, from
 mutants that no test can catch, or from runs. W1 to W3 were later taken to
-runs and fixed (section 3, items L3 and L4). Each is listed with its effect.
+runs and fixed (section 3, items L3 and L4), and W5 and W7 were fixed after
+the first release. Each is listed with its effect.
 
 .. list-table::
    :header-rows: 1
@@ -214,8 +216,24 @@ runs and fixed (section 3, items L3 and L4). Each is listed with its effect.
        holder's bound). A rotating request order was tried and brought it
        to 9,920 cycles at a lower throughput (0.9520 steps a cycle), so it
        was not kept.
-     - The holder's own step meets its bound. ``holder_order`` stays in
-       ``make sim`` as a failing run and is listed as open.
+     - Fixed. Every miss of a context other than the holder now marks it
+       for the handover, and a context handed the protection while it waits
+       for an entry has that entry requested first (specification, section
+       3.5, whose holder's bound now counts that wait). Lane
+       ``holder_order`` passes with 832 cycles for its longest step against
+       8,202, and ``holder_replay`` gives 209 against 6,474 (274 before).
+       The testbench still holds every step to ``N`` times the earlier,
+       tighter holder's bound. Lane ``workload`` gives 0.9878 steps a cycle
+       (0.9872 before) and cluster ``workload`` 0.9574 (0.9589 before).
+       Over seeds 1 to 40 the cluster figure averages 0.9622 (0.9609
+       before), but three seeds fall below 0.95 (0.9442 at the lowest)
+       against one before (0.9496). Every lane and cluster run passes. Both
+       protocol models pass with the new rule, the pipeline model with its
+       holder's limit raised from 59 to 60 cycles, and its tight age limit
+       falls from 18 to 17 passes. Marking only the misses that send
+       nothing gave 4,336 cycles and a cluster figure of 0.9511, and
+       marking every miss without the request order at the handover gave
+       21,816 cycles.
    * - W6
      - The flow's bound on ``scan_en`` (5,000 ps, in the flow only) has no
        proof, and capture and ``scan_en`` switching are timed in no mode.
@@ -294,10 +312,10 @@ top-signoff-2). Results are from those runs, from ``make sim`` and from
        holder's step in cycles.
      - Lane runs ``holder_order``, ``holder_replay``, ``holder_release``;
        pipeline model with both rule sets
-     - Holder bound met. Miss: ``holder_order`` still fails, because a
+     - Holder bound met. ``holder_order`` failed at first, because a
        context outside the protection took 14,592 cycles for one step
-       against 8,202 (section 2, W5). Model: no counterexample at two and
-       three contexts.
+       against 8,202; it passes since the fix of section 2, W5. Model: no
+       counterexample at two and three contexts.
    * - L5
      - The top had 24,301 cells against the planned 15,000, with no
        breakdown.

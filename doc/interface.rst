@@ -602,9 +602,10 @@ The meetings at the memory port and in a lane's caches are listed below.
        holder's case in lane ``holder_replay``
    * - A miss of another context would replace an index that the protection
        holder uses
-     - The miss is refused, its context is marked and replays later. The
-       protection passes to the next marked context in round-robin order
-       when the holder's step retires (design specification, section 3.5).
+     - The miss is refused and its context replays later. Every miss of a
+       context other than the holder marks it, and the protection passes to
+       the next marked context in round-robin order when the holder's step
+       retires (design specification, section 3.5).
      - Lane ``alias`` (its second part, the ``evict`` case) and
        ``starvation``; the pipeline model
    * - A miss finds no free miss entry

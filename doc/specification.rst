@@ -80,6 +80,17 @@ The RTL changes made since the freeze are listed below.
      - Lane runs ``holder_order`` (46,338 cycles against its bound of 23,760
        without the change, 14,592 with it) and ``holder_replay``, and the
        lane's sign-off run lane-signoff-2
+   * - 4
+     - Every miss of a context other than the holder marks it for the
+       handover, and a context handed the protection while it waits for an
+       entry has that entry requested first (section 3.5).
+     - Cache fill, contexts
+     - Design review, weakness W5: a context outside the protection, held
+       back by other contexts' refills without a refusal, never joined the
+       handover, and one step took 14,592 cycles against 8,202.
+     - Lane run ``holder_order`` (832 cycles with the change), every lane and
+       cluster run, both protocol models, and the lane's sign-off run
+       lane-signoff-3
 
 2. Function
 ===========
@@ -354,23 +365,30 @@ and its replay finds the second. The rules are listed below.
 * A sample fill writes tag and valid, and wakes its owner, after its one beat
   is written.
 * One context at a time holds the protection: the first context that misses
-  while nobody holds it. It protects the sample index of its step, and the
-  line indices of its step once the step hits the sample. Until that step
-  retires, a miss of another context that would replace them is refused and
-  replays later, and the refused context is marked. When the holder's step
-  retires, the protection passes to the next marked context in round-robin
+  while nobody holds it. It protects the sample index of its step, and the line
+  indices of its step once the step hits the sample. Until that step retires, a
+  miss of another context that would replace them is refused and replays later.
+  Every miss of a context other than the holder marks that context, whether the
+  miss was refused, found its index busy or no free entry, replayed, or took an
+  entry. The mark is cleared when the context's step retires. When the holder's
+  step retires, the protection passes to the next marked context in round-robin
   order, which protects its indices from its next pass on. A holder whose miss
   finds no free entry takes the next entry that is freed, and until then no
   other context takes one. The protection breaks the cycle in which two
-  contexts whose samples and lines share indices evict each other for ever.
-  The handover keeps one context from taking the protection again and again
-  while another waits, and the entry claim keeps the holder from waiting for
-  an entry behind the other contexts.
+  contexts whose samples and lines share indices evict each other for ever. The
+  handover keeps one context from taking the protection again and again while
+  another waits, and the entry claim keeps the holder from waiting for an entry
+  behind the other contexts. Marks are set on every miss because other
+  contexts' refills can hold a context back without refusing it, by keeping its
+  index busy, taking every freed entry or sending their requests ahead of its
+  entry.
 * Entries send their requests lowest entry first, but the entry that the
   holder waits for, its own or the one that fills its index, goes ahead of all
   others. Only a request already offered on ``miss_valid`` stays ahead of it.
+  A context that is handed the protection while it waits for an entry has
+  that entry go first from the handover on.
 
-A refused context takes the protection after at most ``N - 1`` holders, where
+A marked context takes the protection after at most ``N - 1`` holders, where
 ``N`` is the number of active contexts. The holder's step then retires within a
 bound in core cycles, which rests on two figures at the lane's ports: ``F``, the
 longest time from a miss request taken (``miss_valid`` and ``miss_ready`` high)
@@ -398,9 +416,14 @@ Waits in one step            9                    Three indices (the sample and 
 Miss decision to retirement  2                    S4 to S6.
 ===========================  ===================  ====================================================
 
-The first miss decision as holder comes within ``W + 3`` cycles, and each wait
-is followed by a replay to the next decision, so the step retires within
-``(W + 3) + 9 (R + W + 3) + 2 = 50N + 45M + 9F + 374`` core cycles.
+A context that takes the protection holds it from a miss decision. One that
+is handed the protection may still wait for an entry that it took before, so
+its first miss decision as holder comes within ``R + W + 3`` cycles. Each wait
+is followed by a replay to the next decision, so the holder's step retires
+within ``H = 10 (R + W + 3) + 2 = 50N + 50M + 10F + 382`` core cycles of
+taking the protection. A step that misses makes its first miss decision
+within ``W + 3`` cycles, where it takes the protection or is marked, so every
+step retires within ``W + 3 + N H`` core cycles.
 
 In the cluster, ``M`` and ``F`` follow from the memory fabric's figures
 (interface specification, section 5.1): a request is accepted within
@@ -408,8 +431,9 @@ In the cluster, ``M`` and ``F`` follow from the memory fabric's figures
 request waits in the spine behind at most ten others (seven lanes' capture
 registers, the arbitration stage and the port register with its skid
 register), so ``M <= 10A + 3 = 83`` and ``F <= 11A + L + 5 = 593``. With 12
-contexts the holder's step retires within 10,046 core cycles (11.8 us). The
-bound takes every wait at its longest at once.
+contexts the holder's step retires within 11,062 core cycles (13.0 us), and
+every step within 132,834 (156.3 us). The bound takes every wait at its
+longest at once.
 
 A fill and a lookup of the same SRAM are kept apart by a bubble from the issue
 stage. Sample and prefix-table fills are written in the cycle in which their

@@ -44,7 +44,7 @@ $(BUILD)/pipeline_three.m: pipeline.m | $(BUILD)
 	    -e 's/^  LINE_BEATS        : 4;$$/  LINE_BEATS        : 2;/' \
 	    -e 's/^  LINE_INDEX_COUNT  : 1;$$/  LINE_INDEX_COUNT  : 2;/' \
 	    -e 's/^  ACCEPT_GAP        : 1;$$/  ACCEPT_GAP        : 3;/' \
-	    -e 's/^  HOLD_LIMIT        : 59;$$/  HOLD_LIMIT        : 71;/' \
+	    -e 's/^  HOLD_LIMIT        : 60;$$/  HOLD_LIMIT        : 71;/' \
 	    -e 's/^  AGE_CHECK         : true;$$/  AGE_CHECK         : false;/' \
 	    -e 's/^  FIXED_READS       : false;$$/  FIXED_READS       : true;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 8

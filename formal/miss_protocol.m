@@ -82,7 +82,7 @@ var
   holder         : context_id;
   protect_sample : boolean;
   protect_line   : boolean;
-  refused        : array [context_id] of boolean;
+  marked         : array [context_id] of boolean;
 
   -- top
   outstanding    : request_count;
@@ -155,7 +155,7 @@ begin
   protect_line := false;
 end;
 
--- The protection passes to the next refused context in round-robin order.
+-- The protection passes to the next marked context in round-robin order.
 procedure retire_holder(c : context_id);
 var
   next   : context_id;
@@ -165,11 +165,11 @@ begin
   passed := false;
   for k := 1 to CONTEXT_COUNT - 1 do
     next := (c + k) % CONTEXT_COUNT;
-    if !passed & refused[next] then
+    if !passed & marked[next] then
       passed := true;
       holder_valid := true;
       holder := next;
-      refused[next] := false;
+      marked[next] := false;
     end;
   end;
 end;
@@ -183,7 +183,8 @@ begin
 end;
 
 -- A miss that is refused, finds its index busy or finds no free entry sends
--- nothing and leaves the context ready, so it replays on a later turn.
+-- nothing and leaves the context ready, so it replays on a later turn. Every
+-- miss of a context other than the holder marks it for the handover.
 procedure miss(c : context_id; kind : fill_kind; tag : tag_id);
 var
   blocked : boolean;
@@ -198,6 +199,7 @@ begin
 
   blocked := false;
   if holder != c then
+    marked[c] := true;
     if kind = SAMPLE then
       blocked := protect_sample;
     else
@@ -205,7 +207,6 @@ begin
     end;
   end;
   if blocked then
-    refused[c] := true;
     return;
   end;
   if fill_busy(kind) then
@@ -239,7 +240,7 @@ begin
   for c : context_id do
     free_context(c);
     contexts[c].retired := false;
-    refused[c] := false;
+    marked[c] := false;
   end;
   for e : entry_id do
     free_entry(e);
@@ -320,7 +321,7 @@ ruleset c : context_id do
     end;
 
     -- retire
-    refused[c] := false;
+    marked[c] := false;
     if holder_valid & holder = c then
       retire_holder(c);
     end;
@@ -430,7 +431,7 @@ begin
   line_valid := false;
   release_protection();
   for c : context_id do
-    refused[c] := false;
+    marked[c] := false;
   end;
   fill_return.valid := false;
   undefine fill_return.entry;

@@ -16,7 +16,7 @@ const
   MEMORY_GAP        : 1;
   ACCEPT_GAP        : 1;
   AGE_LIMIT         : 32;
-  HOLD_LIMIT        : 59;
+  HOLD_LIMIT        : 60;
   FILL_BUFFER_DEPTH : 3;
   PROTECTION        : true;
   HANDOVER          : true;
@@ -144,7 +144,7 @@ var
   protect_line   : boolean;
   protect_index  : line_index;
   hold_cycles    : hold_count;
-  refused        : array [context_id] of boolean;
+  marked         : array [context_id] of boolean;
   next_line      : array [context_id] of tag_id;
 
   -- memory fabric
@@ -304,7 +304,7 @@ begin
   end;
 end;
 
--- The protection passes to the next refused context in round-robin order.
+-- The protection passes to the next marked context in round-robin order.
 -- Without this, a context whose steps keep missing takes it back every time.
 procedure retire_holder(c : context_id);
 var
@@ -315,11 +315,11 @@ begin
   passed := false;
   for k := 1 to CONTEXT_COUNT - 1 do
     next := (c + k) % CONTEXT_COUNT;
-    if HANDOVER & !passed & refused[next] then
+    if HANDOVER & !passed & marked[next] then
       passed := true;
       holder_valid := true;
       holder := next;
-      refused[next] := false;
+      marked[next] := false;
     end;
   end;
   if RELEASE_WAKES then
@@ -391,7 +391,8 @@ begin
   clear_arrived();
 end;
 
--- The miss decision. A pass that a fill has overtaken since its lookup sends
+-- The miss decision. Every miss of a context other than the holder marks it
+-- for the handover. A pass that a fill has overtaken since its lookup sends
 -- nothing and replays. Otherwise a refused miss waits for the next fill, a
 -- miss on a busy index waits for that fill, and a miss with a free entry
 -- takes the lowest one and waits for it.
@@ -410,6 +411,9 @@ begin
       protect_index := index;
     end;
   end;
+  if PROTECTION & holder != c then
+    marked[c] := true;
+  end;
   if changed then
     return;
   end;
@@ -423,7 +427,6 @@ begin
     end;
   end;
   if blocked then
-    refused[c] := true;
     contexts[c].state := WAITING_ANY;
     return;
   end;
@@ -471,7 +474,7 @@ ruleset first : program_id; second : program_id do
     for c : context_id do
       next_line[c] := 0;
       load_program(c, c = 0 ? first : second);
-      refused[c] := false;
+      marked[c] := false;
     end;
     last_issued := CONTEXT_COUNT - 1;
     for s : stage_id do
@@ -657,7 +660,7 @@ ruleset response : response_id; accept : boolean; program : program_id do
     end;
     if stages[6].kind = STEP & !stages[6].missed then
       c := stages[6].context;
-      refused[c] := false;
+      marked[c] := false;
       if holder_valid & holder = c then
         retire_holder(c);
       end;

@@ -62,17 +62,15 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # Bench
 # -----------------------------------------------------------------------------
 # Runs of the same testbench beyond the eleven of the design description, whose
-# bench may hold twelve: the protection holder's wait with its miss entry
-# behind other contexts' refills and with fills timed against its replays, and
-# the wake-up of a refused context when the holder retires with no fill to come.
-# Run holder_order fails on the design (a context outside the protection waits
-# longer than the specification's bound) and stands in make sim as a listed
-# miss; the coverage and mutant runs take only runs that pass.
+# bench may hold twelve: every step's bound with the protection holder's miss
+# entry behind other contexts' refills, fills timed against the holder's
+# replays, and the wake-up of a marked context when the holder retires with no
+# fill to come.
 [[extra_bench]]
 top       = "lane_tb"
 files     = ["tb/smem_tb_pkg.sv", "tb/lane_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=holder_replay", "+test=holder_release"]
+plusargs  = ["+test=holder_order", "+test=holder_replay", "+test=holder_release"]
 
 # -----------------------------------------------------------------------------
 # Structure

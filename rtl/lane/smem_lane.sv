@@ -85,6 +85,8 @@ module smem_lane
 
   logic [CONTEXT_COUNT-1:0] ctx_active;
   logic [CONTEXT_COUNT-1:0] ctx_ready;
+  logic [CONTEXT_COUNT-1:0] ctx_awaits_entry;
+  logic [2:0]               ctx_awaited_entry [CONTEXT_COUNT];
   logic [CONTEXT_COUNT-1:0] ctx_allocate;
   logic [1:0]               ctx_control [CONTEXT_COUNT];
   logic [3:0]               ctx_slot [CONTEXT_COUNT];
@@ -397,6 +399,8 @@ module smem_lane
       .control             (ctx_control[c]),
       .slot                (ctx_slot[c]),
       .ready               (ctx_ready[c]),
+      .awaits_entry        (ctx_awaits_entry[c]),
+      .awaited_entry       (ctx_awaited_entry[c]),
       .lo                  (ctx_lo[c]),
       .hi                  (ctx_hi[c]),
       .best_pos            (ctx_best_pos[c]),
@@ -810,6 +814,8 @@ module smem_lane
     .fill_entry           (fill_entry),
     .protection_release   (protection_release),
     .epoch                (epoch),
+    .awaits_entry         (ctx_awaits_entry),
+    .awaited_entry        (ctx_awaited_entry),
     .miss_valid           (miss_valid),
     .miss_ready           (miss_ready),
     .miss_addr            (miss_addr),

@@ -31,6 +31,8 @@ module smem_lane_cache_fill #(
   output logic [2:0]          fill_entry,
   output logic                protection_release,
   output logic [1:0]          epoch,
+  input  logic [CONTEXTS-1:0] awaits_entry,
+  input  logic [2:0]          awaited_entry [CONTEXTS],
 
   output logic                miss_valid,
   input  logic                miss_ready,
@@ -109,6 +111,11 @@ module smem_lane_cache_fill #(
   logic [CONTEXTS-1:0] marked_after;
   logic [CONTEXTS-1:0] next_holder;
   logic                handover;
+  logic                handover_pass;
+  logic                handover_waits;
+  logic [2:0]          handover_entry;
+  logic                next_awaits;
+  logic [2:0]          next_awaited;
 
   logic [ENTRIES-1:0] request_pending;
   logic               any_request;
@@ -232,9 +239,13 @@ module smem_lane_cache_fill #(
                                           (marked & (~marked + CONTEXTS'(1)));
   assign handover     = release_now & (|marked);
 
+  // Every miss outside the holder marks its context, not only a refused one,
+  // because other contexts' refills can hold a context back without a
+  // refusal: they keep its index busy, take every freed entry or send their
+  // requests ahead of its entry.
   // A pass that leaves S4 without a miss retires its step, so its mark is
   // cleared there rather than at retirement, which keeps it off the S6 fan-out.
-  assign mark_set   = blocked ? wait_set : '0;
+  assign mark_set   = (s4_miss & ~holder_pass & ~take) ? s4_ctx : '0;
   assign mark_clear = ((s4_valid & ~s4_miss) ? s4_ctx : '0) | (handover ? next_holder : '0);
 
   always_ff @(posedge clk) begin
@@ -292,9 +303,30 @@ module smem_lane_cache_fill #(
   // The entry that the holder waits for sends its requests first
   assign holder_waits = (holder_pass | take) & proceed & (index_busy | allocate);
 
+  // A context handed the protection may already wait for an entry, taken
+  // before it held the protection, and that entry goes first from the
+  // handover on. Its own pass in S4 at the handover gives the entry instead.
+  always_comb begin
+    next_awaits  = 1'b0;
+    next_awaited = 3'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (next_holder[c]) begin
+        next_awaits  = awaits_entry[c];
+        next_awaited = awaited_entry[c];
+      end
+    end
+  end
+
+  assign handover_pass  = s4_valid & (s4_ctx == next_holder);
+  assign handover_waits = handover_pass ? (proceed & (index_busy | allocate)) :
+                                          (next_awaits & ~(complete & (fill_s2_entry == next_awaited)));
+  assign handover_entry = handover_pass ? wait_entry : next_awaited;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_valid <= 1'b0;
+    end else if (handover) begin
+      priority_valid <= handover_waits;
     end else if (holder_pass || take) begin
       priority_valid <= holder_waits;
     end else if (release_now || (complete && (fill_s2_entry == priority_entry))) begin
@@ -303,7 +335,9 @@ module smem_lane_cache_fill #(
   end
 
   always_ff @(posedge clk) begin
-    if (holder_waits) begin
+    if (handover) begin
+      priority_entry <= handover_entry;
+    end else if (holder_waits) begin
       priority_entry <= wait_entry;
     end
   end

@@ -33,6 +33,8 @@ module smem_lane_context
   output logic [1:0]     control,
   output logic [3:0]     slot,
   output logic           ready,
+  output logic           awaits_entry,
+  output logic [2:0]     awaited_entry,
   output logic [23:0]    lo,
   output logic [24:0]    hi,
   output logic [31:0]    best_pos,
@@ -116,6 +118,9 @@ module smem_lane_context
       waiting <= 1'b0;
     end
   end
+
+  assign awaits_entry  = waiting & ~waiting_any;
+  assign awaited_entry = waiting_entry;
 
   // ---------------------------------------------------------------------------
   // Search state, written back by the update stage
