@@ -533,44 +533,39 @@ def check_pll(report, layout, masters, args, source):
     limit = metal_index(args.ring_layer)
     own = {net for net, pins in layout["net_pins"].items() if any(p[0] == args.pll_instance for p in pins)}
     routed = sum(1 for shapes in layout["signal_shapes"].values() if shapes)
+
+    def ring_shapes(nets):
+        """(net, layer, box) of each shape below the limit that lies partly in the ring, off the PLL."""
+        for net in nets:
+            for layer, box in layout["signal_shapes"].get(net, []):
+                index = metal_index(layer)
+                if index is None or index >= limit:
+                    continue
+                box = um_box(box, units)
+                if overlaps(box, ring) and not contains(pll_box, box):
+                    yield net, layer, box
+
+    def such_as(found):
+        return f", such as {', '.join(f'{n} ({sorted(l)[0]})' for n, l in list(found.items())[:3])}" if found else ""
+
     crossing = {}
-    for net, shapes in layout["signal_shapes"].items():
-        if net in own:
-            continue
-        for layer, box in shapes:
-            index = metal_index(layer)
-            if index is None or index >= limit:
-                continue
-            box = um_box(box, units)
-            if overlaps(box, ring) and not contains(pll_box, box):
-                crossing.setdefault(net, set()).add(layer)
+    for net, layer, _ in ring_shapes(sorted(set(layout["signal_shapes"]) - own)):
+        crossing.setdefault(net, set()).add(layer)
     report.item("PLL ring wires", routed > 0 and not crossing,
                 f"{len(crossing)} signal nets below {args.ring_layer} in the ring, {len(own)} PLL nets aside, "
-                f"{routed:,} nets routed"
-                + (f", such as {', '.join(f'{n} ({sorted(l)[0]})' for n, l in list(crossing.items())[:3])}"
-                   if crossing else "")
-                + ("" if routed else "; the layout is not routed"),
+                f"{routed:,} nets routed" + such_as(crossing) + ("" if routed else "; the layout is not routed"),
                 key="own_pll_ring_wires", source=source)
 
     # The PLL's own nets cross the ring only on its pins' layers, in the east side that faces the pins
     east = (pll_box[2] - args.pll_pin_reach, ring[1], ring[2], ring[3])
     strays = {}
-    for net in sorted(own):
-        for layer, box in layout["signal_shapes"].get(net, []):
-            index = metal_index(layer)
-            if index is None or index >= limit:
-                continue
-            box = um_box(box, units)
-            if not overlaps(box, ring) or contains(pll_box, box):
-                continue
-            inside = (max(box[0], ring[0]), max(box[1], ring[1]), min(box[2], ring[2]), min(box[3], ring[3]))
-            if layer not in args.pll_pin_layers or not contains(east, inside):
-                strays.setdefault(net, set()).add(layer)
+    for net, layer, box in ring_shapes(sorted(own)):
+        inside = (max(box[0], ring[0]), max(box[1], ring[1]), min(box[2], ring[2]), min(box[3], ring[3]))
+        if layer not in args.pll_pin_layers or not contains(east, inside):
+            strays.setdefault(net, set()).add(layer)
     report.item("PLL ring own wires", bool(own) and not strays,
                 f"{len(strays)} of {len(own)} PLL nets below {args.ring_layer} in the ring off "
-                f"{' and '.join(args.pll_pin_layers)} in its east side"
-                + (f", such as {', '.join(f'{n} ({sorted(l)[0]})' for n, l in list(strays.items())[:3])}"
-                   if strays else "")
+                f"{' and '.join(args.pll_pin_layers)} in its east side" + such_as(strays)
                 + ("" if own else "; no net reaches the PLL"),
                 key="own_pll_ring_own_wires", source=source)
 
