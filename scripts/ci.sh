@@ -42,6 +42,9 @@ step model            python3 model/test_model.py
 signoff_step lane-function    signoff/smem_lane.toml    --only lock,design,bench,coverage,mutants -j 4
 signoff_step cluster-function signoff/smem_cluster.toml --only lock,design,bench,coverage,mutants -j 4
 
+# Mutants that the sign-off's proof leaves undecided, proved at their module
+step mutant-proofs    make --no-print-directory own-mutant-proofs
+
 # Lane flow through global placement, its checks and equivalence
 step lane-flow        make --no-print-directory lane-ci
 signoff_step lane-early       signoff/smem_lane.toml    --early build/smem_lane/3_place.def -j 4

@@ -23,12 +23,12 @@ OWN_CLUSTER_DEF ?= $(firstword $(wildcard $(CLUSTER_DIR)/final/smem_cluster.def)
 OWN_LANE_REPORT    ?= $(SIGNOFF_OUT)/smem_lane/report.json
 OWN_CLUSTER_REPORT ?= $(SIGNOFF_OUT)/smem_cluster/report.json
 
-.PHONY: own own-fourstate own-scan own-targets own-flat
+.PHONY: own own-fourstate own-scan own-targets own-flat own-mutant-proofs
 
 # Every check runs, and the target fails if any of them failed.
 own:
 	@status=0; \
-	for check in own-fourstate own-scan own-targets own-flat; do \
+	for check in own-fourstate own-scan own-targets own-flat own-mutant-proofs; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -133,3 +133,13 @@ lane-budgets:
 	  --pins $(PROJECT_DIR)/flow/smem_lane/pins.tcl --lane-timing $(SIGNOFF_OUT)/smem_lane/timing \
 	  --reports $(OWN_LANE_REPORT) $(OWN_CLUSTER_REPORT) --flat $(OWN_BUILD)/flat \
 	  --run "$(LANE_BUDGET_RUN)" --commit $(LANE_BUDGET_COMMIT) --out $(PROJECT_DIR)/doc/lane_budgets.rst
+
+# =============================================================================
+# Mutants that the sign-off's proof leaves undecided, proved at their module
+# =============================================================================
+# Sequential equivalence with Yosys and ABC's reachability engine, each clock
+# a free input. The equivalence checker of the tool layer gave no answer on
+# these (Tools, section 4).
+own-mutant-proofs:
+	cd $(PROJECT_DIR) && $(PYTHON) $(OWN_DIR)/mutant_proofs.py --list scripts/own/mutant_proofs.csv \
+	  --out $(OWN_BUILD)/mutant_proofs

@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# mutant_proofs.py : prove that a mutant changes no output of its module
+# -----------------------------------------------------------------------------
+"""Sequential equivalence of a module and one mutant of it.
+
+Each row of the list names a source file, a module, one line of the source
+and the text that the mutant changes on it. The script writes the module and
+its mutant, joins them in a miter whose output rises when any output differs,
+gives every clock its own free input (so that the clocks' edges may come in
+any order, together or apart), starts every register at zero, and asks a
+property-directed reachability engine whether the miter's output can rise.
+
+A row passes when the answer is the one that the row expects: 'equivalent'
+(the property is proved) or 'different' (a trace reaches a difference). An
+undecided proof, a time-out, a change that does not match its line, a tool
+that fails and an output that cannot be read are failures. Each row prints
+one PASS or FAIL line and the run ends with 'N passed, N failed'. Exit 0 when
+every row passed, 1 on a failure, 2 when the list cannot be read.
+"""
+
+import argparse
+import csv
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+COLUMNS = ["name", "source", "module", "params", "deps", "line", "original", "mutated", "expect", "reason"]
+
+PROVED = re.compile(r"^Property proved\.", re.M)
+REACHED = re.compile(r'^Output 0 of miter "[^"]*" was asserted in frame (\d+)\.', re.M)
+
+# The miter: both copies flat, memories as registers, clocks as free inputs,
+# every register from zero, latches written for the reachability engine.
+MITER_SCRIPT = """\
+{reads}
+chparam {params} {module} {mutant}
+hierarchy -check
+proc
+flatten
+memory -nomap
+memory_map
+opt_clean
+miter -equiv -flatten {module} {mutant} miter
+hierarchy -top miter
+setattr -unset init
+clk2fflogic
+techmap
+opt_expr
+setundef -undriven -zero
+setundef -zero
+dffunmap
+opt_clean -purge
+dfflegalize -cell $_DFF_P_ 01
+write_blif {blif}
+"""
+
+ENGINE_SCRIPT = "read_blif {blif}; strash; zero; scleanup; pdr"
+
+
+class RowError(Exception):
+    """A row that cannot be set up: its verdict is FAIL."""
+
+
+def read_list(path):
+    with open(path, newline="") as handle:
+        rows = [row for row in csv.DictReader(line for line in handle if not line.startswith("#"))]
+    if not rows:
+        raise ValueError(f"{path}: no rows")
+    for row in rows:
+        missing = [column for column in COLUMNS if not (row.get(column) or "").strip() and column not in ("params", "deps")]
+        if missing or set(row) != set(COLUMNS):
+            raise ValueError(f"{path}: row {row.get('name')!r} lacks {', '.join(missing) or 'the columns ' + ', '.join(COLUMNS)}")
+        if row["expect"] not in ("equivalent", "different"):
+            raise ValueError(f"{path}: row {row['name']}: expect must be 'equivalent' or 'different'")
+    return rows
+
+
+def write_copies(row, root, folder):
+    """Write the module as it is and its mutant under another name."""
+    source = (root / row["source"]).read_text()
+    lines = source.split("\n")
+    number = int(row["line"])
+    if not 1 <= number <= len(lines):
+        raise RowError(f"line {number} is outside {row['source']}")
+    if lines[number - 1].count(row["original"]) != 1:
+        raise RowError(f"line {number} of {row['source']} does not hold {row['original']!r} once")
+    lines[number - 1] = lines[number - 1].replace(row["original"], row["mutated"])
+    mutant_name = row["module"] + "_mutant"
+    header = re.compile(r"^(\s*module\s+)" + re.escape(row["module"]) + r"\b", re.M)
+    mutated, count = header.subn(lambda match: match.group(1) + mutant_name, "\n".join(lines))
+    if count != 1:
+        raise RowError(f"module {row['module']} is declared {count} times in {row['source']}")
+    (folder / "original.sv").write_text(source)
+    (folder / "mutant.sv").write_text(mutated)
+    return mutant_name
+
+
+def prove(row, args, root):
+    folder = args.out / row["name"]
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    mutant_name = write_copies(row, root, folder)
+
+    deps = [str(root / dep) for dep in row["deps"].split()]
+    reads = "\n".join(f"read_verilog -sv {path}" for path in deps + [str(folder / "original.sv"), str(folder / "mutant.sv")])
+    params = " ".join(f"-set {key} {value}" for key, value in (item.split("=", 1) for item in row["params"].split()))
+    blif = folder / "miter.blif"
+    script = folder / "miter.ys"
+    script.write_text(MITER_SCRIPT.format(reads=reads, params=params, module=row["module"], mutant=mutant_name, blif=blif))
+
+    with open(folder / "miter.log", "w") as log:
+        result = subprocess.run([args.yosys, "-q", "-s", str(script)], stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+    if result.returncode != 0:
+        raise RowError(f"the miter was not built, see {folder / 'miter.log'}")
+    latches = sum(1 for line in blif.read_text().split("\n") if line.startswith(".latch"))
+    if latches == 0:
+        raise RowError(f"the miter has no register, see {folder / 'miter.log'}")
+
+    begin = time.monotonic()
+    try:
+        result = subprocess.run([args.abc, "-c", ENGINE_SCRIPT.format(blif=blif)], capture_output=True, text=True,
+                                timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise RowError(f"no answer within {args.timeout} s")
+    seconds = time.monotonic() - begin
+    (folder / "engine.log").write_text(result.stdout + result.stderr)
+    proved = PROVED.search(result.stdout)
+    reached = REACHED.search(result.stdout)
+    if result.returncode != 0 or bool(proved) == bool(reached):
+        raise RowError(f"the engine gave no answer, see {folder / 'engine.log'}")
+    if proved:
+        return "equivalent", f"proved equivalent at every output, {latches} registers, {seconds:.0f} s"
+    return "different", f"outputs differ in frame {reached.group(1)}, {latches} registers, {seconds:.0f} s"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--list", required=True, type=Path, help="CSV of mutants with the expected answer")
+    parser.add_argument("--out", required=True, type=Path, help="folder for the miters and logs")
+    parser.add_argument("--root", type=Path, default=Path.cwd(), help="folder that the list's paths count from")
+    parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
+    args = parser.parse_args()
+
+    for tool in (args.yosys, args.abc):
+        if shutil.which(tool) is None:
+            print(f"FAIL  {tool} not found")
+            return 2
+    try:
+        rows = read_list(args.list)
+    except (OSError, ValueError) as error:
+        print(f"FAIL  {error}")
+        return 2
+
+    passed = failed = 0
+    for row in rows:
+        try:
+            answer, detail = prove(row, args, args.root)
+        except (RowError, OSError, subprocess.TimeoutExpired) as error:
+            answer, detail = None, str(error)
+        if answer == row["expect"]:
+            passed += 1
+            print(f"PASS  {row['name']:<24} {detail}; expected {row['expect']}")
+        else:
+            failed += 1
+            print(f"FAIL  {row['name']:<24} {detail}; expected {row['expect']}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
