@@ -172,7 +172,7 @@ runs named in the runs table.
 The weaknesses below were found after RTL freeze, by reading the RTL, from
 mutants that no test can catch, or from runs. W1 to W3 were later taken to
 runs and fixed (section 3, items L3 and L4), and W5 and W7 were fixed after
-the first release. Each is listed with its effect.
+the first release. W8 is open. Each is listed with its effect.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +248,31 @@ the first release. Each is listed with its effect.
      - The views are written with the sign-off's extraction and list the
        budget reference register's early and late latency, which the chip
        constraints use with the cluster's derates. The view check passes on
-       the views of top-signoff-3 (every group within 2.6 ps better and
-       15.6 ps worse). The memory port stays with the constraints and the
+       the views of top-signoff-3 (every group within 4.6 ps better and
+       17.8 ps worse). The memory port stays with the constraints and the
        interface specification.
+   * - W8
+     - Five mutants of the cluster's draw over all modules survive the
+       cluster bench: 3 (the core copy's lane enables reset with lane 1
+       set), 4 (the result FIFO's empty flag without the write side's up
+       flag), 9 (the power-on synchronizer of the reference domain passing
+       no reset in test mode), 17 (the fabric side's held enables reset with
+       lane 3 set) and 19 (the result FIFO's write pointer reset to 1).
+       Three of the control draw survive too: 92, 93 and 103.
+     - By reading the RTL: 3 and 17 only change what a lane sees for the
+       cycles before the first copy of the configuration is applied after a
+       reset, and the copy overwrites them; 4 and 19 only matter while the
+       write side is in reset and the read side is not, which the reset
+       controller never allows (the read side is flushed whenever the write
+       side is reset, and released first); 9 acts in test mode only, which the bench does not run. The
+       sign-off's proof leaves 3 and 17 undecided at its frame limit and
+       finds a trace for 4 in frame 528 of its one-clock model, which was
+       not read. Mutant 19 is proved equivalent by the project's own mutant
+       proof at the FIFO's ports with each clock free, and by the sign-off
+       on an earlier machine (run top-signoff-3), but not within the
+       sign-off's processor-time limit on this one, so the draw reads 25 of
+       30 and the item stands as a 'tool:' row in the pending list. No test
+       was written for these survivors.
 
 3. Review of the Signed-off Layout
 ==================================
