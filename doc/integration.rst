@@ -44,8 +44,8 @@ the chip level either. The PLL shares VSS with the core.
 The static drop limit of 2% a rail is shared between the levels: 0.5% inside
 the lane, and 1.5% from the bumps to the lane pins and the top's cells. The
 chip must hold the drop from its supplies to the bumps outside these figures.
-The measured figures are listed below (the sign-off runs lane-signoff-2 and
-top-signoff-2, summed by ``make own``). They rest on the SRAMs' typical-only
+The measured figures are listed below (the sign-off runs lane-signoff-3 and
+top-signoff-3, summed by ``make own``). They rest on the SRAMs' typical-only
 views and are estimates.
 
 =========  ==========  =========  ===========
@@ -56,8 +56,8 @@ VSS        0.217%      1.084%     1.301%
 VDD_PLL    --          0.215%     0.215%
 =========  ==========  =========  ===========
 
-The whole cluster draws 234.2 mW in the throughput workload at the typical
-corner (run top-signoff-2), an estimate for the same reason.
+The whole cluster draws 234.1 mW in the throughput workload at the typical
+corner (run top-signoff-3), an estimate for the same reason.
 
 3. Clocks
 =========
@@ -140,8 +140,8 @@ on the outputs, with the register's late latency for setup and its early
 latency for hold, as the cluster's sign-off takes them. The clock latency
 table beside each Liberty view (section 8) names the register and gives both
 latencies for an ideal edge at the pin. On the views of run top-signoff-3 they
-are 232.0 ps early and 277.1 ps late at the slow corner, and 144.9 ps and
-173.2 ps at the fast one. They must be read again from the views that are
+are 241.9 ps early and 281.4 ps late at the slow corner, and 146.8 ps and
+169.9 ps at the fast one. They must be read again from the views that are
 handed over.
 
 3.4 Reference Clock and PLL
@@ -210,7 +210,7 @@ synchronizer stages. ``ref_clk`` and ``fabric_clk`` both shift at 10 ns. In
 functional mode ``scan_en`` and ``test_mode`` are held low.
 
 The chain lengths are listed below (``make own`` on the layouts of runs
-lane-signoff-2 and top-signoff-2).
+lane-signoff-3 and top-signoff-3).
 
 =================  ==========  ===============================
 Chains             Clock       Flip-flops
@@ -363,10 +363,10 @@ the cluster's sign-off, and reads the LEF abstract, the GDS and the PLL's
 views against the design specification. The timing and abstract checks are
 also shown to fail on a broken view. The timing check prints the ``fabric_clk``
 latencies of section 3.3 for each corner. On the views of run top-signoff-3
-the worst slack of each port group through the view lies between 2.6 ps better
-and 15.6 ps worse than the sign-off's (the setup of ``seed_out_ready``, whose
+the worst slack of each port group through the view lies between 4.6 ps better
+and 17.8 ps worse than the sign-off's (the setup of ``seed_out_ready``, whose
 long input net the view lumps into a pin capacitance; every other group within
-4.3 ps), against a tolerance of 10 ps better and 20 ps worse.
+5.3 ps), against a tolerance of 10 ps better and 20 ps worse.
 
 9. Not Checked
 ==============
@@ -383,13 +383,12 @@ The items below were not checked, or were checked only in part.
 * SRAMs. They have typical-only views, so every path through them, their
   power and every drop figure are estimates.
 * Power grid. The drop is static, with each lane drawn as one figure, its
-  own sign-off's workload power (28.13 mW from run lane-signoff-2, 28.0 mW in
-  run top-signoff-1). Dynamic drop and electromigration were not analysed.
+  own sign-off's workload power (28.11 mW from run lane-signoff-3). Dynamic drop and electromigration were not analysed.
 * Port paths in flat timing. They are judged by the sign-off's timing on the
   lanes' views. Timed flat across both levels, with the mean clock arrival
-  taken over the lanes' registers too, they read +24.8 ps of setup and
-  -14.0 ps of hold in the functional mode (run flat-2, on the layouts of runs
-  lane-signoff-2 and top-signoff-2).
+  taken over the lanes' registers too, they read +14.1 ps of setup and
+  -30.0 ps of hold in the functional mode (run flat-3, on the layouts of runs
+  lane-signoff-3 and top-signoff-3).
 * Memory port in the Liberty view. The view has no arcs against
   ``core_clk_out``, because the core clock starts inside the cluster, so the
   memory port cannot be timed through it. The chip takes that port from the

@@ -211,3 +211,26 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,121.3 / 3,100.9
      - 25,999 / 22,631
+   * - `lane-signoff-3 <smem_lane/lane-signoff-3.rst>`_
+     - smem_lane, every miss marked for the handover
+     - 5074dee
+     - routed, whole sign-off: SIGNOFF PASS
+     - +30.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 5,169.1
+     - 25,990
+   * - `top-signoff-3 <smem_cluster/top-signoff-3.rst>`_
+     - smem_cluster, PLL pin corridors, lane views from sign-off extraction
+     - 5074dee
+     - routed, whole sign-off: SIGNOFF PASS; a repeat on the release machine
+       gave equal figures and mutants 25 of 30 (proof limit)
+     - +14.4
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 2,981.8 (with taps)
+     - 21,522

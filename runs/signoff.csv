@@ -1,30 +1,30 @@
 name,figure,value
-smem_cluster,bench_steps_per_cycle,0.9589
-smem_cluster,bench_window_end_ns,12851.6
-smem_cluster,bench_window_start_ns,10444.1
-smem_cluster,cell_area_um2,3100.86
+smem_cluster,bench_steps_per_cycle,0.9574
+smem_cluster,bench_window_end_ns,12896.6
+smem_cluster,bench_window_start_ns,10494.1
+smem_cluster,cell_area_um2,2981.76
 smem_cluster,core_area_um2,31480.2
 smem_cluster,die_area_um2,164564
-smem_cluster,excepted_endpoints,5441
+smem_cluster,excepted_endpoints,5447
 smem_cluster,exceptions,34
-smem_cluster,hold_slack_ns,0.003175
+smem_cluster,hold_slack_ns,0.012345
 smem_cluster,max_delays_ns,18.6765
 smem_cluster,period_ns,2.5
-smem_cluster,power_mw,234.207
-smem_cluster,setup_slack_ns,0.025278
-smem_cluster,synth_cells,13302
-smem_cluster,timed_endpoints,22364
-smem_cluster,wire_length_um,700183
-smem_lane,bench_steps_per_cycle,0.9872
-smem_lane,cell_area_um2,5121.3
+smem_cluster,power_mw,234.076
+smem_cluster,setup_slack_ns,0.014432
+smem_cluster,synth_cells,13296
+smem_cluster,timed_endpoints,22367
+smem_cluster,wire_length_um,702368
+smem_lane,bench_steps_per_cycle,0.9878
+smem_lane,cell_area_um2,5169.08
 smem_lane,core_area_um2,13453
 smem_lane,die_area_um2,15078.1
 smem_lane,excepted_endpoints,0
 smem_lane,exceptions,4
-smem_lane,hold_slack_ns,0.011454
+smem_lane,hold_slack_ns,0.010961
 smem_lane,period_ns,1.1765
-smem_lane,power_mw,28.1298
-smem_lane,setup_slack_ns,0.02865
-smem_lane,synth_cells,21667
+smem_lane,power_mw,28.1094
+smem_lane,setup_slack_ns,0.030827
+smem_lane,synth_cells,21503
 smem_lane,timed_endpoints,35736
-smem_lane,wire_length_um,199740
+smem_lane,wire_length_um,200755

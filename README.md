@@ -11,7 +11,7 @@ of the PLL, which is integrated as a black box.
 
 ![Routed cluster](runs/smem_cluster/routed.png)
 
-The routed cluster (run top-signoff-2): two rows of four lanes on a 2:1
+The routed cluster (run top-signoff-3): two rows of four lanes on a 2:1
 outline of 573.696 x 286.848 um, six plain channels of 11.232 um between
 them, the spine between the rows with the PLL at its west end, and the memory
 fabric wires crossing lane 1 on M7 from the north edge to their port
@@ -20,54 +20,99 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). Both levels are
-signed off: the lane (SIGNOFF PASS, run lane-signoff-2) and the top (SIGNOFF
-PASS, run top-signoff-2, layouts of commit da4afe9), whose level check read
-the lane's run. Three own items are open in `signoff/pending`: one foreign net
-in a PLL pin slot of the ring, the lane run `holder_order`, and the Liberty
-view's port timing against the sign-off.
+figures, each with the run that made it (runs/README.rst). The lane is signed
+off (SIGNOFF PASS, run lane-signoff-3). The top gave SIGNOFF PASS in run
+top-signoff-3 (layouts of commit 5074dee), whose level check read the lane's
+run; a repeat of that run on the machine of release 1.1 gave every figure
+equal but read the mutant draw as 25 of 30, because the sign-off's proof of
+one equivalent mutant stops at a processor-time limit there. That item stands
+in `signoff/pending` as a 'tool:' row, with the project's own mutant proof in
+its place (see Status), so the top's verdict there is SIGNOFF OPEN.
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +28.7 ps setup, +11.5 ps hold, sign-off, both modes | lane-signoff-2 |
-| Core clock, top | 850 MHz at SS | +25.3 ps setup, +3.2 ps hold, sign-off, both modes, lanes by their views | top-signoff-2 |
-| Flat timing across levels | met | register paths met in both modes and corners: setup +49.0 ps, hold +3.2 ps; recovery and removal met | `make own-flat`, flat-2 |
-| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +25.3 ps, output hold +35.9 ps | top-signoff-2 |
-| Throughput | at least 0.95 steps a cycle, lowest lane | 0.9589 (cluster), 0.9872 (lane) | `make sim` |
+| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +30.8 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-3 |
+| Core clock, top | 850 MHz at SS | +14.4 ps setup, +12.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-3 |
+| Flat timing across levels | met | register paths met in both modes and corners: setup +40.6 ps, hold +10.9 ps; recovery and removal met | `make own-flat`, flat-3 |
+| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +14.4 ps (the top's worst path) | top-signoff-3 |
+| Throughput | at least 0.95 steps a cycle, lowest lane | 0.9574 (cluster), 0.9878 (lane) | sign-off bench, top-signoff-3, lane-signoff-3 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
-| Lane cells as placed | 25,000 | 25,999 | `make own-targets`, lane-signoff-2 |
-| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 22,631 | `make own-targets`, top-signoff-2 |
-| Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-2 |
-| Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-2 |
-| Lane utilization | 54% | 54.7% | lane-signoff-2 |
-| SLVT share | at most 28% of cells | 3.9% lane, 8.9% top | `make own-targets` |
+| Lane cells as placed | 25,000 | 25,990 | `make own-targets`, lane-signoff-3 |
+| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,522 | `make own-targets`, top-signoff-3 |
+| Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-3 |
+| Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-3 |
+| Lane utilization | 54% | 55.0% | `make own-targets`, lane-signoff-3 |
+| SLVT share | at most 28% of cells | 1.3% lane, 4.1% top | `make own-targets` |
 | Plain channels | at most 12 um | 11.232 um, all six | `make own-targets`, `make cluster-check` |
-| PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | no cells, VDD_PLL apart; open: one foreign net 0.23 um into a pin slot | `make own-targets`, top-signoff-2 |
-| Static IR drop, lane | at most 0.5% a rail | 0.220% VDD, 0.217% VSS | lane-signoff-2 |
-| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.215% VDD_PLL | top-signoff-2 |
+| PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | no cells, no foreign wire below M7, the PLL's own wires on M4 and M5 in their corridors, VDD_PLL apart | `make own-targets`, top-signoff-3 |
+| Static IR drop, lane | at most 0.5% a rail | 0.220% VDD, 0.217% VSS | lane-signoff-3 |
+| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.215% VDD_PLL | top-signoff-3 |
 | Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.215% VDD_PLL | `make own-targets` |
-| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-2 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | lane-signoff-2, top-signoff-2 |
-| Hand-off views | match the sign-off | abstract 15 of 15; timing view 8 groups more than 10 ps off (open) | `make handoff-check` |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS, top PASS | lane-signoff-2, top-signoff-2 |
+| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-3 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 17 of 20 (25 of 30 where the sign-off's proof of mutant 19 stops at its limit; `make own-mutant-proofs` proves it equivalent) | lane-signoff-3, top-signoff-3 |
+| Hand-off views | match the sign-off | timing view: every port group within the tolerance of 10 ps better and 20 ps worse, the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, top-signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, and OPEN on the release machine with one 'tool:' row (mutants) | lane-signoff-3, top-signoff-3 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
 
 ## Status
 
-The RTL was frozen at commit 3fd3414; three changes followed, each with its
+The RTL was frozen at commit 3fd3414; four changes followed, each with its
 reason in the specification's change list (section 1): the power-on reset in
-mid-traffic, the protection holder's request order and replay rule, and the
-seed record's reserved fields. Closed: the specification and interface, the
-reference model, the protocol models, the RTL of both levels, both
-testbenches, both levels to GDS on the 2:1 outline, the whole sign-off of both
-levels, flat timing across both, the lane's budget table
-(`doc/lane_budgets.rst`) and the hand-off views. Open, in `signoff/pending`
-with their figures: a foreign net in a PLL pin slot, the lane run
-`holder_order` (a context outside the protection waits longer than the
-specification's bound), and the Liberty view's port timing against the
-sign-off. Weaknesses are listed in the design review table's section 2.
+mid-traffic, the protection holder's request order and replay rule, the seed
+record's reserved fields, and the handover mark of every miss outside the
+protection. Closed: the specification and interface, the reference model, the
+protocol models, the RTL of both levels, both testbenches, both levels to GDS
+on the 2:1 outline, the whole sign-off of both levels, flat timing across
+both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
+their check.
+
+Open, in `signoff/pending`: `smem_cluster:mutants:all`, a 'tool:' row. The
+sign-off replaces a mutant that its proof shows equivalent, but it proves
+under a fixed limit of 20 s of processor time, which its `patience` setting
+does not scale. Mutant 19 (the result FIFO's write pointer reset to 1) was
+proved and replaced on an earlier machine, and stops undecided on the machine
+of release 1.1, which leaves 25 of 30 caught against 26. The project's own
+check `make own-mutant-proofs` (Own Sign-off Checks, section 6) stands in:
+it proves the mutant equivalent at the FIFO's ports with each clock free, and
+fails on a mutant that is not equivalent.
+
+Weaknesses, listed with the others in the design review table's section 2:
+
+- The top's setup margin is 14.4 ps, on the memory fabric input
+  `mem_req_ready`, whose capture registers are clocked 86 ps before
+  `core_clk_out` at its pin.
+- The cluster workload's 0.9574 steps a cycle lies close to the 0.95 goal,
+  and 3 of 40 seeds of the cluster workload fall below it (0.9442 at the
+  lowest).
+- Eight mutants of the top survive the bench (W8); none was answered with a
+  new test.
+- The Liberty view reads the setup of `seed_out_ready` about 18 ps worse
+  than the sign-off, since it lumps the input's long net into a pin
+  capacitance, and it cannot time the memory port against `core_clk_out`:
+  the chip takes that port from the constraints and the interface
+  specification, section 5.4.
+- The bound on `scan_en` in the flow has no proof, and capture is timed in
+  no mode (W6).
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. Its changes over release 1.0 are listed below.
+
+- Each PLL pin has a one-track corridor across the 6 um keep-out ring, and
+  the rest of the ring's east side is closed: no foreign wire enters the
+  ring.
+- Every miss of a context outside the protection marks it for the handover,
+  and a new holder's entry is requested first, so that every search step has
+  a bound (the lane run `holder_order` passes).
+- The hand-off views are written from the sign-off's extraction, with a
+  clock latency table beside each Liberty view, and the chip's constraints
+  apply the cluster's derates: the view check passes every port group.
+- The lane's views for the top are written from the lane's sign-off
+  extraction.
+- The project's own mutant proof stands in where the sign-off's proof stops
+  at its limit.
 
 ## Release 1.0
 
@@ -96,12 +141,12 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels |
+| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels, the own mutant proofs, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels |
 | `make sim` | Both testbenches on the RTL, every run |
 | `make lane-ci` | Lane synthesis through global placement, checks, equivalence |
 | `make lane-final`, `make lane-views` | Lane to GDS and its LEF and Liberty views |
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
-| `make own` | The project's own checks: four-state, scan shift, targets, flat timing |
+| `make own` | The project's own checks: four-state, scan shift, targets, flat timing, mutant proofs |
 | `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv` |
 | `make handoff-check` | The hand-off views as the chip will use them: timing through the Liberty view, the abstract read back, and both checks on bad inputs |
 | `make lane-budgets`, `make records` | The lane's budget table and the run records' tables, from a sign-off run |
