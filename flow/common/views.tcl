@@ -90,7 +90,12 @@ foreach clock [all_clocks] {
   }
   set reference [at_mean_arrival [get_name $clock]]
   if {[lsearch $reference -reference_pin] < 0} {
-    utl::error FLW 983 "no register of mean latency on [get_name $clock]"
+    # Before the tree the clock is ideal: every register has no latency
+    if {$stage >= 4} {
+      utl::error FLW 983 "no register of mean latency on [get_name $clock]"
+    }
+    puts $table [format "%s,%s,ideal,0.00,0.00" [get_name $clock] $source]
+    continue
   }
   set pin [lindex $reference end]
   puts $table [format "%s,%s,%s,%.2f,%.2f" [get_name $clock] $source [get_full_name $pin] \
