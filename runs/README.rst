@@ -234,3 +234,15 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 2,981.8 (with taps)
      - 21,522
+   * - `release-2 <release-2.rst>`_
+     - both levels, clean checkout, release bars
+     - 527c8fe
+     - routed, whole sign-off of both: lane SIGNOFF PASS, top SIGNOFF FAIL on
+       the mutant draw alone (25 of 30, 'tool:' row)
+     - +30.8 / +14.4
+     - 0
+     - +11.0 / +12.3
+     - 0
+     - 0
+     - 5,169.1 / 2,981.8
+     - 25,990 / 21,522

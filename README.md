@@ -27,7 +27,8 @@ run; a repeat of that run on the machine of release 1.1 gave every figure
 equal but read the mutant draw as 25 of 30, because the sign-off's proof of
 one equivalent mutant stops at a processor-time limit there. That item stands
 in `signoff/pending` as a 'tool:' row, with the project's own mutant proof in
-its place (see Status), so the top's verdict there is SIGNOFF OPEN.
+its place (see Status), so the top's verdict there is SIGNOFF OPEN, and SIGNOFF
+FAIL in the release run release-2, since a release may leave nothing open.
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
@@ -51,7 +52,7 @@ its place (see Status), so the top's verdict there is SIGNOFF OPEN.
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-3 |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 17 of 20 (25 of 30 where the sign-off's proof of mutant 19 stops at its limit; `make own-mutant-proofs` proves it equivalent) | lane-signoff-3, top-signoff-3 |
 | Hand-off views | match the sign-off | timing view: every port group within the tolerance of 10 ps better and 20 ps worse, the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, top-signoff-3 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, and OPEN on the release machine with one 'tool:' row (mutants) | lane-signoff-3, top-signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS on an earlier machine, and on the release machine FAIL at the release on the mutant draw alone (a 'tool:' row) | lane-signoff-3, top-signoff-3, release-2 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -98,7 +99,12 @@ Weaknesses, listed with the others in the design review table's section 2:
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. Its changes over release 1.0 are listed below.
+Release 1.1 is tagged `v1.1` on commit 527c8fe. A clean checkout of it gave
+SIGNOFF PASS for the lane and SIGNOFF FAIL for the top with the release bars,
+on the mutant draw alone (the 'tool:' row above); every recorded figure came
+out equal, and the own checks, the own mutant proof among them, passed (run
+release-2, runs/release-2.rst). The top of release 1.1 is therefore not signed
+off by the sign-off command. Its changes over release 1.0 are listed below.
 
 - Each PLL pin has a one-track corridor across the 6 um keep-out ring, and
   the rest of the ring's east side is closed: no foreign wire enters the
