@@ -45,8 +45,11 @@ own-fourstate:
 # =============================================================================
 # Scan shift through every chain, lane first, then the top through the lanes
 # =============================================================================
+# Both levels hold scan enable to the tester's rule that the top's bound on it
+# sets, since the lanes' scan enable comes from the top's port.
 OWN_SCAN = $(PYTHON) $(OWN_DIR)/scan_chains.py --cells $(OWN_CELLS_DIR) --simulate "$(OWN_SIM_GATE)" \
-  --hold scan_en=1 --hold test_mode=1
+  --hold test_mode=1 --scan-enable-bound $(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
+  --scan-enable-timing $(OWN_DIR)/scan_enable_timing.sv
 
 own-scan:
 	@mkdir -p $(OWN_BUILD)/scan

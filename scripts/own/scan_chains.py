@@ -5,8 +5,9 @@
 """Trace every scan chain of a gate-level netlist from scan_in[i] to
 scan_out[i], check that each scan flip-flop is on exactly one chain and that a
 chain holds one clock, and write a testbench that shifts a pattern through all
-chains at once. Prints PASS or FAIL for each item; exits 1 on a failure and 2
-when an input cannot be read."""
+chains at once and checks each change of scan enable against every clock.
+Prints PASS or FAIL for each item; exits 1 on a failure and 2 when an input
+cannot be read."""
 
 import argparse
 import fnmatch
@@ -23,6 +24,8 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SEQUENTIAL_PRIMITIVE = re.compile(r"\baltos_(dff|latch)")
+SCAN_ENABLE_CHECKS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_enable_checks.sv")
+SCAN_ENABLE_TIMING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_enable_timing.sv")
 
 
 class Unreadable(Exception):
@@ -346,9 +349,10 @@ def trace_chain(design, index, block_chains):
             return None, f"{instance}/scan_out[{inner}] is not connected"
 
 
-def write_bench(path, top, ports, chains, clocks, held, extra):
+def write_bench(path, top, ports, chains, clocks, held, extra, scan_enable, margin):
     """Shift testbench: every chain at once, a pseudo-random pattern of its
-    length plus extra bits, each bit checked at scan_out."""
+    length plus extra bits, each bit checked at scan_out, and a capture after
+    the last bit. Each clock port has a check of scan enable's changes."""
     count = len(chains)
     longest = max(c["length"] for c in chains)
     total = longest + extra
@@ -378,6 +382,8 @@ def write_bench(path, top, ports, chains, clocks, held, extra):
         if direction == "input":
             if base in clocks:
                 lines.append(f"  wire {range_text}{base} = shift_clock;")
+            elif base == scan_enable:
+                lines.append(f"  wire {range_text}{base};")
             else:
                 lines.append(f"  logic {range_text}{base} = '{held.get(base, '0')};")
         else:
@@ -386,8 +392,15 @@ def write_bench(path, top, ports, chains, clocks, held, extra):
     lines.append(f"  {top} dut (")
     lines.append(",\n".join(connections))
     lines.append("  );")
+    lines.append(f"  scan_enable_timing u_scan_enable (.scan_en({scan_enable}));")
+    for clock in sorted(clocks):
+        lines.append(f"  scan_enable_checks #(.CLOCK(\"{clock}\"), .MARGIN({margin:.3f})) u_scan_enable_{clock} "
+                     f"(.clock({clock}), .scan_en({scan_enable}));")
     lines += [
-        "  initial forever #5.0 shift_clock = ~shift_clock;",
+        "  task automatic pulse();",
+        "    #5.0 shift_clock = 1'b1;",
+        "    #5.0 shift_clock = 1'b0;",
+        "  endtask",
         "  function automatic bit next_bit();",
         "    state = state ^ (state << 13);",
         "    state = state ^ (state >> 17);",
@@ -400,12 +413,14 @@ def write_bench(path, top, ports, chains, clocks, held, extra):
         "      mismatches[c] = 0;",
         "      unknown_before[c] = 1;",
         "    end",
+        "    u_scan_enable.change(1'b1);",
         "    for (int cycle = 1; cycle <= CYCLES; cycle++) begin",
+        "      #1.0;",
         "      for (int c = 0; c < CHAINS; c++) begin",
         "        pattern[c][cycle] = next_bit();",
         "        scan_in[INDEX[c]] = pattern[c][cycle];",
         "      end",
-        "      @(posedge shift_clock);",
+        "      #4.0 shift_clock = 1'b1;",
         "      #2.5;",
         "      for (int c = 0; c < CHAINS; c++) begin",
         "        if (cycle == LENGTH[c] - 1 && !$isunknown(scan_out[INDEX[c]])) unknown_before[c] = 0;",
@@ -416,9 +431,17 @@ def write_bench(path, top, ports, chains, clocks, held, extra):
         "          mismatches[c]++;",
         "        end",
         "      end",
-        "      @(negedge shift_clock);",
-        "      #1.0;",
+        "      #2.5 shift_clock = 1'b0;",
         "    end",
+        # A capture after the last compared bit, so that scan enable also falls
+        # and rises again under its checks
+        "    u_scan_enable.change(1'b0);",
+        "    pulse();",
+        "    u_scan_enable.change(1'b1);",
+        "    pulse();",
+    ]
+    lines += [f"    u_scan_enable_{clock}.report();" for clock in sorted(clocks)]
+    lines += [
         "    errors = 0;",
         "    for (int c = 0; c < CHAINS; c++) begin",
         "      $display(\"CHAIN %0d length %0d parity %0d checked %0d mismatches %0d unknown_before %0d\", INDEX[c],",
@@ -460,11 +483,29 @@ def write_cell_models(path, cell_dir):
         handle.write("\n".join(out) + "\n")
 
 
+def read_bound(path, port):
+    """Margin in ns from the one set_max_delay in ps from the port."""
+    if not path:
+        raise Unreadable("--scan-enable-bound is needed for the shift simulation")
+    pattern = rf"^\s*set_max_delay\s+(\S+)\s+-from\s+\[get_ports\s+{re.escape(port)}\]\s*$"
+    bounds = re.findall(pattern, strip_tcl_comments(read_text(path)), flags=re.M)
+    if len(bounds) != 1:
+        raise Unreadable(f"{path}: {len(bounds)} set_max_delay lines from {port}, and one is needed")
+    try:
+        return float(bounds[0]) / 1000.0
+    except ValueError as error:
+        raise Unreadable(f"{path}: bound '{bounds[0]}' on {port} is not a number") from error
+
+
+def strip_tcl_comments(text):
+    return re.sub(r"^\s*#[^\n]*", "", text, flags=re.M)
+
+
 def simulate(report, args, chains):
     """Run the shift testbench and judge each chain from its log."""
     log_path = os.path.join(args.out, "shift.log")
     command = shlex.split(args.simulate) + ["scan_shift_tb", os.path.join(args.out, "cells.v")] + args.sim_files \
-        + [args.netlist, os.path.join(args.out, "scan_shift_tb.sv")]
+        + [args.netlist, SCAN_ENABLE_CHECKS, args.scan_enable_timing, os.path.join(args.out, "scan_shift_tb.sv")]
     with open(log_path + ".cmd", "w", encoding="utf-8") as handle:
         handle.write(" ".join(shlex.quote(word) for word in command) + "\n")
     try:
@@ -497,6 +538,22 @@ def simulate(report, args, chains):
                     f"{checked} bits out after exactly {length} shifts with parity {parity}, {mismatches} wrong, "
                     f"{'unknown' if unknown_before else 'known'} one shift earlier")
 
+    # Scan enable must have risen and fallen under each clock's check, or the
+    # check proved nothing.
+    checked = {}
+    for match in re.finditer(r"^SCAN ENABLE (\S+) rising (\d+) falling (\d+) violations (\d+) margin (\S+)$", text,
+                             flags=re.M):
+        checked[match.group(1)] = [int(match.group(i)) for i in range(2, 5)] + [match.group(5)]
+    for clock in sorted(set(args.clock)):
+        figures = checked.get(clock)
+        if figures is None:
+            report.item(f"scan enable {clock}", False, "no result in the log")
+            continue
+        rises, falls, violations, margin = figures
+        report.item(f"scan enable {clock}", rises > 0 and falls > 0 and violations == 0,
+                    f"{rises} rising and {falls} falling changes, {violations} failed checks (clock low, {margin} ns "
+                    f"from each rising edge)")
+
 
 # -----------------------------------------------------------------------------
 # Main
@@ -516,6 +573,11 @@ def main():
     parser.add_argument("--simulate", help="simulator command, which takes the top's name and then the files")
     parser.add_argument("--sim-files", nargs="*", default=[], help="macro models and block netlists")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port")
+    parser.add_argument("--scan-enable-bound", help="constraints whose set_max_delay on the scan enable port, in ps, "
+                                                    "sets the margin that its checks demand")
+    parser.add_argument("--scan-enable-timing", default=SCAN_ENABLE_TIMING,
+                        help="module scan_enable_timing, which drives scan enable")
     args = parser.parse_args()
 
     report = Report()
@@ -531,6 +593,16 @@ def main():
         models = read_models(cell_files + args.models)
         ports, widths, instances = read_netlist(args.netlist, args.top)
         design = Design(ports, widths, instances, models, set(block_chains))
+        held = dict(entry.split("=", 1) for entry in args.hold)
+        margin = None
+        if args.simulate or args.scan_enable_bound:
+            margin = read_bound(args.scan_enable_bound, args.scan_enable)
+            read_text(args.scan_enable_timing)
+            for port in args.clock + [args.scan_enable]:
+                if ports.get(port) != "input":
+                    raise Unreadable(f"{args.netlist}: no input port {port}")
+            if args.scan_enable in held:
+                raise Unreadable(f"{args.scan_enable} is driven by scan_enable_timing and cannot be held")
     except (Unreadable, ValueError, KeyError) as error:
         print(f"FAIL  {'inputs':<24} {error}")
         print("0 passed, 1 failed")
@@ -589,10 +661,9 @@ def main():
     with open(os.path.join(args.out, f"{args.top}_chains.json"), "w", encoding="utf-8") as handle:
         json.dump(summary, handle, indent=1)
 
-    if chains:
-        held = dict(entry.split("=", 1) for entry in args.hold)
+    if chains and margin is not None:
         write_bench(os.path.join(args.out, "scan_shift_tb.sv"), args.top, ports, chains, set(args.clock), held,
-                    args.extra)
+                    args.extra, args.scan_enable, margin)
         write_cell_models(os.path.join(args.out, "cells.v"), args.cells)
         if args.simulate:
             simulate(report, args, chains)
