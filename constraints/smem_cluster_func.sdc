@@ -185,11 +185,15 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # While the flow leaves scan enable free, its core-timed input also reaches
 # the reference registers, a crossing that has no other path, bounded here.
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
-  # Scan enable settles between shift and capture at the 10 ns shift clock, so
-  # its paths are bounded by half that period, not by the core clock's.
+  # The tester changes scan enable only while ref_clk and fabric_clk are low,
+  # at least 5,000 ps (half the 10 ns shift period) before the next rising
+  # edge of either (integration notes, section 5.2), which the scan shift
+  # simulation asserts. Its paths are therefore bounded by that time, not by
+  # the core clock's period.
   set_max_delay 5000 -from [get_ports scan_en]
   set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
-  # Scan enable is static through a capture, so it needs no hold check here.
+  # Under the same rule each change also comes at least 5,000 ps after the last
+  # rising edge, so no clock edge races it and it needs no hold check.
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
 }
 # Reference to core, bounded by the core period

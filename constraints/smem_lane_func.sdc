@@ -17,7 +17,8 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # -----------------------------------------------------------------------------
 # The implementation flow sets SCAN_CONTROLS_FREE and leaves both controls
 # free, so that one set of constraints also gives the shift paths their hold
-# repair.
+# repair. Scan enable then keeps its core-clock budget below, tighter than the
+# 5,000 ps that the top's bound allows it, so the lane needs no bound of its own.
 if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
   # No scan shift in functional mode: every flip-flop takes its data input.
   set_case_analysis 0 [get_ports scan_en]
