@@ -209,6 +209,9 @@ each domain directly. ``scan_en`` high shifts every flip-flop but the reset
 synchronizer stages. ``ref_clk`` and ``fabric_clk`` both shift at 10 ns. In
 functional mode ``scan_en`` and ``test_mode`` are held low.
 
+5.1 Chains
+----------
+
 The chain lengths are listed below (``make own`` on the layouts of runs
 lane-signoff-3 and top-signoff-3).
 
@@ -225,6 +228,78 @@ A load of the longest chain takes 4,300 shift cycles, 43.0 us at 10 ns. The
 kit's scan flip-flop has only an inverted output, so every flip-flop of a
 chain inverts, and the pattern source must take each chain's parity into
 account.
+
+5.2 Test Controls
+-----------------
+
+The tester must change the test controls and the reset inputs only as listed
+below. Every time is taken at the cluster's pins, and the rising edges are
+those of ``ref_clk`` and ``fabric_clk``.
+
+==================  =============================================  =============================================
+Inputs              May change                                     Reason
+==================  =============================================  =============================================
+``scan_en``         Only with ``test_mode`` high and both clocks   The flow bounds its paths at 5,000 ps and
+                    low, at least 5,000 ps after the last rising   checks no hold on them, and the sign-off
+                    edge and at least 5,000 ps before the next     holds it constant in both modes
+Reset inputs        With ``test_mode`` high, as ``scan_en``, and   Test mode hands them straight to each
+                    never during a load                            domain, and the shift mode bounds them at
+                                                                   5,000 ps with no hold check
+``test_mode``       Only with ``por_rst_n`` low and both clocks    No mode times its paths, and it moves the
+                    stopped low, at least 10,000 ps after the      core clock onto the PLL's bypass
+                    last rising edge and before the next
+==================  =============================================  =============================================
+
+With both clocks running at 10 ns with equal high and low times, the rule for
+``scan_en`` leaves only the falling edge itself. The tester therefore stops
+both clocks low for at least one shift period around each change. The scan
+shift simulation of both levels does so, changes ``scan_en`` in the middle of
+the stopped period, 10,000 ps from the rising edges on either side, and fails
+on any change that breaks the rule. ``scan_en`` must be low whenever
+``test_mode`` is low.
+
+A capture can pulse ``ref_clk``, ``fabric_clk`` or both. Both modes time the
+paths between fabric-clock registers and core- or reference-clock registers as
+asynchronous crossings (specification, section 5.3). In a capture that pulses
+both clocks, the pattern source must therefore take every flip-flop that
+receives such a crossing as unknown.
+
+5.3 Entering and Leaving Test Mode
+----------------------------------
+
+Test mode is entered with the sequence below.
+
+#. Assert ``por_rst_n`` with ``scan_en`` low, then stop ``ref_clk`` and
+   ``fabric_clk`` low.
+#. Raise ``test_mode`` at least 10,000 ps after the last rising edge of either
+   clock, and give no rising edge for 10,000 ps after it.
+#. Release the reset inputs under the rule of section 5.2 where a capture is
+   to run with the domains out of reset, and start the first load.
+
+While ``por_rst_n`` is low every reset synchronizer is cleared, and each
+domain's reset is low on both sides of the switch that ``test_mode`` makes
+between the synchronizer and the reset input. No domain therefore leaves reset
+as ``test_mode`` changes. With the clocks stopped, the PLL samples its bypass
+input on a later reference edge, well past its 200 ps setup, and the clock
+gates open while their clock is low. A partial pulse that the PLL's output may
+give as it changes to the bypass can upset only flip-flops that the first load
+replaces, or reset synchronizers that ``por_rst_n`` holds clear.
+
+Test mode is left with the sequence below.
+
+#. Lower ``scan_en`` under the rule of section 5.2.
+#. Assert ``por_rst_n`` under the same rule, then stop both clocks low.
+#. Lower ``test_mode`` at least 10,000 ps after the last rising edge of either
+   clock, and give no rising edge for 10,000 ps after it.
+#. Bring the cluster up as in section 6.1, with both clocks running while the
+   reset inputs are held low.
+
+The functional flip-flops reset synchronously, so they lose the contents of
+the last load only on clock edges while their reset is held. The bring-up
+gives the reference and fabric domains those edges at once. The reference
+domain's reset restores the PLL's reset setting, and the core domain gets its
+first edges once the PLL has locked, while its power-on synchronizer still
+holds it in reset.
 
 6. Software Sequences
 =====================
