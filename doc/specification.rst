@@ -567,6 +567,50 @@ shift at 10 ns. Every flip-flop but the reset synchronizers is on a scan chain,
 and a chain holds flip-flops of one clock only. Clock gates are ICG cells
 behind a wrapper, with their test enable held high in ``shift``.
 
+Capture, with ``test_mode`` high and ``scan_en`` low, is no mode of its own.
+The kit's scan flip-flop has a data check that does not depend on its scan
+enable, and ``shift`` applies it with ``scan_en`` held high. ``shift``
+therefore times every data input as a capture uses it, at the 10 ns period
+with the core clock through the bypass. Its timing of the present layouts
+judges the data input of every scan flip-flop, 8,599 in the lane and 3,875 at
+the top. The capture paths that neither mode times are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Paths
+     - Timing in the modes
+     - Covered by
+   * - ``scan_en`` to the scan enable pin of every flip-flop
+     - Held constant in both. The flow alone bounds them at 5,000 ps and
+       checks their hold to the core registers only.
+     - The tester's rule (integration notes, section 5.2), asserted by the
+       scan shift simulation of both levels
+   * - Between fabric-clock registers and core- or reference-clock
+       registers, in a capture that pulses both clocks
+     - Asynchronous crossings in both, with setup bounded without clock
+       latency and hold not checked
+     - Captures that pulse one of the two clocks, or the receiving
+       flip-flops taken as unknown (integration notes, section 5.2)
+   * - Reset inputs to the domains, which ``test_mode`` hands straight to
+       the registers
+     - Setup bounded at 5,000 ps in ``shift``, hold not checked
+     - The same rule as ``scan_en``
+   * - ``test_mode`` to the PLL's bypass, the clock gates and the reset
+       switches
+     - Held constant in both
+     - Changes only with ``por_rst_n`` low and the clocks stopped
+       (integration notes, section 5.3)
+
+``func`` covers every other capture path a second time. It times the paths
+between registers of one clock at 1.1765 ns and 2.5 ns, on the same clock
+trees below the PLL's output and from ``fabric_clk``. The bypass adds latency
+only above ``u_pll/clk_out``, which every core register shares, so it changes
+no skew between them, and a hold check does not depend on the period. The
+paths between core and reference registers, which share ``ref_clk`` in
+capture, are timed as synchronous paths in ``shift`` only.
+
 6. PLL
 ======
 
