@@ -172,7 +172,9 @@ runs named in the runs table.
 The weaknesses below were found after RTL freeze, by reading the RTL, from
 mutants that no test can catch, or from runs. W1 to W3 were later taken to
 runs and fixed (section 3, items L3 and L4), and W5 and W7 were fixed after
-the first release. W8 is open. Each is listed with its effect.
+the first release. W6 was answered after release 1.1 by the tester's rule
+for ``scan_en`` and its assertion. W8 is open. Each is listed with its
+effect.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +237,15 @@ the first release. W8 is open. Each is listed with its effect.
        marking every miss without the request order at the handover gave
        21,816 cycles.
    * - W6
-     - The flow's bound on ``scan_en`` (5,000 ps, in the flow only) has no
-       proof, and capture and ``scan_en`` switching are timed in no mode.
-     - The sign-off holds ``scan_en`` by case analysis in both modes.
+     - The flow's bound on ``scan_en`` (5,000 ps, in the flow only) had no
+       proof, and capture and ``scan_en`` switching were taken as timed in no
+       mode.
+     - The sign-off holds ``scan_en`` by case analysis in both modes. The
+       bound and the flow's hold cut now rest on the tester's rule
+       (integration notes, section 5.2), which the scan shift simulation of
+       both levels asserts and which a committed variant is seen to break.
+       The shift mode times capture's data inputs, and the specification,
+       section 5.3, lists the capture paths that neither mode times.
    * - W7
      - The cluster's Liberty view read input hold up to 30.4 ps better than
        the cluster's own sign-off (top-signoff-2). The views had been written
@@ -357,4 +365,5 @@ top-signoff-2). Results are from those runs, from ``make sim`` and from
        bounds proved by equivalence with ``scan_en`` low, the reset
        synchronizers' clear held by an assertion.
      - Exception records of both runs, cluster testbench assertions
-     - Pass; the flow-only bound on ``scan_en`` has no proof (section 2)
+     - Pass; the flow-only bound on ``scan_en`` rests on an asserted rule
+       (section 2, W6)

@@ -94,8 +94,10 @@ Weaknesses, listed with the others in the design review table's section 2:
   capacitance, and it cannot time the memory port against `core_clk_out`:
   the chip takes that port from the constraints and the interface
   specification, section 5.4.
-- The bound on `scan_en` in the flow has no proof, and capture is timed in
-  no mode (W6).
+- The flow's bound on `scan_en` rests on the tester's rule (integration
+  notes, section 5.2), which the scan shift simulation asserts, and not on
+  a sign-off mode. A capture that pulses both clocks leaves the fabric
+  crossings untimed (specification, section 5.3, and W6).
 
 ## Release 1.1
 
