@@ -204,10 +204,12 @@ the first release. W8 is open. Each is listed with its effect.
        the RTL; no run has shown it.
    * - W4
      - The sample stage's decided-step flags, the line-miss term of the
-       reference stage's compare and the cache clear after reset (which the
-       clear on enable always repeats) can have no effect at the ports.
-     - Lane mutants 11, 17, 18 and 108 survive. Their traces equal the
-       design's at every port in all eleven lane runs. No proof settled them.
+       reference stage's compare, the clock phase of one line tag's gate and
+       the cache clear after reset (which the clear on enable always
+       repeats) can have no effect at the ports.
+     - Lane mutants 11, 17, 18 and 108 survive. None of them can be shown
+       by a port sequence that the interface specification allows, and
+       section 4 gives the reason for each. No run covers them.
    * - W5
      - A context that neither holds the protection nor has been refused
        waits behind other contexts' refills and replays. Lane run
@@ -358,3 +360,95 @@ top-signoff-2). Results are from those runs, from ``make sim`` and from
        synchronizers' clear held by an assertion.
      - Exception records of both runs, cluster testbench assertions
      - Pass; the flow-only bound on ``scan_en`` has no proof (section 2)
+
+4. Review of the Surviving Lane Mutants
+=======================================
+
+Lane mutants 11, 17, 18 and 108 survive the sign-off's draw (section 2, W4).
+Each was read against the RTL and the specification, and the mutated model
+was simulated beside the design with the same inputs at every port. No port
+differed in any cycle after the first reset, in all fourteen lane runs at the
+seed of the sign-off, in five of them at three more seeds from random start
+states, and in 200,000 cycles of random inputs with resets, enable changes
+and fill beats for any slot. A miter of stages S2 to S6, with every other
+input of the stages free and the outputs compared as the contexts, the caches
+and the result queue take them, proves mutants 11 and 108 equivalent, and
+fails in frame 4 on mutant 92, which the runs catch. The draw reads 27 of 30
+over all modules and 19 of 20 in control logic, against the sign-off's bars of
+26 and 14.
+
+The four mutants and the reason why no port sequence shows them are listed
+below. No run was added, because a run that passes on each of them would
+assert nothing that the present runs do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 40 14 16
+
+   * - Mutant
+     - Case
+     - Reason for no test
+     - Covered by
+     - Result
+   * - 11
+     - ``u_sample_stage.s3_decided`` stuck at 1, the flag of a step that the
+       prefix values decide.
+     - A pass that hits its sample either compares or is decided by the
+       prefix values, and never both (design specification, section 2.3).
+       Stage S5 reads the flag only for a pass without a compare, where it
+       lets the position of the longest match move. Such a pass is either
+       decided, and the flag is 1 in the design too, or it is a sample miss,
+       a line miss, a control pass or an empty slot. Stage S6 retires none
+       of those as a step, so it writes no position and pushes no seed with
+       it (design specification, sections 2.5 and 3.2).
+     - None. The three flag registers are redundant with the compare flag.
+     - Survives. Proved equivalent by the miter of stages S2 to S6.
+   * - 17
+     - The clock of line 61's tag gate inverted
+       (``u_line_tags.g_line[61].u_tag_gate``).
+     - The gate then opens on the falling edge, so the tag register loads
+       half a cycle early in the cycle in which the line's fill completes,
+       with the value that the rising edge at its end would load. The only
+       reader is the line hit in S3, which is sampled on rising edges and
+       needs the line's valid bit. That bit is cleared when the line's entry
+       is taken and set at the rising edge that ends the completing cycle
+       (design specification, section 3.5), so at every rising edge at which
+       it is high both tags hold the same value. A difference needs
+       ``test_mode`` high, which opens every clock gate and is not a
+       functional mode (interface specification, section 8), or fill beats
+       that answer no outstanding request, which section 9.2 of the interface
+       specification excludes.
+     - None. The lane runs hold ``test_mode`` low, as functional mode
+       requires.
+     - Survives. No port differed with ``test_mode`` low.
+   * - 18
+     - The reset term of ``u_cache_clear`` stuck at 0, so no clear pass
+       starts at a reset.
+     - Every reset clears the lane's registered copy of ``cfg_enable`` and
+       sets ``status_idle``, so the copy's first rise after a reset starts a
+       clear pass from index 0 as an enable while idle (design
+       specification, section 3.4), whether a pass runs from the reset or
+       not. ``dispatch_ready`` stays low until that pass has begun and ended
+       (interface specification, section 9.2), and no context can issue
+       before a header is taken. The pass rewrites every sample word and
+       clears every line valid bit, so from its first cycle the mutant holds
+       the design's state but for sample words that it rewrites before any
+       lookup. The reset's own pass repeats work that the enable's pass
+       always does.
+     - Lane runs ``reset`` and ``enable_clear`` check that no header is
+       taken within 256 cycles of a reset or an enable and that no stale word
+       hits. Both pass on the mutant, as the specification allows.
+     - Survives. No port differed, and the reason holds for every input
+       sequence after the first reset.
+   * - 108
+     - ``~line_miss`` stuck at 1 in ``s3_compare & ~line_miss``, so a pass
+       with a line miss keeps its compare flag into S5.
+     - A line miss also sets the pass's bubble flag in the same register
+       stage. Stage S6 retires a bubble as no step (design specification,
+       sections 2.5 and 3.2), and a bubble in the run state writes no bound,
+       search state, window, control state or record. The compare flag
+       changes only values that S6 computes for that pass and then drops.
+       The miss itself sets its context waiting in S4, where the cache fill
+       unit does not read the compare flag.
+     - None. The term is redundant with the bubble flag.
+     - Survives. Proved equivalent by the miter of stages S2 to S6.
