@@ -173,8 +173,8 @@ The weaknesses below were found after RTL freeze, by reading the RTL, from
 mutants that no test can catch, or from runs. W1 to W3 were later taken to
 runs and fixed (section 3, items L3 and L4), and W5 and W7 were fixed after
 the first release. W6 was answered after release 1.1 by the tester's rule
-for ``scan_en`` and its assertion. W8 is open. Each is listed with its
-effect.
+for ``scan_en`` and its assertion. W8 was answered by a test and by stated
+reasons (section 5), and W9 is open. Each is listed with its effect.
 
 .. list-table::
    :header-rows: 1
@@ -269,117 +269,41 @@ effect.
        no reset in test mode), 17 (the fabric side's held enables reset with
        lane 3 set) and 19 (the result FIFO's write pointer reset to 1).
        Three of the control draw survive too: 92, 93 and 103.
-     - By reading the RTL: 3 and 17 only change what a lane sees for the
-       cycles before the first copy of the configuration is applied after a
-       reset, and the copy overwrites them; 4 and 19 only matter while the
-       write side is in reset and the read side is not, which the reset
-       controller never allows (the read side is flushed whenever the write
-       side is reset, and released first); 9 acts in test mode only, which the bench does not run. The
-       sign-off's proof leaves 3 and 17 undecided at its frame limit and
-       finds a trace for 4 in frame 528 of its one-clock model, which was
-       not read. Mutant 19 is proved equivalent by the project's own mutant
-       proof at the FIFO's ports with each clock free, and by the sign-off
-       on an earlier machine (run top-signoff-3), but not within the
-       sign-off's processor-time limit on this one, so the draw reads 25 of
-       30 and the item stands as a 'tool:' row in the pending list. No test
-       was written for these survivors.
-
-3. Review of the Signed-off Layout
-==================================
-
-The layouts of runs lane-signoff-1 and top-signoff-1, their constraints and
-their records were read again against the requirements. The findings below
-were each taken to a test or run, fixed at the cause where that failed, and
-both levels were laid out and signed off again (runs lane-signoff-2 and
-top-signoff-2). Results are from those runs, from ``make sim`` and from
-``make model`` at commit 5a06040.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 28 14 14
-
-   * - Item
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-     - Result
-   * - L1
-     - The channel between lanes 1 and 2 was 56 um wide over the full die
-       height, and its south half held no logic: a plain channel of 56 um
-       against 12 um. The own channel check measured only four channels.
-     - High
-     - The lane is shaped to the outline (133.920 x 112.590 um, 21.3 um
-       wider than tall), so that the 2:1 outline leaves six equal channels
-       of 11.232 um and a 57.24 um spine. The fabric wires cross lane 1 on
-       M7 to port registers fenced at the top of the spine.
-     - Own channel check (all six channels and every empty gap), die-area
-       goals of both levels
-     - Pass: channels 11.232 um, dies 15,078 and 164,564 um2; the check
-       fails on the layout of commit 0246305 (56.16 um)
-   * - L2
-     - The ``mem_*`` budgets counted from the mean ``core_clk`` arrival at
-       the top's registers, while the fabric samples and launches on
-       ``core_clk_out`` at its pin, one buffer and a wire later.
-     - High
-     - Every ``mem_*`` port is constrained against ``core_clk_out`` at its
-       pin, 765 ps max and 0 ps min both ways.
-     - Top sign-off timing groups
-     - Pass: worst ``mem_*`` input setup +25.3 ps, output hold +35.9 ps
-       (top-signoff-2)
-   * - L3
-     - Weakness W1: ``por_rst_n`` alone in mid-traffic wrapped the
-       outstanding count, so the drain never ended.
-     - High
-     - The count stops at zero, and no request leaves until the response
-       port has been quiet for 512 core cycles.
-     - Cluster run ``por_reset``, also in the mutant draw
-     - Pass; fails on commit 3fd3414
-   * - L4
-     - Weaknesses W2 and W3: lowest-entry-first requests and replay on any
-       completed fill could postpone the protection holder's step.
-     - High
-     - The holder's entry is requested first, and the holder replays only
-       for the fill that it waits for. The specification bounds the
-       holder's step in cycles.
-     - Lane runs ``holder_order``, ``holder_replay``, ``holder_release``;
-       pipeline model with both rule sets
-     - Holder bound met. ``holder_order`` failed at first, because a
-       context outside the protection took 14,592 cycles for one step
-       against 8,202; it passes since the fix of section 2, W5. Model: no
-       counterexample at two and three contexts.
-   * - L5
-     - The top had 24,301 cells against the planned 15,000, with no
-       breakdown.
-     - Medium
-     - Breakdown recorded by class and unit. Lane clock balancing was
-       tried and not kept (821 hold buffers against 763). The reserved
-       record fields are formed at the top. The planned size is set from
-       the breakdown.
-     - Cell breakdown of top-signoff-2, own cell target
-     - 22,631 cells: 3,887 flip-flops, 8,724 logic, 1,634 hold buffers and
-       8,114 repeaters and port buffers, 6,464 of them on the lane buses
-   * - L6
-     - 5,414 excepted endpoints under 32 exceptions with no list, and no
-       proof for the exceptions inside one clock.
-     - Medium
-     - Each exception listed with its endpoints and reason; the scan port
-       bounds proved by equivalence with ``scan_en`` low, the reset
-       synchronizers' clear held by an assertion.
-     - Exception records of both runs, cluster testbench assertions
-     - Pass; the flow-only bound on ``scan_en`` rests on an asserted rule
-       (section 2, W6)
+     - Mutant 3 keeps lane 1 enabled in every cycle but the one that applies
+       a copy, and the records showed nothing because the read still ends
+       correctly. The record checker now fails a record from a lane that was
+       disabled from before its read was taken, and cluster ``basic`` offers
+       half of its reads only after CTRL = 0x3C has been applied. It catches
+       mutant 3. The others have no legal port sequence that shows them, for
+       the reasons in section 5. The draw over all modules reads 26 of 30
+       with mutant 19 counted as a survivor, and 27 where the sign-off's
+       proof of mutant 19 ends in time (run top-mutants-1). The 'tool:' row was
+       removed from the pending list.
+   * - W9
+     - A reset input pulsed for less than one core clock cycle with the PLL in
+       bypass, where the core clock is ``ref_clk`` at 10 ns. The fabric
+       halves of the two FIFOs leave reset before the core side has seen a
+       clock edge, and the seed output reads the write pointer that the core
+       side has not yet cleared.
+     - Records already taken leave again. A scratch run of the cluster
+       testbench with a ``core_rst_n`` pulse of 0.5, 1 and 2 ns in bypass
+       gave repeated and stale records, and none at 4, 8 and 30 ns. It is not
+       kept in the bench. The interface specification, section 7.1, now
+       requires every reset pulse to last at least 20 ns, which spans a core
+       clock edge at every PLL setting. The RTL has no guard against a
+       shorter pulse.
 
 4. Review of the Surviving Lane Mutants
 =======================================
 
 Lane mutants 11, 17, 18 and 108 survive the sign-off's draw (section 2, W4).
 Each was read against the RTL and the specification, and the mutated model
-was simulated beside the design with the same inputs at every port. No port
+was simulated beside the design with the same inputs at every port, in a
+comparison bench that the repository does not keep. No port
 differed in any cycle after the first reset, in all fourteen lane runs at the
 seed of the sign-off, in five of them at three more seeds from random start
 states, and in 200,000 cycles of random inputs with resets, enable changes
-and fill beats for any slot. A miter of stages S2 to S6, with every other
+and fill beats for any slot. A scratch miter of stages S2 to S6, also not kept, with every other
 input of the stages free and the outputs compared as the contexts, the caches
 and the result queue take them, proves mutants 11 and 108 equivalent, and
 fails in frame 4 on mutant 92, which the runs catch. The draw reads 27 of 30
@@ -461,3 +385,120 @@ assert nothing that the present runs do not.
        unit does not read the compare flag.
      - None. The term is redundant with the bubble flag.
      - Survives. Proved equivalent by the miter of stages S2 to S6.
+
+5. Review of Release 1.2
+========================
+
+Release 1.1 signed off the lane and failed the cluster on its mutant draw
+alone, 25 of 30 against 26, because the draw's verdict rested on the
+sign-off's proof of mutant 19 finishing within its processor-time limit. The
+review below answers every survivor of the cluster's draws, gives the flow's
+bound on ``scan_en`` its proof and judges the cluster's port paths flat. Each
+item is listed with its case, the fix, the run that covers it and the result.
+The cluster's mutant check was run on commit 5ee3e60 (run top-mutants-1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 30 18 20
+
+   * - Item
+     - Case
+     - Fix or reason
+     - Covered by
+     - Result
+   * - M3
+     - ``core_lane_enable`` bit 1 stuck at 1 outside the cycle that applies
+       a copy, so lane 1 stays enabled while CTRL leaves it out.
+     - Test. A disabled lane takes no new read (interface specification,
+       section 6.3). The record checker keeps the lanes enabled from before
+       each read was taken until its end and fails a record from any other
+       lane. Memory requests are checked against the lanes ever enabled.
+     - Cluster ``basic``, which offers its second half of reads only after
+       CTRL = 0x3C has been applied
+     - Caught: a record from lane 1 for a read taken with lanes 2 to 5
+       enabled.
+   * - M4
+     - The result FIFO's empty flag ignores the write side's up flag.
+     - Reason. It differs only while the write side is in reset and the read
+       side is not, with the read pointer away from the write pointer. Every
+       core reset also flushes the read side, and the core side takes the
+       reset at a clock edge before the read side leaves it, provided the
+       pulse lasts 20 ns (interface specification, section 7.1). The read
+       side is released first with both pointers at zero. The sign-off's
+       trace (frame 528 of a model with every flip-flop on one clock and
+       enumerated names) could not be mapped to ports. A pulse shorter than
+       one core cycle in bypass does show it, and the design fails there too
+       (W9).
+     - None
+     - Survives.
+   * - M9
+     - The reference domain's power-on synchronizer passes no reset in test
+       mode, so ``clock_seen`` is not cleared by a ``por_rst_n`` pulse with
+       ``test_mode`` high.
+     - Reason. ``clock_seen`` is masked by ``test_mode`` wherever it is read.
+       Its value after test mode counts only if ``test_mode`` falls while
+       ``por_rst_n`` is high, within a reference cycle of its release.
+       ``test_mode`` changes only with ``por_rst_n`` low (integration notes,
+       section 5.3), and then both synchronizer stages are low in the design
+       and in the mutant, which clear ``clock_seen`` at the next edge.
+     - None
+     - Survives.
+   * - M17
+     - The fabric side's held lane enables reset with bit 3 set.
+     - Reason. The held copy is loaded in the first fabric cycle after every
+       flush, at the edge that raises the request, and the core side reads it
+       only after that request has crossed. Every flush comes with a core
+       reset, so no earlier request is still in the core's synchronizer.
+     - None
+     - Survives.
+   * - M19
+     - The result FIFO's write pointer reset to 1 in Gray code.
+     - Reason. The own mutant proof (``make own-mutant-proofs``) proves it
+       equivalent at the FIFO's ports with each clock free. The sign-off's
+       proof can stop undecided at its fixed processor-time limit, so the
+       draw is counted with mutant 19 as a survivor.
+     - Own mutant proof
+     - Proved equivalent (190 s).
+   * - M92
+     - The response port's registered ready stuck at 1.
+     - Reason. ``mem_rsp_ready`` follows the core domain's power-on reset,
+       so the register differs only in the first core cycle after its
+       release. Every
+       register that an accepted response feeds is then still held by the
+       power-on synchronizer, which releases two core edges later.
+     - None
+     - Survives (control draw).
+   * - M93
+     - The PLL's setting register follows the held setting in every
+       reference cycle.
+     - Reason. The PLL takes a new setting one handshake earlier than in the
+       design, always inside the core hold that the write starts. The
+       specification gives no cycle for it, and the core clock and
+       STATUS behave as specified.
+     - None
+     - Survives (control draw).
+   * - M103
+     - The fabric side's held PLL setting follows PLL_CTRL in every cycle.
+     - Reason. A second write while a change is crossing reaches the PLL
+       earlier, inside the same core hold. The last value written is the one
+       that the PLL keeps (interface specification, section 6.5).
+     - None
+     - Survives (control draw).
+   * - Lane
+     - Lane mutants 11, 17, 18 and 108.
+     - Reasons in section 4.
+     - None
+     - Survive. The lane draw reads 27 of 30 and 19 of 20.
+   * - W6
+     - The flow's 5,000 ps bound on ``scan_en`` had no proof.
+     - The tester's rule (integration notes, section 5.2), asserted in the
+       scan shift simulation of both levels.
+     - ``make own-scan``, and the committed variant that breaks the rule
+     - Pass: lane 10 and top 47 items. The variant fails on the lane, 2
+       items.
+   * - W9
+     - A reset pulse shorter than one core cycle in bypass.
+     - Minimum pulse of 20 ns in the interface specification, section 7.1.
+       The RTL is unchanged.
+     - A scratch run, not kept
+     - Open. Records repeat at 0.5 to 2 ns.
