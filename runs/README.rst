@@ -246,3 +246,15 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 2,981.8
      - 25,990 / 21,522
+   * - `top-mutants-1 <smem_cluster/top-mutants-1.rst>`_
+     - smem_cluster, mutant check alone, lane-enable check in the bench
+     - 5ee3e60
+     - sources only: mutants 27 of 30 (26 with mutant 19 as a survivor) and
+       17 of 20
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
