@@ -92,7 +92,8 @@
    "+test=fabric_reset",
    "+test=pll_change",
    "+test=reindex",
-   "+test=ahb"
+   "+test=ahb",
+   "+test=bypass"
   ]
  },
  "spec": "doc/specification.rst",
