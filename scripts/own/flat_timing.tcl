@@ -32,6 +32,36 @@ proc ps {value} {
   return [format "%+.1f ps" $value]
 }
 
+# Rise and fall times, early and late, of one clock's rising launch, "---"
+# for none
+proc times {command pin clock} {
+  if {[catch {with_output_to_variable text {$command -digits 3 $pin}} error]} {
+    # A tied pin of the lane has no vertex (STA-0132), so it is not timed.
+    if {[string match *STA-0132* $error]} {
+      return {--- --- --- ---}
+    }
+    error "$command [get_full_name $pin]: $error"
+  }
+  set found {--- --- --- ---}
+  foreach line [split [string trim $text] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    set value {(-?[0-9.]+|---)}
+    if {![regexp "^\\((\\S+) (\\^|v)\\) r $value:$value f $value:$value\$" $line -> name edge rise_early rise_late fall_early fall_late]} {
+      error "$command [get_full_name $pin]: cannot parse '$line'"
+    }
+    if {$name eq $clock && $edge eq "^"} {
+      set found [list $rise_early $rise_late $fall_early $fall_late]
+    }
+  }
+  return $found
+}
+
+proc get_ports_or_pins {name} {
+  expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}
+}
+
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
@@ -119,6 +149,58 @@ proc keep_worst {store key slack start end} {
   }
 }
 
+# Port groups of the top, by interface. Clock inputs carry no data and belong
+# to none; every other port must fall in exactly one.
+set interfaces {
+  read_in      {read_in_*}
+  seed_out     {seed_out_*}
+  mem_req      {mem_req_*}
+  mem_rsp      {mem_rsp_*}
+  ahb          {ahb_*}
+  resets       {*_rst_n}
+  scan         {scan_* test_mode}
+  core_clk_out {core_clk_out}
+}
+
+proc interface_of {port} {
+  set found {}
+  dict for {name patterns} $::interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A port delay of the sign-off's table as records {command port clock side
+# value reference}, one a side, in ps; empty where a field is not understood.
+proc signed_delay {fields} {
+  set fields [lassign $fields command value]
+  set clock ""
+  set reference ""
+  set port ""
+  set sides {min max}
+  while {[llength $fields]} {
+    set fields [lassign $fields word]
+    switch -glob -- $word {
+      -clock         { set fields [lassign $fields clock] }
+      -reference_pin { set fields [lassign $fields reference] }
+      -min - -max    { set sides [string range $word 1 end] }
+      -add_delay     {}
+      ports:*        { if {$port ne ""} { return "" } ; set port [string range $word 6 end] }
+      default        { return "" }
+    }
+  }
+  if {![string is double -strict $value] || ![regsub {^clocks:} $clock {} clock] || $port eq "" ||
+      ($reference ne "" && ![regsub {^pins:} $reference {} reference])} {
+    return ""
+  }
+  return [lmap side $sides { list $command $port $clock $side [expr {$value * 1000.0}] $reference }]
+}
+
 # Slack figures of a sign-off report, in ps. They are plain name and number
 # pairs, so a pattern reads them.
 proc slack_figures {file} {
@@ -132,15 +214,52 @@ proc slack_figures {file} {
 set figures      [slack_figures $::env(FLAT_REPORT)]
 set lane_figures [slack_figures $::env(FLAT_LANE_REPORT)]
 
+# The table also holds each port delay as the sign-off's session held it, the
+# clocks with their masters and sources, and the clock arrival at every
+# reference pin and at the source of every generated clock (reference or
+# origin, clock, pin, ns).
 set view {}
 set view_errors {}
 set view_paths 0
 set sides {}
+set references {}
+set origins {}
+set generated {}
+set signed_delays {}
+set reference_errors {}
 set number 0
 foreach line [split [read_text $view_table] "\n"] {
   incr number
   if {[string match "worst\t*" $line]} {
     dict set sides [lindex [split $line "\t"] 1] 1
+    continue
+  }
+  if {[string match "clock\t*" $line]} {
+    set fields [split $line "\t"]
+    lassign $fields -> clock period master
+    if {[llength $fields] < 5 || ![string is double -strict $period]} {
+      lappend reference_errors "line $number"
+    } elseif {$master ne ""} {
+      dict set generated $clock [lrange $fields 4 end]
+    }
+    continue
+  }
+  if {[regexp "^(reference|origin)\t" $line -> kind]} {
+    set fields [split $line "\t"]
+    lassign $fields -> clock pin latency
+    if {[llength $fields] != 4 || ![string is double -strict $latency] || $pin eq ""} {
+      lappend reference_errors "line $number"
+    } else {
+      dict set [expr {$kind eq "reference" ? "references" : "origins"}] $pin $clock [expr {$latency * 1000.0}]
+    }
+    continue
+  }
+  if {[regexp "^sdc\t(set_input_delay|set_output_delay)\t" $line]} {
+    set records [signed_delay [lrange [split $line "\t"] 1 end]]
+    if {![llength $records]} {
+      lappend reference_errors "line $number"
+    }
+    lappend signed_delays {*}$records
     continue
   }
   if {![string match "slack\t*" $line]} {
@@ -164,6 +283,14 @@ foreach line [split [read_text $view_table] "\n"] {
     }
     if {[lane_of $startpoint] ne ""} {
       keep_worst view $check,out $slack $startpoint $endpoint
+    }
+    continue
+  }
+  foreach end [list $startpoint $endpoint] {
+    if {[string first / $end] < 0} {
+      foreach name [interface_of $end] {
+        keep_worst view port,$name,$side $slack $startpoint $endpoint
+      }
     }
   }
 }
@@ -223,8 +350,14 @@ foreach name {SCAN_CONTROLS_FREE CLUSTER_VIEW_CONSTRAINTS LANE_VIEW_CONSTRAINTS}
   unset -nocomplain ::env($name)
 }
 
-# The constraints count port budgets from the built tree.
-set ::clock_tree_built 1
+# The top's port budgets count from the clock's arrival at the register
+# nearest the mean at its registers, which the sign-off took with the lanes as
+# macros. Read flat after the tree, the constraints would take the mean over
+# the lanes' registers too, and the core clock's reference would move by the
+# lanes' later latency. They are read as before the tree instead, so that no
+# register is picked here, and each budget takes the sign-off's register
+# further below.
+set ::clock_tree_built 0
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -233,12 +366,218 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# The top's port budgets count from the mean clock arrival at its registers,
-# which the flat session takes over the lanes' registers as well. Paths at the
-# top's ports are grouped apart, printed, and judged by the view-based timing.
+# Paths at the top's ports are grouped apart from the rest, and judged by
+# interface further below.
 group_path -name top_inputs  -from [all_inputs -no_clocks]
 group_path -name top_outputs -to [all_outputs]
-set port_groups {top_inputs top_outputs}
+set port_path_groups {top_inputs top_outputs}
+
+# -----------------------------------------------------------------------------
+# Port budgets against the sign-off's reference registers
+# -----------------------------------------------------------------------------
+file mkdir $::env(FLAT_OUT)
+set prefix $::env(FLAT_OUT)/${mode}_${corner}
+
+# Port delays as the session holds them, records as above
+proc session_delays {file} {
+  write_sdc -digits 6 $file
+  set pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{([^\}]*)\}\]( -min| -max)?( -add_delay)?( -reference_pin \[get_pins \{([^\}]*)\}\])? \[get_ports \{([^\}]*)\}\]$}
+  set found {}
+  foreach line [split [read_text $file] "\n"] {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {![regexp -- $pattern $line -> command value clock side -> -> reference port] || ![string is double -strict $value]} {
+      error "cannot parse '$line' in $file"
+    }
+    foreach one [expr {$side eq "" ? {min max} : [string trim $side " -"]}] {
+      lappend found [list $command $port $clock $one $value $reference]
+    }
+  }
+  return $found
+}
+
+# Differences between two sets of records, in words
+proc compare_delays {held wanted} {
+  set keyed {}
+  foreach record $held {
+    dict set keyed [lrange $record 0 3] [lrange $record 4 5]
+  }
+  set differing {}
+  foreach record $wanted {
+    set key [lrange $record 0 3]
+    if {![dict exists $keyed $key]} {
+      lappend differing "[join $key { }] not held"
+      continue
+    }
+    lassign [dict get $keyed $key] value reference
+    if {abs($value - [lindex $record 4]) > 0.01 || $reference ne [lindex $record 5]} {
+      lappend differing "[join $key { }] held as [dict get $keyed $key]"
+    }
+    dict unset keyed $key
+  }
+  foreach key [dict keys $keyed] {
+    lappend differing "[join $key { }] not in the sign-off's table"
+  }
+  return $differing
+}
+
+# The sign-off counted each of these budgets from the clock's arrival at the
+# register nearest the mean, and recorded the register and that arrival,
+# midway between early and late. The arrival must be the report's mean, and
+# the flat session must clock the register alike, or the budgets would count
+# from another point. The tolerance is a quarter of the hold uncertainty.
+set reference_tolerance 2.0
+set problems {}
+set latencies {}
+set counted 0
+foreach record $signed_delays {
+  lassign $record command port clock side value reference
+  if {$reference eq ""} {
+    continue
+  }
+  incr counted
+  if {![dict exists $references $reference $clock]} {
+    lappend problems "no recorded arrival of $clock at $reference"
+  } else {
+    dict set latencies $clock $reference [dict get $references $reference $clock]
+  }
+}
+if {[llength $reference_errors]} {
+  lappend problems "cannot parse [llength $reference_errors] lines of $view_table, first [lindex $reference_errors 0]"
+}
+if {!$counted} {
+  lappend problems "$view_table holds no port delay counted from a reference register"
+}
+
+set report_text [read_text $::env(FLAT_REPORT)]
+set arrivals {}
+set ahead {}
+dict for {clock pins} $latencies {
+  set key clock_arrival_${clock}_${mode}_${tag}_ns
+  if {![regexp -- "\"$key\"\\s*:\\s*(-?\[0-9.eE+-\]+)" $report_text -> mean] || ![string is double -strict $mean]} {
+    lappend problems "the top's report lacks $key"
+    continue
+  }
+  set mean [expr {$mean * 1000.0}]
+  dict for {pin latency} $pins {
+    if {[catch {lassign [times report_arrival [get_pins $pin] $clock] early late} error]} {
+      lappend problems $error
+      continue
+    }
+    if {"---" in [list $early $late]} {
+      lappend problems "$clock does not reach $pin flat"
+      continue
+    }
+    set flat [expr {($early + $late) / 2.0}]
+    dict set ahead $clock [expr {[dict exists $ahead $clock] ? min([dict get $ahead $clock], $latency - $early) : $latency - $early}]
+    lappend arrivals [format "%s %.1f ps at %s (mean %.1f, flat %.1f)" $clock $latency $pin $mean $flat]
+    if {abs($latency - $mean) > $reference_tolerance} {
+      lappend problems [format "%s arrives at %s %.1f ps in the sign-off, %+.1f ps from the mean" $clock $pin $latency \
+                          [expr {$latency - $mean}]]
+    }
+    if {abs($flat - $latency) > $reference_tolerance} {
+      lappend problems [format "%s arrives at %s %.1f ps flat, %.1f ps in the sign-off" $clock $pin $flat $latency]
+    }
+  }
+}
+
+# The constraints as read must hold the sign-off's delays but for the
+# reference. The ports of those budgets then lose their delays and take them
+# again against the sign-off's register.
+if {![llength $problems] && [catch {
+  set plain [lmap record $signed_delays { lreplace $record 5 5 "" }]
+  set differing [compare_delays [session_delays $prefix.port_delays.sdc] $plain]
+  if {[llength $differing]} {
+    error "[llength $differing] port delays as read differ from the sign-off's, first [lindex $differing 0]"
+  }
+  set counting {}
+  foreach record $signed_delays {
+    lassign $record command port clock side value reference
+    if {$reference ne ""} {
+      dict set counting $port $clock 1
+    }
+  }
+  dict for {port clocks} $counting {
+    set target [get_ports $port]
+    if {[llength $target] != 1} {
+      error "port $port of the sign-off's table is not in the netlist"
+    }
+    foreach clock [dict keys $clocks] {
+      unset_[expr {[get_property $target direction] eq "input" ? "input" : "output"}]_delay -clock $clock $target
+    }
+  }
+  foreach record $signed_delays {
+    lassign $record command port clock side value reference
+    if {![dict exists $counting $port]} {
+      continue
+    }
+    set options [list -clock $clock -$side -add_delay]
+    if {$reference ne ""} {
+      set pin [get_pins $reference]
+      if {[llength $pin] != 1} {
+        error "reference register $reference is not in the netlist"
+      }
+      lappend options -reference_pin $pin
+    }
+    $command $value {*}$options [get_ports $port]
+  }
+  set differing [compare_delays [session_delays $prefix.port_delays.sdc] $signed_delays]
+  if {[llength $differing]} {
+    error "[llength $differing] port delays differ from the sign-off's, first [lindex $differing 0]"
+  }
+} error]} {
+  lappend problems $error
+}
+
+# The sign-off's timer takes back, on a port path counted from a reference
+# register, the early and late spread of a generated clock's latency up to its
+# source pin, which the reference and every register of that clock share. The
+# router's timer takes none of it back on an input's path, so the script adds
+# that credit there, from the flat session's own arrivals at the source pin.
+# The credit never takes the launch past the reference's recorded arrival,
+# the mean that the budget counts from.
+set credits {}
+dict for {clock sources} $generated {
+  if {![dict exists $ahead $clock]} {
+    continue
+  }
+  foreach source $sources {
+    if {[catch {lassign [times report_arrival [get_ports_or_pins $source] $clock] early late}] ||
+        "---" in [list $early $late]} {
+      lappend problems "no arrival of $clock at its source $source"
+      continue
+    }
+    set spread [expr {min($late - $early, [dict get $ahead $clock])}]
+    if {![dict exists $credits $clock] || $spread < [dict get $credits $clock]} {
+      dict set credits $clock $spread
+    }
+  }
+}
+dict for {clock credit} $credits {
+  lappend arrivals [format "%s source spread %.1f ps taken back on inputs" $clock $credit]
+}
+set referenced_inputs {}
+foreach record $signed_delays {
+  lassign $record command port clock side value reference
+  if {$command eq "set_input_delay" && $reference ne ""} {
+    dict set referenced_inputs $port $clock 1
+  }
+}
+
+set distinct {}
+foreach problem $problems {
+  if {$problem ni $distinct} {
+    lappend distinct $problem
+  }
+}
+set problems $distinct
+set references_ok [expr {![llength $problems]}]
+if {$references_ok} {
+  result 1 "port references" "[join $arrivals {; }]; [llength $signed_delays] port delays (one a side) as signed off, $counted of them against these registers"
+} else {
+  result 0 "port references" [join $problems "; "]
+}
 
 # -----------------------------------------------------------------------------
 # Paths
@@ -266,7 +605,7 @@ proc of_check {found check} {
   set kept {}
   foreach path $found {
     set group [lindex $path 1]
-    if {$group in $::port_groups} {
+    if {$group in $::port_path_groups} {
       continue
     }
     if {($group eq "asynchronous") == ($check in {recovery removal})} {
@@ -274,10 +613,6 @@ proc of_check {found check} {
     }
   }
   return $kept
-}
-
-proc of_ports {found} {
-  lsearch -all -inline -index 1 -regexp $found [join $::port_groups |]
 }
 
 proc describe {path} {
@@ -305,9 +640,6 @@ proc judge {item found view_key note} {
   result [expr {[lindex $found 0 0] >= 0.0}] $item "flat [describe [lindex $found 0]], $view_text$note"
 }
 
-file mkdir $::env(FLAT_OUT)
-set prefix $::env(FLAT_OUT)/${mode}_${corner}
-
 # -----------------------------------------------------------------------------
 # Setup, hold, recovery and removal
 # -----------------------------------------------------------------------------
@@ -331,10 +663,6 @@ foreach {check delay} $checks {
   }
   set note ""
   if {$check in {setup hold}} {
-    set ports [of_ports $worst($delay)]
-    if {[llength $ports]} {
-      append note ", top ports [ps [lindex $ports 0 0]] (judged view-based)"
-    }
     set key ${check}_slack_${mode}_${tag}_ns
     set top  [expr {[dict exists $figures $key] ? [ps [dict get $figures $key]] : "none"}]
     set lane [expr {[dict exists $lane_figures $key] ? [ps [dict get $lane_figures $key]] : "none"}]
@@ -342,6 +670,195 @@ foreach {check delay} $checks {
   }
   judge "$check $mode $corner" $found $check,internal "$note$label"
 }
+
+# -----------------------------------------------------------------------------
+# Paths at the top's ports, by interface
+# -----------------------------------------------------------------------------
+# Each side takes every check of its kind: setup, recovery and bounded delays
+# on the late side, hold and removal on the early one. The flat path alone
+# decides.
+set members {}
+set outside {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set name [get_full_name $port]
+  set found [interface_of $name]
+  if {[llength $found] != 1} {
+    lappend outside $name
+    continue
+  }
+  dict lappend members [lindex $found 0] $port
+}
+if {[llength $outside]} {
+  result 0 "port groups $mode $corner" "[llength $outside] ports in no group or in two, first [lindex $outside 0]"
+}
+
+# Each check of a JSON report as {slack group startpoint endpoint launch
+# capture reconvergence}, in ps
+proc port_checks {file args} {
+  report_checks {*}$args -format json > $file
+  set text [read_text $file]
+  set blocks [lrange [split [string map [list "\n\{\n  \"type\": " \x01] $text] \x01] 1 end]
+  if {[llength $blocks] != [regexp -all -- {\n  "type": } $text]} {
+    error "cannot parse the paths in $file"
+  }
+  set found {}
+  foreach block $blocks {
+    set fields {}
+    foreach field {path_group startpoint endpoint source_clock target_clock} {
+      set value ""
+      regexp -- "\n  \"$field\": \"(\[^\"\]*)\"" $block -> value
+      lappend fields $value
+    }
+    set crpr 0.0
+    regexp -- {\n  "crpr": (-?[0-9.eE+-]+)} $block -> crpr
+    if {![regexp -- {\n  "slack": (-?[0-9.eE+-]+)} $block -> slack] || [lindex $fields 1] eq "" || [lindex $fields 2] eq ""} {
+      error "cannot parse the paths in $file"
+    }
+    lappend found [list [expr {$slack * 1e12}] {*}$fields [expr {$crpr * 1e12}]]
+  }
+  return [lsort -real -index 0 $found]
+}
+
+# The worst path of a side, each input's path counted from a reference
+# register of a generated clock with the credit above, as {slack startpoint
+# endpoint credit}. More paths are read until the last one read, without any
+# credit, is no worse than the worst one found.
+proc worst_port_path {file delay filter} {
+  set count 16
+  while {1} {
+    set found [port_checks $file -path_delay $delay {*}$filter -group_path_count $count -endpoint_path_count 1]
+    set worst {}
+    set groups {}
+    set last {}
+    foreach path $found {
+      lassign $path slack group start end launch capture crpr
+      dict incr groups $group
+      dict set last $group $slack
+      set credit 0.0
+      if {[dict exists $::referenced_inputs $start $launch] && $launch eq $capture && $crpr == 0.0 &&
+          [dict exists $::credits $launch]} {
+        set credit [dict get $::credits $launch]
+      }
+      if {![llength $worst] || $slack + $credit < [lindex $worst 0]} {
+        set worst [list [expr {$slack + $credit}] $start $end $credit]
+      }
+    }
+    set done 1
+    dict for {group number} $groups {
+      if {$number >= $count && [dict get $last $group] < [lindex $worst 0]} {
+        set done 0
+      }
+    }
+    if {$done} {
+      return $worst
+    }
+    set count [expr {$count * 4}]
+  }
+}
+
+set table [open $prefix.ports.tsv w]
+puts $table [join {mode corner group side slack_ps startpoint endpoint} "\t"]
+set handle [open $prefix.ports.rpt w]
+close $handle
+# A clock forwarded at an output is no data, and nothing outside samples it.
+# The router's timer still times it against its own delay to the core clock,
+# which is only there to constrain the port: in shift, half a period, which
+# the clock's falling edge can never meet. A group of such ports is judged by
+# the clock's arrival at them instead, which the memory ports' budgets count
+# from.
+dict for {name patterns} $interfaces {
+  set inputs {}
+  set outputs {}
+  set clocked {}
+  if {![dict exists $members $name]} {
+    result 0 "$name $mode $corner" "no port of the top matches [join $patterns { or }]"
+    continue
+  }
+  foreach port [dict get $members $name] {
+    if {[dict exists $origins [get_full_name $port]]} {
+      lappend clocked $port
+    } elseif {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set sides [expr {[llength $inputs] + [llength $outputs] ? {setup max hold min} : {}}]
+
+  foreach {side delay} $sides {
+    set item "$name $side $mode $corner"
+    if {!$references_ok} {
+      result 0 $item "not judged, the port budgets lack the sign-off's reference"
+      continue
+    }
+    set found {}
+    set filters {}
+    if {[llength $inputs]} {
+      lappend filters [list -from $inputs]
+    }
+    if {[llength $outputs]} {
+      lappend filters [list -to $outputs]
+    }
+    if {[catch {
+      foreach filter $filters {
+        set path [worst_port_path $prefix.ports.json $delay $filter]
+        if {[llength $path]} {
+          lappend found $path
+          lassign $path slack start end
+          report_checks -path_delay $delay -from [get_ports_or_pins $start] -to [get_ports_or_pins $end] \
+            -format full_clock_expanded -digits 2 >> $prefix.ports.rpt
+        }
+      }
+    } error]} {
+      result 0 $item $error
+      continue
+    }
+    set found [lsort -real -index 0 $found]
+    set view_key port,$name,$delay
+    set view_text "view-based: none"
+    if {[dict exists $view $view_key]} {
+      set view_text "view-based [ps [lindex [dict get $view $view_key] 0]]"
+    }
+    if {![llength $found]} {
+      result [expr {![dict exists $view $view_key]}] $item "no flat path, $view_text$label"
+      continue
+    }
+    lassign [lindex $found 0] slack start end credit
+    set note [expr {$credit > 0.0 ? [format ", %.1f ps of source spread taken back" $credit] : ""}]
+    puts $table [join [list $mode $corner $name $side [format %.1f $slack] $start $end] "\t"]
+    result [expr {$slack >= 0.0}] $item "flat [ps $slack] ($start to $end)$note, $view_text$label"
+  }
+
+  foreach port $clocked {
+    set pin [get_full_name $port]
+    set item "$name $mode $corner"
+    if {[catch {
+      set own {}
+      foreach {side delay} {setup max hold min} {
+        foreach path [paths $prefix.ports.json -path_delay $delay -to $port -group_path_count 1 -endpoint_path_count 1] {
+          lappend own "$side [ps [lindex $path 0]]"
+        }
+        report_checks -path_delay $delay -to $port -format full_clock_expanded -digits 2 >> $prefix.ports.rpt
+      }
+    } error]} {
+      result 0 $item $error
+      continue
+    }
+    set note [join $own ", "]
+    dict for {clock latency} [dict get $origins $pin] {
+      lassign [times report_arrival $port $clock] early late
+      if {"---" in [list $early $late]} {
+        result 0 $item "$clock does not reach $pin flat"
+        continue
+      }
+      set flat [expr {($early + $late) / 2.0}]
+      result [expr {abs($flat - $latency) <= $reference_tolerance}] $item \
+        [format "%s at its pin %.1f ps flat, %.1f ps in the sign-off; as its own data, not judged: %s" \
+           $clock $flat $latency [expr {$note eq "" ? "no path" : $note}]]
+    }
+  }
+}
+close $table
 
 # -----------------------------------------------------------------------------
 # Paths across the lane edges, both ways
@@ -397,32 +914,6 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   if {$lane ne ""} {
     dict lappend lane_registers $lane $pin
   }
-}
-
-# Rise and fall times, early and late, of one clock's rising launch, "---"
-# for none
-proc times {command pin clock} {
-  if {[catch {with_output_to_variable text {$command -digits 3 $pin}} error]} {
-    # A tied pin of the lane has no vertex (STA-0132), so it is not timed.
-    if {[string match *STA-0132* $error]} {
-      return {--- --- --- ---}
-    }
-    error "$command [get_full_name $pin]: $error"
-  }
-  set found {--- --- --- ---}
-  foreach line [split [string trim $text] "\n"] {
-    if {$line eq ""} {
-      continue
-    }
-    set value {(-?[0-9.]+|---)}
-    if {![regexp "^\\((\\S+) (\\^|v)\\) r $value:$value f $value:$value\$" $line -> name edge rise_early rise_late fall_early fall_late]} {
-      error "$command [get_full_name $pin]: cannot parse '$line'"
-    }
-    if {$name eq $clock && $edge eq "^"} {
-      set found [list $rise_early $rise_late $fall_early $fall_late]
-    }
-  }
-  return $found
 }
 
 proc earliest {values} {

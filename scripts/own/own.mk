@@ -85,7 +85,8 @@ own-targets:
 # =============================================================================
 # The sign-off's whole runs leave each level's netlist and parasitics in
 # their out folders; a netlist or SPEF given on the command line replaces them.
-# The constraints must be those that the top's sign-off read.
+# The constraints must be those that the top's sign-off read, and its timing
+# folder gives the registers and arrivals that the port budgets count from.
 OWN_FLAT_CONSTRAINTS  ?= $(PROJECT_DIR)/constraints
 OWN_FLAT_TOP_NETLIST  ?= $(SIGNOFF_OUT)/smem_cluster/layout/final.v
 OWN_FLAT_LANE_NETLIST ?= $(SIGNOFF_OUT)/smem_lane/layout/final.v
