@@ -384,11 +384,12 @@ The items below were not checked, or were checked only in part.
   power and every drop figure are estimates.
 * Power grid. The drop is static, with each lane drawn as one figure, its
   own sign-off's workload power (28.11 mW from run lane-signoff-3). Dynamic drop and electromigration were not analysed.
-* Port paths in flat timing. They are judged by the sign-off's timing on the
-  lanes' views. Timed flat across both levels, with the mean clock arrival
-  taken over the lanes' registers too, they read +14.1 ps of setup and
-  -30.0 ps of hold in the functional mode (run flat-3, on the layouts of runs
-  lane-signoff-3 and top-signoff-3).
+* Port paths in flat timing. They are timed flat across both levels against
+  the registers and clock arrivals that the top's sign-off counted the port
+  budgets from, and met in both modes and corners, down to +14.1 ps of setup
+  and +17.5 ps of hold (run flat-4, on the layouts of runs lane-signoff-3 and
+  top-signoff-3). They were timed in the router's timer only. The forwarded
+  ``core_clk_out`` is judged by its arrival at the pin, not as data.
 * Memory port in the Liberty view. The view has no arcs against
   ``core_clk_out``, because the core clock starts inside the cluster, so the
   memory port cannot be timed through it. The chip takes that port from the

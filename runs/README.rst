@@ -246,3 +246,14 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 2,981.8
      - 25,990 / 21,522
+   * - `flat-4 <flat/flat-4.rst>`_
+     - both levels flat, port paths against the sign-off's reference registers
+     - 5074dee
+     - own flat timing, both modes and corners: 108 of 108 items pass
+     - +14.1 (port ``mem_req_ready``, func slow); +40.6 inside
+     - 0
+     - +10.9 (fast, inside a lane); ports +17.5 (fast)
+     - --
+     - --
+     - --
+     - --

@@ -34,7 +34,7 @@ FAIL in the release run release-2, since a release may leave nothing open.
 | --- | --- | --- | --- |
 | Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +30.8 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-3 |
 | Core clock, top | 850 MHz at SS | +14.4 ps setup, +12.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-3 |
-| Flat timing across levels | met | register paths met in both modes and corners: setup +40.6 ps, hold +10.9 ps; recovery and removal met | `make own-flat`, flat-3 |
+| Flat timing across levels | met | register and port paths met in both modes and corners: setup +40.6 ps (ports +14.1 ps), hold +10.9 ps (ports +17.5 ps); recovery and removal met | `make own-flat`, flat-4 |
 | Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +14.4 ps (the top's worst path) | top-signoff-3 |
 | Throughput | at least 0.95 steps a cycle, lowest lane | 0.9574 (cluster), 0.9878 (lane) | sign-off bench, top-signoff-3, lane-signoff-3 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
