@@ -89,7 +89,8 @@ session of its own, gave +970.8 ps.
 ===========
 
 With the sign-off's references in, three port figures still failed or stood
-apart. Each is listed below with its cause and what followed.
+apart, and the lane's budget table changed. Each is listed below with its
+cause and what followed.
 
 4.1 Scan input hold in shift
 ----------------------------
@@ -143,6 +144,17 @@ corner differs by 11 to 12 ps for another reason: both timers count it from
 ``core_clk_out`` alike, and the router's timer gives the reset path's
 ``OA222x2`` gate 21.8 ps where the sign-off's gives it 30.7 ps.
 
+4.4 Lane budgets
+----------------
+
+Written again from this run, the lane's port budget table shows one overrun
+more than before, in hold at the fast corner on the reset and scan inputs.
+``scan_in[0]`` of the top reaches lane 0's ``scan_in[0]`` at 295.6 ps at the
+earliest, 4.4 ps ahead of the lane's mean clock arrival of 300.0 ps, where the
+lane's budget lets data change. The lane's own margin covers it, since the
+flat hold slack at those pins is +32.8 ps. In run flat-3 the top's scan
+inputs counted from the lanes' later mean, which hid it.
+
 No port path failed, so no layout fault was found.
 
 5. Failure Demonstrations
@@ -164,6 +176,4 @@ references too (4 passed, 27 failed).
 The sessions ran only in the router's timer. The sign-off's timer was run, in
 a session of its own, on three paths only, ``scan_in[16]`` in shift at the
 fast corner, and ``seed_out_data[59]`` and ``por_rst_n`` to ``mem_rsp_ready``
-in the functional mode at the slow corner. The typical corner was not run. The
-lane's port budget table was written again from this run (SMEM Lane Partition:
-Port Budgets).
+in the functional mode at the slow corner. The typical corner was not run.
