@@ -20,15 +20,12 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). The lane is signed
-off (SIGNOFF PASS, run lane-signoff-3). The top gave SIGNOFF PASS in run
-top-signoff-3 (layouts of commit 5074dee), whose level check read the lane's
-run; a repeat of that run on the machine of release 1.1 gave every figure
-equal but read the mutant draw as 25 of 30, because the sign-off's proof of
-one equivalent mutant stops at a processor-time limit there. That item stands
-in `signoff/pending` as a 'tool:' row, with the project's own mutant proof in
-its place (see Status), so the top's verdict there is SIGNOFF OPEN, and SIGNOFF
-FAIL in the release run release-2, since a release may leave nothing open.
+figures, each with the run that made it (runs/README.rst). Both levels are
+signed off on the layouts of commit 5074dee (SIGNOFF PASS, runs
+lane-signoff-3 and top-signoff-3, whose level check read the lane's run). The
+cluster's mutant draw passes with its present bench whether or not the
+sign-off's proof of mutant 19 ends within its processor-time limit (run
+top-mutants-1). Release 1.2 is described below.
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
@@ -50,9 +47,9 @@ FAIL in the release run release-2, since a release may leave nothing open.
 | Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.215% VDD_PLL | top-signoff-3 |
 | Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.215% VDD_PLL | `make own-targets` |
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-3 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 17 of 20 (25 of 30 where the sign-off's proof of mutant 19 stops at its limit; `make own-mutant-proofs` proves it equivalent) | lane-signoff-3, top-signoff-3 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | lane-signoff-3, top-mutants-1 |
 | Hand-off views | match the sign-off | timing view: every port group within the tolerance of 10 ps better and 20 ps worse, the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, top-signoff-3 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS on an earlier machine, and on the release machine FAIL at the release on the mutant draw alone (a 'tool:' row) | lane-signoff-3, top-signoff-3, release-2 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS | lane-signoff-3, top-signoff-3 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -69,15 +66,14 @@ on the 2:1 outline, the whole sign-off of both levels, flat timing across
 both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
 their check.
 
-Open, in `signoff/pending`: `smem_cluster:mutants:all`, a 'tool:' row. The
-sign-off replaces a mutant that its proof shows equivalent, but it proves
-under a fixed limit of 20 s of processor time, which its `patience` setting
-does not scale. Mutant 19 (the result FIFO's write pointer reset to 1) was
-proved and replaced on an earlier machine, and stops undecided on the machine
-of release 1.1, which leaves 25 of 30 caught against 26. The project's own
-check `make own-mutant-proofs` (Own Sign-off Checks, section 6) stands in:
-it proves the mutant equivalent at the FIFO's ports with each clock free, and
-fails on a mutant that is not equivalent.
+Nothing is open in `signoff/pending`. The sign-off replaces a mutant that its
+proof shows equivalent, but it proves under a fixed limit of 20 s of
+processor time, which its `patience` setting does not scale, so its proof of
+mutant 19 (the result FIFO's write pointer reset to 1) can stop undecided on
+a slower machine. The project's own check `make own-mutant-proofs` (Own
+Sign-off Checks, section 6) proves that mutant equivalent at the FIFO's ports
+with each clock free, and fails on a mutant that is not equivalent. The draw
+meets its bar with mutant 19 counted as a survivor.
 
 Weaknesses, listed with the others in the design review table's section 2:
 
@@ -87,8 +83,14 @@ Weaknesses, listed with the others in the design review table's section 2:
 - The cluster workload's 0.9574 steps a cycle lies close to the 0.95 goal,
   and 3 of 40 seeds of the cluster workload fall below it (0.9442 at the
   lowest).
-- Eight mutants of the top survive the bench (W8); none was answered with a
-  new test.
+- Seven mutants of the top survive the bench: 4, 9, 17 and 19 of the draw
+  over all modules and 92, 93 and 103 of the control draw. None can be shown
+  by a port sequence that the specifications allow (design review, section
+  5), and the lane's four survivors likewise (section 4).
+- A reset pulse shorter than one core clock cycle with the PLL in bypass lets
+  records leave twice (W9). The interface specification, section 7.1,
+  requires pulses of at least 20 ns, and the RTL has no guard against a
+  shorter one.
 - The Liberty view reads the setup of `seed_out_ready` about 18 ps worse
   than the sign-off, since it lumps the input's long net into a pin
   capacitance, and it cannot time the memory port against `core_clk_out`:
