@@ -287,8 +287,10 @@ reasons (section 5), and W9 is open. Each is listed with its effect.
        side has not yet cleared.
      - Records already taken leave again. A scratch run of the cluster
        testbench with a ``core_rst_n`` pulse of 0.5, 1 and 2 ns in bypass
-       gave repeated and stale records, and none at 4, 8 and 30 ns. It is not
-       kept in the bench. The interface specification, section 7.1, now
+       gave repeated and stale records, and none at 4, 8 and 30 ns. The
+       cluster run ``bypass`` resets the core for 20 ns in bypass and
+       passes, and fails when its pulse is shortened to 1 ns. The interface
+       specification, section 7.1, now
        requires every reset pulse to last at least 20 ns, which spans a core
        clock edge at every PLL setting. The RTL has no guard against a
        shorter pulse.
@@ -496,9 +498,23 @@ The cluster's mutant check was run on commit 5ee3e60 (run top-mutants-1).
      - ``make own-scan``, and the committed variant that breaks the rule
      - Pass: lane 10 and top 47 items. The variant fails on the lane, 2
        items.
+   * - F1
+     - The cluster's port paths were judged by the view-based timing, since
+       the flat session took the ports' reference clock over the lanes'
+       registers too (-30.0 ps of hold at func fast in run flat-3).
+     - The flat session reads the reference registers and clock arrivals
+       from the top's sign-off report and sets every port budget against
+       them. The router's timer takes back no common clock path on an input
+       counted from a reference register, so the script adds the generated
+       clock's spread up to its source pin, as the sign-off's timer does.
+       ``core_clk_out`` is judged by its arrival at its pin.
+     - ``make own-flat``, and two committed bad inputs that fail
+     - Pass: 108 of 108 items, worst port setup +14.1 ps (``mem_req_ready``)
+       and hold +17.5 ps (run flat-4).
    * - W9
      - A reset pulse shorter than one core cycle in bypass.
      - Minimum pulse of 20 ns in the interface specification, section 7.1.
        The RTL is unchanged.
-     - A scratch run, not kept
-     - Open. Records repeat at 0.5 to 2 ns.
+     - Cluster ``bypass``, a 20 ns core reset in bypass
+     - Open. ``bypass`` passes at 20 ns and fails with repeated records when
+       its pulse is shortened to 1 ns.
