@@ -263,9 +263,9 @@ reasons (section 5), and W9 is open. Each is listed with its effect.
        interface specification.
    * - W8
      - Five mutants of the cluster's draw over all modules survive the
-       cluster bench: 3 (the core copy's lane enables reset with lane 1
-       set), 4 (the result FIFO's empty flag without the write side's up
-       flag), 9 (the power-on synchronizer of the reference domain passing
+       cluster bench: 3 (lane 1 kept enabled in the core copy outside the
+       cycle that applies a copy), 4 (the result FIFO's empty flag without
+       the write side's up flag), 9 (the power-on synchronizer of the reference domain passing
        no reset in test mode), 17 (the fabric side's held enables reset with
        lane 3 set) and 19 (the result FIFO's write pointer reset to 1).
        Three of the control draw survive too: 92, 93 and 103.
@@ -277,8 +277,8 @@ reasons (section 5), and W9 is open. Each is listed with its effect.
        mutant 3. The others have no legal port sequence that shows them, for
        the reasons in section 5. The draw over all modules reads 26 of 30
        with mutant 19 counted as a survivor, and 27 where the sign-off's
-       proof of mutant 19 ends in time (run top-mutants-1). The 'tool:' row was
-       removed from the pending list.
+       proof of mutant 19 ends in time (run top-mutants-1). The 'tool:' row
+       was removed from the pending list.
    * - W9
      - A reset input pulsed for less than one core clock cycle with the PLL in
        bypass, where the core clock is ``ref_clk`` at 10 ns. The fabric

@@ -269,3 +269,16 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - --
      - --
      - --
+   * - `top-bench-1 <smem_cluster/top-bench-1.rst>`_
+     - smem_cluster, bench, coverage, gate simulation and mutants with the run
+       bypass
+     - 4156684
+     - sources and netlists only: all four checks pass, mutants 27 of 30 and
+       17 of 20, bench 23.0 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
