@@ -282,3 +282,15 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - --
      - --
      - --
+   * - `release-3 <release-3.rst>`_
+     - both levels, clean checkout, release bars
+     - 51612e9
+     - routed, whole sign-off of both: lane SIGNOFF PASS, top SIGNOFF PASS
+       (mutants 27 of 30)
+     - +30.8 / +14.4
+     - 0
+     - +11.0 / +12.3
+     - 0
+     - 0
+     - 5,169.1 / 2,981.8
+     - 25,990 / 21,522

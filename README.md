@@ -25,7 +25,9 @@ signed off on the layouts of commit 5074dee (SIGNOFF PASS, runs
 lane-signoff-3 and top-signoff-3, whose level check read the lane's run). The
 cluster's mutant draw passes with its present bench whether or not the
 sign-off's proof of mutant 19 ends within its processor-time limit (run
-top-mutants-1). Release 1.2 is described below.
+top-mutants-1). Release 1.2, a clean checkout of commit 51612e9, gave SIGNOFF
+PASS at both levels with the release bars and every figure below (run
+release-3).
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
@@ -47,9 +49,9 @@ top-mutants-1). Release 1.2 is described below.
 | Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.215% VDD_PLL | top-signoff-3 |
 | Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.215% VDD_PLL | `make own-targets` |
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-3 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | lane-signoff-3, top-mutants-1 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-3 |
 | Hand-off views | match the sign-off | timing view: every port group within the tolerance of 10 ps better and 20 ps worse, the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, top-signoff-3 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS | lane-signoff-3, top-signoff-3 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | lane-signoff-3, top-signoff-3, release-3 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -100,6 +102,37 @@ Weaknesses, listed with the others in the design review table's section 2:
   notes, section 5.2), which the scan shift simulation asserts, and not on
   a sign-off mode. A capture that pulses both clocks leaves the fabric
   crossings untimed (specification, section 5.3, and W6).
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2` on commit 51612e9. A clean checkout of it gave
+SIGNOFF PASS at both levels with the release bars, every recorded figure
+equal, and every own check and hand-off check passing (run release-3,
+runs/release-3.rst). Its changes over release 1.1 are listed below.
+
+- The record checker fails a record from a lane that was disabled from
+  before its read was taken, and the cluster run `basic` offers half of its
+  reads after a narrower CTRL has been applied. This catches mutant 3, so
+  the cluster's draw meets its bar without the sign-off's proof of
+  mutant 19. The 'tool:' row is gone from the pending list.
+- Every other survivor of both levels' draws is answered by a stated reason
+  (design review, sections 4 and 5).
+- A new cluster run, `bypass`, takes traffic with the PLL in bypass and
+  resets the core domain for 20 ns, the minimum pulse that the interface
+  specification, section 7.1, now requires. Shorter pulses in bypass let
+  records leave twice (W9), and the RTL does not guard against them.
+- The scan shift simulation asserts the tester's rule for `scan_en`, which
+  is the reason for the flow's 5,000 ps bound. The integration notes give
+  the tester's rules for `scan_en`, `test_mode` and the resets, and the
+  specification lists the capture paths that neither sign-off mode times.
+- The own flat timing judges the top's port paths flat, against the
+  reference registers and clock arrivals that the top's sign-off used (run
+  flat-4).
+
+Still open: the minimum reset pulse rests on the specification and not on
+the RTL, the top's setup margin is 14.4 ps, the cluster workload gives
+0.9574 steps a cycle against 0.95, and the survivors listed in the design
+review have reasons but no tests.
 
 ## Release 1.1
 
