@@ -31,6 +31,7 @@ module smem_reset_ctrl (
   logic core_hold_n;
   logic fabric_core_rst_n;
   logic core_rst_sync_n;
+  logic core_reset_taken_n;
   logic drained;
 
   // ---------------------------------------------------------------------------
@@ -87,11 +88,22 @@ module smem_reset_ctrl (
     .rst_n       (por_core_rst_n)
   );
 
+  // The fabric side is released only after two core clock edges have seen
+  // the reset, because a pulse shorter than a core cycle would otherwise let
+  // the fabric halves of the FIFOs read pointers that the core side has not
+  // yet cleared.
+  smem_reset_sync u_core_taken_rst_sync (
+    .clk         (core_clk),
+    .rst_n_async (core_hold_n),
+    .test_mode   (test_mode),
+    .rst_n       (core_reset_taken_n)
+  );
+
   // Fabric-side view of a core reset, which flushes the fabric halves of the
   // two FIFOs and restarts the configuration transfer
   smem_reset_sync u_fabric_core_rst_sync (
     .clk         (fabric_clk),
-    .rst_n_async (core_hold_n),
+    .rst_n_async (core_hold_n & core_reset_taken_n),
     .test_mode   (test_mode),
     .rst_n       (fabric_core_rst_n)
   );
