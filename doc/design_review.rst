@@ -174,7 +174,8 @@ mutants that no test can catch, or from runs. W1 to W3 were later taken to
 runs and fixed (section 3, items L3 and L4), and W5 and W7 were fixed after
 the first release. W6 was answered after release 1.1 by the tester's rule
 for ``scan_en`` and its assertion. W8 was answered by a test and by stated
-reasons (section 5), and W9 is open. Each is listed with its effect.
+reasons (section 5), and W9 was fixed after release 1.2. Each is listed
+with its effect.
 
 .. list-table::
    :header-rows: 1
@@ -287,13 +288,13 @@ reasons (section 5), and W9 is open. Each is listed with its effect.
        side has not yet cleared.
      - Records already taken leave again. A scratch run of the cluster
        testbench with a ``core_rst_n`` pulse of 0.5, 1 and 2 ns in bypass
-       gave repeated and stale records, and none at 4, 8 and 30 ns. The
-       cluster run ``bypass`` resets the core for 20 ns in bypass and
-       passes, and fails when its pulse is shortened to 1 ns. The interface
-       specification, section 7.1, now
-       requires every reset pulse to last at least 20 ns, which spans a core
-       clock edge at every PLL setting. The RTL has no guard against a
-       shorter pulse.
+       gave repeated and stale records, and none at 4, 8 and 30 ns. Release
+       1.2 required reset pulses of at least 20 ns in the interface
+       specification, and its cluster run ``bypass`` reset the core for
+       20 ns in bypass. Fixed after release 1.2: the fabric side of a core
+       reset now waits for two core clock edges (specification, RTL change
+       5). ``bypass`` resets the core for 1 ns and passes, and fails on the
+       RTL of commit 51612e9. The pulse width is free again.
 
 4. Review of the Surviving Lane Mutants
 =======================================
@@ -424,13 +425,13 @@ The cluster's mutant check was run on commit 5ee3e60 (run top-mutants-1).
      - Reason. It differs only while the write side is in reset and the read
        side is not, with the read pointer away from the write pointer. Every
        core reset also flushes the read side, and the core side takes the
-       reset at a clock edge before the read side leaves it, provided the
-       pulse lasts 20 ns (interface specification, section 7.1). The read
-       side is released first with both pointers at zero. The sign-off's
-       trace (frame 528 of a model with every flip-flop on one clock and
-       enumerated names) could not be mapped to ports. A pulse shorter than
-       one core cycle in bypass does show it, and the design fails there too
-       (W9).
+       reset at a clock edge before the read side leaves it, since the
+       fabric side of a core reset waits for two core clock edges
+       (specification, RTL change 5). The read side is released first with
+       both pointers at zero. The sign-off's trace (frame 528 of a model
+       with every flip-flop on one clock and enumerated names) could not be
+       mapped to ports. Before that change a pulse shorter than one core
+       cycle in bypass showed it, and the design failed there too (W9).
      - None
      - Survives.
    * - M9
@@ -513,8 +514,9 @@ The cluster's mutant check was run on commit 5ee3e60 (run top-mutants-1).
        and hold +17.5 ps (run flat-4).
    * - W9
      - A reset pulse shorter than one core cycle in bypass.
-     - Minimum pulse of 20 ns in the interface specification, section 7.1.
-       The RTL is unchanged.
-     - Cluster ``bypass``, a 20 ns core reset in bypass
-     - Open. ``bypass`` passes at 20 ns and fails with repeated records when
-       its pulse is shortened to 1 ns.
+     - In release 1.2 a minimum pulse of 20 ns in the interface
+       specification. After it, the RTL fix of change 5, and the minimum
+       is gone.
+     - Cluster ``bypass``, a 1 ns core reset in bypass
+     - Fixed. ``bypass`` passes, and fails with repeated records on the RTL
+       of commit 51612e9.

@@ -186,8 +186,8 @@ PLL change        Core domain alone, from a change of   As for ``fabric_rst_n`` 
                   PLL_CTRL until the PLL locks again                                        ``pll_change``
 ================  ====================================  ==================================  ======================
 
-``fabric_rst_n`` and ``core_rst_n`` can be asserted at any time, each for at
-least 20 ns (interface specification, section 7.1). The
+``fabric_rst_n`` and ``core_rst_n`` can be asserted at any time, for any
+width (interface specification, section 7.1). The
 outstanding count survives them, so the cluster waits for every response that
 it is owed before it sends a new request.
 

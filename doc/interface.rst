@@ -381,14 +381,11 @@ The core domain is also held in reset while the PLL is neither locked nor in
 bypass, and from a change of PLL_CTRL until the PLL locks again. Every such
 hold acts as a core reset alone.
 
-Each reset input must stay asserted for at least 20 ns, two ``ref_clk``
-cycles, with ``ref_clk`` and ``fabric_clk`` running. This spans a rising edge
-of the core clock at every PLL setting, bypass included, so the core domain
-has taken the reset before the fabric halves of the two FIFOs leave it. A
-shorter pulse can release the fabric side first. With the PLL in bypass, a
-``core_rst_n`` pulse of 0.5 to 2 ns then lets the seed output read pointers
-that the core side has not yet cleared, and records that were already taken
-leave again.
+A reset pulse of any width is taken in full. The fabric side of a core
+reset leaves it only after two core clock edges have seen the reset, so the
+core halves of the two FIFOs are cleared before the fabric halves read their
+pointers. At the bypass clock of 10 ns this holds the fabric side up to 20 ns
+longer than the pulse.
 
 7.2 Reads and Seeds Dropped
 ---------------------------

@@ -91,6 +91,18 @@ The RTL changes made since the freeze are listed below.
      - Lane run ``holder_order`` (832 cycles with the change), every lane and
        cluster run, both protocol models, and the lane's sign-off run
        lane-signoff-3
+   * - 5
+     - The fabric side of a core reset is released only after two core clock
+       edges have seen the reset, through a reset synchronizer on the core
+       clock ahead of the fabric side's own (interface specification,
+       section 7.1).
+     - Reset control
+     - Design review, weakness W9: cluster run ``bypass`` with a 1 ns core
+       reset in PLL bypass fails on commit 51612e9, because the fabric halves
+       of the FIFOs left reset before the core side had a clock edge and the
+       seed output read a stale write pointer, so records left twice.
+     - Cluster run ``bypass``, which fails without the change, every cluster
+       run with a reset, and the top's sign-off
 
 2. Function
 ===========

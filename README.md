@@ -58,11 +58,12 @@ estimates.
 
 ## Status
 
-The RTL was frozen at commit 3fd3414; four changes followed, each with its
+The RTL was frozen at commit 3fd3414; five changes followed, each with its
 reason in the specification's change list (section 1): the power-on reset in
 mid-traffic, the protection holder's request order and replay rule, the seed
-record's reserved fields, and the handover mark of every miss outside the
-protection. Closed: the specification and interface, the reference model, the
+record's reserved fields, the handover mark of every miss outside the
+protection, and the release of a core reset's fabric side after two core
+clock edges. Closed: the specification and interface, the reference model, the
 protocol models, the RTL of both levels, both testbenches, both levels to GDS
 on the 2:1 outline, the whole sign-off of both levels, flat timing across
 both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
@@ -89,10 +90,6 @@ Weaknesses, listed with the others in the design review table's section 2:
   over all modules and 92, 93 and 103 of the control draw. None can be shown
   by a port sequence that the specifications allow (design review, section
   5), and the lane's four survivors likewise (section 4).
-- A reset pulse shorter than one core clock cycle with the PLL in bypass lets
-  records leave twice (W9). The interface specification, section 7.1,
-  requires pulses of at least 20 ns, and the RTL has no guard against a
-  shorter one.
 - The Liberty view reads the setup of `seed_out_ready` about 18 ps worse
   than the sign-off, since it lumps the input's long net into a pin
   capacitance, and it cannot time the memory port against `core_clk_out`:
