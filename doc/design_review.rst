@@ -399,6 +399,10 @@ review below answers every survivor of the cluster's draws, gives the flow's
 bound on ``scan_en`` its proof and judges the cluster's port paths flat. Each
 item is listed with its case, the fix, the run that covers it and the result.
 The cluster's mutant check was run on commit 5ee3e60 (run top-mutants-1).
+RTL change 5, made after release 1.2, adds candidates to the control draw,
+which then numbers mutants 92, 93 and 103 as 93, 94 and 104, with the same
+changes and verdicts. Its new mutant 90, the core-clock synchronizer of
+change 5 passing no reset, is caught by cluster ``bypass``.
 
 .. list-table::
    :header-rows: 1

@@ -87,7 +87,8 @@ Weaknesses, listed with the others in the design review table's section 2:
   and 3 of 40 seeds of the cluster workload fall below it (0.9442 at the
   lowest).
 - Seven mutants of the top survive the bench: 4, 9, 17 and 19 of the draw
-  over all modules and 92, 93 and 103 of the control draw. None can be shown
+  over all modules and three of the control draw (92, 93 and 103, numbered
+  93, 94 and 104 since RTL change 5 added candidates). None can be shown
   by a port sequence that the specifications allow (design review, section
   5), and the lane's four survivors likewise (section 4).
 - The Liberty view reads the setup of `seed_out_ready` about 18 ps worse
