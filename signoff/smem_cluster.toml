@@ -120,14 +120,15 @@ to     = ["mem_req_valid", "mem_rsp_ready"]
 reason = "assertion of the core domain's power-on reset through its synchronizer's asynchronous clear; release is synchronous to core_clk"
 
 # Reset inputs and the conditions that hold the core in reset enter the reset
-# synchronizers' asynchronous clears only.
+# synchronizers' asynchronous clears only. The core-clock synchronizer that
+# has seen a core reset holds the fabric side's synchronizer of it.
 [[crossing]]
 scheme = "reset"
 from   = ["fabric_rst_n", "core_rst_n", "por_rst_n",
           "u_pll.lock", "u_pll_ctrl.current[7]", "u_pll_ctrl.relock", "u_pll_ctrl.setting_change",
           "u_reset_ctrl.clock_seen", "u_reset_ctrl.u_fabric_core_rst_sync.stage2",
-          "u_reset_ctrl.u_ref_rst_sync.stage2"]
-reason = "resets are asserted asynchronously and released through the reset synchronizer of each domain; the PLL's lock, its bypass and a setting change hold the core domain in reset"
+          "u_reset_ctrl.u_ref_rst_sync.stage2", "u_reset_ctrl.u_core_taken_rst_sync.stage2"]
+reason = "resets are asserted asynchronously and released through the reset synchronizer of each domain; the PLL's lock, its bypass and a setting change hold the core domain in reset; the fabric side of a core reset is released only once the core clock's synchronizer has seen the reset"
 
 # The lanes' scan inputs carry nothing while scan_en is low.
 [[crossing]]
