@@ -294,3 +294,15 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 2,981.8
      - 25,990 / 21,522
+   * - `top-signoff-4 <smem_cluster/top-signoff-4.rst>`_
+     - smem_cluster, ordered release of a core reset (RTL change 5)
+     - c57e0ba
+     - routed, whole sign-off: SIGNOFF FAIL on crossings (new synchronizer
+       unlisted) and record; both mended, see release-4
+     - +7.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,016.9 (with taps)
+     - 21,736
