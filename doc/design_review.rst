@@ -294,7 +294,10 @@ with its effect.
        20 ns in bypass. Fixed after release 1.2: the fabric side of a core
        reset now waits for two core clock edges (specification, RTL change
        5). ``bypass`` resets the core for 1 ns and passes, and fails on the
-       RTL of commit 51612e9. The pulse width is free again.
+       RTL of commit 51612e9. The pulse width is free again. The top laid out
+       with the change signed off (run release-4), with setup and hold
+       margins of 7.7 ps and the hand-off view of the seeds' input setup
+       28.0 ps worse than the sign-off, beyond the 20 ps allowed.
 
 4. Review of the Surviving Lane Mutants
 =======================================

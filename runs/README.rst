@@ -306,3 +306,15 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 3,016.9 (with taps)
      - 21,736
+   * - `release-4 <release-4.rst>`_
+     - both levels, clean checkout, release bars, RTL change 5
+     - 18b3841
+     - routed, whole sign-off of both: lane and top SIGNOFF PASS; hand-off
+       view check FAIL on one group (28.0 ps against 20 ps)
+     - +30.8 / +7.7
+     - 0
+     - +11.0 / +7.7
+     - 0
+     - 0
+     - 5,169.1 / 3,016.9
+     - 25,990 / 21,736

@@ -20,25 +20,24 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). Both levels are
-signed off on the layouts of commit 5074dee (SIGNOFF PASS, runs
-lane-signoff-3 and top-signoff-3, whose level check read the lane's run). The
-cluster's mutant draw passes with its present bench whether or not the
-sign-off's proof of mutant 19 ends within its processor-time limit (run
-top-mutants-1). Release 1.2, a clean checkout of commit 51612e9, gave SIGNOFF
-PASS at both levels with the release bars and every figure below (run
-release-3).
+figures, each with the run that made it (runs/README.rst). Release 1.2, a
+clean checkout of commit 51612e9 (tag `v1.2`), gave SIGNOFF PASS at both
+levels with the release bars (run release-3). The present commit adds RTL
+change 5 and a new layout of the top. A clean checkout of it gave SIGNOFF
+PASS at both levels with the release bars too, but its hand-off view check
+failed on one group (run release-4), so it is not tagged. Top figures below
+are of that layout; release 1.2's are in runs/release-3.rst.
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +30.8 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-3 |
-| Core clock, top | 850 MHz at SS | +14.4 ps setup, +12.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-3 |
+| Core clock, top | 850 MHz at SS | +7.7 ps setup, +7.7 ps hold, sign-off, both modes, lanes by their views | top-signoff-4, release-4 |
 | Flat timing across levels | met | register and port paths met in both modes and corners: setup +40.6 ps (ports +14.1 ps), hold +10.9 ps (ports +17.5 ps); recovery and removal met | `make own-flat`, flat-4 |
-| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +14.4 ps (the top's worst path) | top-signoff-3 |
+| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +7.7 ps (the top's worst path) | top-signoff-4 |
 | Throughput | at least 0.95 steps a cycle, lowest lane | 0.9574 (cluster), 0.9878 (lane) | sign-off bench, top-signoff-3, lane-signoff-3 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
 | Lane cells as placed | 25,000 | 25,990 | `make own-targets`, lane-signoff-3 |
-| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,522 | `make own-targets`, top-signoff-3 |
+| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,736 | `make own-targets`, release-4 |
 | Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-3 |
 | Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-3 |
 | Lane utilization | 54% | 55.0% | `make own-targets`, lane-signoff-3 |
@@ -50,8 +49,8 @@ release-3).
 | Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.215% VDD_PLL | `make own-targets` |
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-3 |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-3 |
-| Hand-off views | match the sign-off | timing view: every port group within the tolerance of 10 ps better and 20 ps worse, the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, top-signoff-3 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | lane-signoff-3, top-signoff-3, release-3 |
+| Hand-off views | match the sign-off | release 1.2: every port group within the tolerance of 10 ps better and 20 ps worse; present layout: the seeds' input setup 28.0 ps worse, the rest within it; the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, release-3, release-4 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars, for release 1.2 and for the present commit | release-3, release-4 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -80,7 +79,7 @@ meets its bar with mutant 19 counted as a survivor.
 
 Weaknesses, listed with the others in the design review table's section 2:
 
-- The top's setup margin is 14.4 ps, on the memory fabric input
+- The top's setup margin is 7.7 ps (14.4 ps in release 1.2), on the memory fabric input
   `mem_req_ready`, whose capture registers are clocked 86 ps before
   `core_clk_out` at its pin.
 - The cluster workload's 0.9574 steps a cycle lies close to the 0.95 goal,
@@ -100,6 +99,19 @@ Weaknesses, listed with the others in the design review table's section 2:
   notes, section 5.2), which the scan shift simulation asserts, and not on
   a sign-off mode. A capture that pulses both clocks leaves the fabric
   crossings untimed (specification, section 5.3, and W6).
+
+## After release 1.2
+
+RTL change 5 releases the fabric side of a core reset only after two core
+clock edges have seen it, so a reset pulse of any width is taken (design
+review, W9). The cluster run `bypass` now resets the core for 1 ns in PLL
+bypass, and fails on the RTL of release 1.2. The top was laid out again
+(run top-signoff-4). A clean checkout of commit 18b3841 gave SIGNOFF PASS
+at both levels with the release bars and every own check passing (run
+release-4), but the hand-off view check read the seeds' input setup 28.0 ps
+worse than the sign-off, against a tolerance of 20 ps. The commit is
+therefore not tagged, and release 1.2 stays the released version. Open: that
+view group, and the top's margins of +7.7 ps setup and +7.7 ps hold.
 
 ## Release 1.2
 
