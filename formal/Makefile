@@ -17,7 +17,7 @@ DEADLOCK_pipeline_three           := stuttering
 RUNS    := miss_protocol miss_protocol_one_entry pipeline pipeline_three
 LOGS    := $(RUNS:%=$(BUILD)/%.log)
 
-.PHONY: model mutants clean FORCE
+.PHONY: model mutants check-tools clean FORCE
 .DELETE_ON_ERROR:
 
 model: $(LOGS)
@@ -50,7 +50,7 @@ $(BUILD)/pipeline_three.m: pipeline.m | $(BUILD)
 	test $$(diff $< $@ | grep -c '^>') -eq 8
 
 # The logs are rebuilt on every call, so that a missing tool fails the target.
-$(BUILD)/%.log: $(BUILD)/%.m FORCE
+$(BUILD)/%.log: $(BUILD)/%.m FORCE | check-tools
 	$(RUMUR) --threads $(THREADS) --deadlock-detection $(DEADLOCK_$*) $< -o $(BUILD)/$*.c
 	$(CC) $(CFLAGS_MODEL) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	timeout $(LIMIT) $(BUILD)/$* > $@.run || { tail -60 $@.run; exit 1; }
@@ -59,6 +59,11 @@ $(BUILD)/%.log: $(BUILD)/%.m FORCE
 
 $(BUILD):
 	mkdir -p $@
+
+# A missing checker or compiler stops the target with an error, never a skip.
+check-tools:
+	@command -v $(RUMUR) > /dev/null || { echo "error: $(RUMUR) not found, install the Debian package rumur"; exit 1; }
+	@command -v $(CC) > /dev/null || { echo "error: C compiler $(CC) not found"; exit 1; }
 
 FORCE:
 
@@ -69,7 +74,7 @@ FORCE:
 # Each script in mutants/ breaks one rule of a model, and its expect line names
 # the check that must then fail. A mutant that passes or fails on another
 # check stops the target.
-mutants: | $(BUILD)
+mutants: | $(BUILD) check-tools
 	@mkdir -p $(BUILD)/mutants
 	@for script in mutants/*.sed; do \
 	  name=$$(basename $$script .sed); \
