@@ -12,6 +12,7 @@ const
   LINE_BEATS    : 4;
   TAG_COUNT     : 2;
   RESET_LIMIT   : 2;
+  SEED_DEPTH    : 1;
 
 type
   context_id    : 0..CONTEXT_COUNT-1;
@@ -21,6 +22,8 @@ type
   tag_id        : 0..TAG_COUNT-1;
   reset_count   : 0..RESET_LIMIT;
   request_count : 0..ENTRY_COUNT*LINE_BEATS;
+  seed_slot     : 0..SEED_DEPTH-1;
+  seed_pointer  : 0..2*SEED_DEPTH-1;
 
   fill_kind : enum { SAMPLE, LINE };
 
@@ -89,6 +92,13 @@ var
   draining       : boolean;
   fill_return    : fill_beat;
   resets         : reset_count;
+  core_taken     : boolean;
+  fabric_held    : boolean;
+
+  -- seed output FIFO, write half on the core side, read half on the fabric side
+  seed_write     : seed_pointer;
+  seed_read      : seed_pointer;
+  seed_fresh     : array [seed_slot] of boolean;
 
   -- memory fabric, one place a slot
   fabric         : array [entry_id] of array [beat_id] of fabric_request;
@@ -266,6 +276,14 @@ begin
   undefine fill_return.beat;
   undefine fill_return.address;
   resets := 0;
+  core_taken := true;
+  fabric_held := false;
+
+  seed_write := 0;
+  seed_read := 0;
+  for s : seed_slot do
+    seed_fresh[s] := false;
+  end;
 end;
 
 -- =============================================================================
@@ -319,6 +337,13 @@ ruleset c : context_id do
       assert !isundefined(line_words[b].tag) & line_words[b].tag = line & line_words[b].beat = b
         "line hit returns another address";
     end;
+
+    -- seed record, or a stall while the seed output is full
+    if seed_write != seed_read & seed_write % SEED_DEPTH = seed_read % SEED_DEPTH then
+      return;
+    end;
+    seed_fresh[seed_write % SEED_DEPTH] := true;
+    seed_write := (seed_write + 1) % (2 * SEED_DEPTH);
 
     -- retire
     marked[c] := false;
@@ -416,11 +441,31 @@ ruleset e : entry_id; beat : beat_id do
   end;
 end;
 
+-- A core reset is asserted at once on both sides. The core side takes it at
+-- its next core clock edge, which clears the lane, the fill return register
+-- and the write half of the seed output. The fabric side holds its half of
+-- the seed output in reset until the core side has taken the reset, and the
+-- core leaves reset only after the fabric side.
 rule "core reset"
   resets < RESET_LIMIT
 ==>
 begin
   resets := resets + 1;
+  core_taken := false;
+  fabric_held := true;
+  draining := true;
+
+  -- records not yet taken are dropped
+  for s : seed_slot do
+    seed_fresh[s] := false;
+  end;
+end;
+
+rule "core side takes the reset"
+  !core_taken
+==>
+begin
+  core_taken := true;
   for c : context_id do
     free_context(c);
   end;
@@ -437,14 +482,31 @@ begin
   undefine fill_return.entry;
   undefine fill_return.beat;
   undefine fill_return.address;
-  draining := true;
+  seed_write := 0;
+end;
+
+rule "fabric side leaves the reset"
+  fabric_held & core_taken
+==>
+begin
+  fabric_held := false;
+  seed_read := 0;
 end;
 
 rule "drain done"
-  draining & outstanding = 0
+  draining & core_taken & !fabric_held & outstanding = 0
 ==>
 begin
   draining := false;
+end;
+
+rule "seed record taken"
+  !fabric_held & seed_read != seed_write
+==>
+begin
+  assert seed_fresh[seed_read % SEED_DEPTH] "stale seed record leaves";
+  seed_fresh[seed_read % SEED_DEPTH] := false;
+  seed_read := (seed_read + 1) % (2 * SEED_DEPTH);
 end;
 
 -- =============================================================================
