@@ -524,6 +524,10 @@ change 5 passing no reset, is caught by cluster ``bypass``.
      - In release 1.2 a minimum pulse of 20 ns in the interface
        specification. After it, the RTL fix of change 5, and the minimum
        is gone.
-     - Cluster ``bypass``, a 1 ns core reset in bypass
+     - Cluster ``bypass``, a 1 ns core reset in bypass; message model
+       (``make model``) and its mutant ``fabric_release_untaken``
      - Fixed. ``bypass`` passes, and fails with repeated records on the RTL
-       of commit 51612e9.
+       of commit 51612e9. The message model passes with the fabric side
+       released after the core side has taken the reset, and the mutant that
+       releases it earlier fails on a stale seed record (model run of commit
+       ed285aa).
