@@ -76,7 +76,7 @@ cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 
 $(CLUSTER_STAMPS)/cts: $(CLUSTER_DIR)/3_place.odb FORCE
 	$(call input_stamp,$@,$(CLUSTER_DIR)/3_place.odb $(CLUSTER_DIR)/3_place.sdc $(CLUSTER_SDC) \
-	  $(addprefix $(CLUSTER_FLOW_DIR)/,post_cts.tcl geometry.tcl fabric_inputs.tcl) \
+	  $(addprefix $(CLUSTER_FLOW_DIR)/,post_cts.tcl port_buffers.tcl geometry.tcl fabric_inputs.tcl) \
 	  $(PROJECT_DIR)/flow/common/post_cts.tcl $(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_STAMPS)/cts

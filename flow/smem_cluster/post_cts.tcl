@@ -93,6 +93,39 @@ source [file join [file dirname [info script]] fabric_inputs.tcl]
 utl::info FLW 963 "[hold_fabric_inputs 1] memory fabric input nets held from repair."
 
 # -----------------------------------------------------------------------------
+# Request port registers
+# -----------------------------------------------------------------------------
+# mem_req_ready is timed from core_clk_out at its pin, which the registers
+# that take it lead by about 86 ps at the slow corner, and it selects the next
+# request for 48 of them. Their clock gets one more buffer on each leaf, so
+# that they capture later. The request outputs that they launch keep over
+# 130 ps of setup, and hold repair below mends the paths into them.
+set ready_leaves [dict create]
+foreach path [find_timing_paths -path_delay max -from [get_ports mem_req_ready] -group_path_count 1000 -endpoint_path_count 1] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $path endpoint]]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  dict lappend ready_leaves [[$clock_pin getNet] getName] [string map {[ \\[ ] \\]} "[$inst getName]/CLK"]
+}
+if {![dict size $ready_leaves]} {
+  utl::error FLW 965 "No register takes mem_req_ready."
+}
+set ready_count 0
+dict for {leaf_name clock_pins} $ready_leaves {
+  insert_buffer -net $leaf_name -load_pins [get_pins $clock_pins] -buffer_cell BUFx4f_ASAP7_75t_R \
+    -buffer_name request_clock -net_name request_clock
+  incr ready_count [llength $clock_pins]
+}
+utl::info FLW 966 "$ready_count request port registers on [dict size $ready_leaves] delayed leaves."
+
+# -----------------------------------------------------------------------------
 # Budgets on the built tree, setup and hold repair
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+
+# -----------------------------------------------------------------------------
+# Port and PLL input buffers
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] port_buffers.tcl]
