@@ -452,7 +452,6 @@ if {!$counted} {
 
 set report_text [read_text $::env(FLAT_REPORT)]
 set arrivals {}
-set ahead {}
 dict for {clock pins} $latencies {
   set key clock_arrival_${clock}_${mode}_${tag}_ns
   if {![regexp -- "\"$key\"\\s*:\\s*(-?\[0-9.eE+-\]+)" $report_text -> mean] || ![string is double -strict $mean]} {
@@ -470,7 +469,6 @@ dict for {clock pins} $latencies {
       continue
     }
     set flat [expr {($early + $late) / 2.0}]
-    dict set ahead $clock [expr {[dict exists $ahead $clock] ? min([dict get $ahead $clock], $latency - $early) : $latency - $early}]
     lappend arrivals [format "%s %.1f ps at %s (mean %.1f, flat %.1f)" $clock $latency $pin $mean $flat]
     if {abs($latency - $mean) > $reference_tolerance} {
       lappend problems [format "%s arrives at %s %.1f ps in the sign-off, %+.1f ps from the mean" $clock $pin $latency \
@@ -528,41 +526,6 @@ if {![llength $problems] && [catch {
   }
 } error]} {
   lappend problems $error
-}
-
-# The sign-off's timer takes back, on a port path counted from a reference
-# register, the early and late spread of a generated clock's latency up to its
-# source pin, which the reference and every register of that clock share. The
-# router's timer takes none of it back on an input's path, so the script adds
-# that credit there, from the flat session's own arrivals at the source pin.
-# The credit never takes the launch past the reference's recorded arrival,
-# the mean that the budget counts from.
-set credits {}
-dict for {clock sources} $generated {
-  if {![dict exists $ahead $clock]} {
-    continue
-  }
-  foreach source $sources {
-    if {[catch {lassign [times report_arrival [get_ports_or_pins $source] $clock] early late}] ||
-        "---" in [list $early $late]} {
-      lappend problems "no arrival of $clock at its source $source"
-      continue
-    }
-    set spread [expr {min($late - $early, [dict get $ahead $clock])}]
-    if {![dict exists $credits $clock] || $spread < [dict get $credits $clock]} {
-      dict set credits $clock $spread
-    }
-  }
-}
-dict for {clock credit} $credits {
-  lappend arrivals [format "%s source spread %.1f ps taken back on inputs" $clock $credit]
-}
-set referenced_inputs {}
-foreach record $signed_delays {
-  lassign $record command port clock side value reference
-  if {$command eq "set_input_delay" && $reference ne ""} {
-    dict set referenced_inputs $port $clock 1
-  }
 }
 
 set distinct {}
@@ -719,10 +682,8 @@ proc port_checks {file args} {
   return [lsort -real -index 0 $found]
 }
 
-# The worst path of a side, each input's path counted from a reference
-# register of a generated clock with the credit above, as {slack startpoint
-# endpoint credit}. More paths are read until the last one read, without any
-# credit, is no worse than the worst one found.
+# The worst path of a side as {slack startpoint endpoint}. More paths are read
+# until the last one read in each group is no worse than the worst one found.
 proc worst_port_path {file delay filter} {
   set count 16
   while {1} {
@@ -731,16 +692,11 @@ proc worst_port_path {file delay filter} {
     set groups {}
     set last {}
     foreach path $found {
-      lassign $path slack group start end launch capture crpr
+      lassign $path slack group start end
       dict incr groups $group
       dict set last $group $slack
-      set credit 0.0
-      if {[dict exists $::referenced_inputs $start $launch] && $launch eq $capture && $crpr == 0.0 &&
-          [dict exists $::credits $launch]} {
-        set credit [dict get $::credits $launch]
-      }
-      if {![llength $worst] || $slack + $credit < [lindex $worst 0]} {
-        set worst [list [expr {$slack + $credit}] $start $end $credit]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack $start $end]
       }
     }
     set done 1
@@ -823,10 +779,9 @@ dict for {name patterns} $interfaces {
       result [expr {![dict exists $view $view_key]}] $item "no flat path, $view_text$label"
       continue
     }
-    lassign [lindex $found 0] slack start end credit
-    set note [expr {$credit > 0.0 ? [format ", %.1f ps of source spread taken back" $credit] : ""}]
+    lassign [lindex $found 0] slack start end
     puts $table [join [list $mode $corner $name $side [format %.1f $slack] $start $end] "\t"]
-    result [expr {$slack >= 0.0}] $item "flat [ps $slack] ($start to $end)$note, $view_text$label"
+    result [expr {$slack >= 0.0}] $item "flat [ps $slack] ($start to $end), $view_text$label"
   }
 
   foreach port $clocked {
