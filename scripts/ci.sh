@@ -45,6 +45,9 @@ signoff_step cluster-function signoff/smem_cluster.toml --only lock,design,bench
 # Mutants that the sign-off's proof leaves undecided, proved at their module
 step mutant-proofs    make --no-print-directory own-mutant-proofs
 
+# Record generators, each refusing its bad input
+step records-selftest make --no-print-directory records-selftest
+
 # Lane flow through global placement, its checks and equivalence
 step lane-flow        make --no-print-directory lane-ci
 signoff_step lane-early       signoff/smem_lane.toml    --early build/smem_lane/3_place.def -j 4

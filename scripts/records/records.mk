@@ -31,12 +31,12 @@ RECORDS_TIMER_EXE ?= openroad
 RECORDS_PY    = cd $(PROJECT_DIR) && $(PYTHON) $(RECORDS_DIR)/records.py
 RECORDS_TIMER = --timer "$(RECORDS_TIMER_EXE) -no_init -no_splash -threads $(THREADS) -exit" --build $(RECORDS_BUILD)
 
-.PHONY: records records-cells records-exceptions records-paths records-effects records-selftest
+.PHONY: records records-cells records-exceptions records-paths records-effects records-inputs records-selftest
 
 records: records-cells records-exceptions records-paths records-effects
 
 # The run names become file names under runs/, so they must be given.
-records-cells records-exceptions records-paths records-effects: records-named
+records-cells records-exceptions records-paths records-effects records-inputs: records-named
 
 .PHONY: records-named
 records-named:
@@ -80,6 +80,21 @@ records-paths:
 	  --command "make records-paths RECORDS_LANE_RUN=$(RECORDS_LANE_RUN)" $(RECORDS_TIMER) --work $(RECORDS_WORK)/paths --out runs/smem_lane/paths-$(RECORDS_LANE_RUN).rst
 
 # =============================================================================
+# Input nets of the top and the pin capacitances of its slow view
+# =============================================================================
+RECORDS_TOP_VIEW ?= $(CLUSTER_DIR)/views/smem_cluster_ss.lib
+
+records-inputs:
+	@mkdir -p $(RECORDS_WORK)
+	RECORDS_ODB=$(RECORDS_TOP_ODB) RECORDS_OUT=$(RECORDS_WORK)/inputs-$(RECORDS_TOP_RUN).tsv \
+	  $(PNR_EXE) $(PNR_ARGS) $(RECORDS_DIR)/input_nets.tcl > $(RECORDS_WORK)/inputs.log 2>&1 || \
+	  { tail -5 $(RECORDS_WORK)/inputs.log; exit 1; }
+	$(RECORDS_PY) inputs --tsv $(RECORDS_WORK)/inputs-$(RECORDS_TOP_RUN).tsv --liberty $(RECORDS_TOP_VIEW) \
+	  --run $(RECORDS_TOP_RUN) --port seed_out_ready \
+	  --command "make records-inputs RECORDS_TOP_RUN=$(RECORDS_TOP_RUN)" \
+	  --out runs/smem_cluster/inputs-$(RECORDS_TOP_RUN).rst
+
+# =============================================================================
 # Checks of the generators and of the assertions, each seen to fail
 # =============================================================================
 # Every bad input must fail with its own message, and the assertion run on
@@ -105,6 +120,8 @@ records-selftest:
 	$(call records_refuses,proofs,entries of the proofs file match,exceptions --signoff $(RECORDS_BAD)/signoff_unproved \
 	  --root $(RECORDS_BAD)/signoff_unproved --proofs $(RECORDS_BAD)/signoff_unproved/proofs.toml \
 	  --run bad --work $(RECORDS_WORK)/selftest)
+	$(call records_refuses,inputs,has no capacitance,inputs --tsv $(RECORDS_BAD)/inputs_uncapped.tsv \
+	  --liberty $(RECORDS_BAD)/inputs_uncapped.lib --run bad)
 	$(call records_refuses,paths,the least setup slack,paths --signoff $(RECORDS_BAD)/signoff_miscounted \
 	  --root $(RECORDS_BAD)/signoff_miscounted --run bad --timer false --work $(RECORDS_WORK)/selftest)
 	@cd $(RECORDS_WORK)/selftest && \

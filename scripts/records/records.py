@@ -1183,6 +1183,95 @@ def command_effects(args):
 # =============================================================================
 # Command line
 # =============================================================================
+# =============================================================================
+# Input nets and the view's pin capacitances
+# =============================================================================
+def liberty_input_caps(path):
+    """Input pin capacitances of a Liberty view, in its own unit."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    unit = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+    if not unit:
+        raise Failure(f"{path} gives no capacitance unit")
+    caps = {}
+    for match in re.finditer(r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', text):
+        depth, index = 1, match.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        body = text[match.end():index]
+        body_top = re.sub(r"\{[^{}]*\}", "", re.sub(r"\{[^{}]*\{[^{}]*\}[^{}]*\}", "", body))
+        direction = re.search(r"\bdirection\s*:\s*(\w+)", body_top)
+        if not direction or direction.group(1) != "input":
+            continue
+        cap = re.search(r"\bcapacitance\s*:\s*([\d.eE+-]+)", body_top)
+        if not cap:
+            raise Failure(f"{path}: input pin {match.group(1)} has no capacitance")
+        caps[match.group(1)] = float(cap.group(1)) * float(unit.group(1))
+    if not caps:
+        raise Failure(f"{path} holds no input pin")
+    return caps, unit.group(2)
+
+
+def command_inputs(args):
+    rows = read_tsv(args.tsv)
+    nets = {}
+    for row in rows:
+        if len(row) != 5:
+            raise Failure(f"{args.tsv}: unparsed line {row}")
+        nets[row[0]] = (float(row[1]), int(row[2]), float(row[3]) if row[3] else None, row[4])
+    if not nets:
+        raise Failure(f"{args.tsv} lists no input")
+    caps, unit = liberty_input_caps(args.liberty)
+    missing = sorted(set(nets) - set(caps))
+    unrouted = sorted(set(caps) - set(nets))
+    if missing:
+        raise Failure(f"the view gives no capacitance for {len(missing)} inputs, such as {missing[0]}")
+    if unrouted:
+        raise Failure(f"the view has {len(unrouted)} inputs that the database lacks, such as {unrouted[0]}")
+
+    def group(name):
+        return "memory" if name.startswith("mem_") else "other"
+
+    text = [title(f"Input Nets of {args.run}"), "",
+            para(f"Each input port's routed net in the top's final database of run {args.run}, the distance "
+                 f"from its pin to the nearest load, and the pin capacitance that the slow-corner timing view "
+                 f"gives it ({os.path.basename(args.liberty)})."), "",
+            generated_note(args.command), ""]
+    for number_text, name, members in (("1", "Longest Nets", list(nets)),
+                                       ("2", "Longest Nets outside the Memory Fabric Port",
+                                        [n for n in nets if group(n) == "other"])):
+        ordered = sorted(members, key=lambda n: (-nets[n][0], n))[:args.count]
+        text += [section(number_text, name),
+                 para(f"The {len(ordered)} longest of {len(members)} input nets are listed below."), "",
+                 simple_table(["Port", "Net (um)", "Loads", "Nearest load (um)", "Nearest load's cell",
+                               f"View pin cap. ({unit})"],
+                              [[f"``{n}``", f"{nets[n][0]:.1f}", str(nets[n][1]),
+                                "none" if nets[n][2] is None else f"{nets[n][2]:.1f}", nets[n][3] or "none",
+                                f"{caps[n]:.2f}"] for n in ordered]), ""]
+    if args.port:
+        absent = [n for n in args.port if n not in nets]
+        if absent:
+            raise Failure(f"no input port {absent[0]}")
+        text += [section("3", "Named Ports"),
+                 para("The ports named on the command line are listed below."), "",
+                 simple_table(["Port", "Net (um)", "Loads", "Nearest load (um)", "Nearest load's cell",
+                               f"View pin cap. ({unit})"],
+                              [[f"``{n}``", f"{nets[n][0]:.1f}", str(nets[n][1]),
+                                "none" if nets[n][2] is None else f"{nets[n][2]:.1f}", nets[n][3] or "none",
+                                f"{caps[n]:.2f}"] for n in args.port]), ""]
+    largest = {g: max((n for n in nets if group(n) == g), key=lambda n: caps[n]) for g in ("memory", "other")}
+    text += [section("4" if args.port else "3", "Largest Pin Capacitances"),
+             para("The largest pin capacitance that the view gives in each group is listed below."), "",
+             simple_table(["Group", "Port", f"View pin cap. ({unit})", "Net (um)"],
+                          [[g, f"``{n}``", f"{caps[n]:.2f}", f"{nets[n][0]:.1f}"] for g, n in largest.items()]),
+             ""]
+    write(args.out, "\n".join(text))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="table", required=True)
@@ -1194,6 +1283,15 @@ def main():
     cells.add_argument("--level", default="Top")
     cells.add_argument("--command", default="make records-cells")
     cells.add_argument("--out", required=True)
+
+    inputs = commands.add_parser("inputs")
+    inputs.add_argument("--tsv", required=True)
+    inputs.add_argument("--liberty", required=True)
+    inputs.add_argument("--run", required=True)
+    inputs.add_argument("--count", type=int, default=5)
+    inputs.add_argument("--port", nargs="*", default=[])
+    inputs.add_argument("--command", default="make records-inputs")
+    inputs.add_argument("--out", required=True)
 
     for name in ("exceptions", "paths", "effects"):
         sub = commands.add_parser(name)
@@ -1222,7 +1320,7 @@ def main():
     args = parser.parse_args()
     try:
         {"cells": command_cells, "exceptions": command_exceptions, "paths": command_paths,
-         "effects": command_effects}[args.table](args)
+         "effects": command_effects, "inputs": command_inputs}[args.table](args)
     except Failure as failure:
         print(f"FAIL  {args.table}: {failure}", file=sys.stderr)
         return 1
