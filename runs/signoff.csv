@@ -2,19 +2,19 @@ name,figure,value
 smem_cluster,bench_steps_per_cycle,0.9574
 smem_cluster,bench_window_end_ns,12896.6
 smem_cluster,bench_window_start_ns,10494.1
-smem_cluster,cell_area_um2,3016.88
+smem_cluster,cell_area_um2,3042.55
 smem_cluster,core_area_um2,31480.2
 smem_cluster,die_area_um2,164564
 smem_cluster,excepted_endpoints,5479
 smem_cluster,exceptions,34
-smem_cluster,hold_slack_ns,0.007652
+smem_cluster,hold_slack_ns,0.018333
 smem_cluster,max_delays_ns,18.6765
 smem_cluster,period_ns,2.5
-smem_cluster,power_mw,234.149
-smem_cluster,setup_slack_ns,0.007692
+smem_cluster,power_mw,234.204
+smem_cluster,setup_slack_ns,0.073197
 smem_cluster,synth_cells,13204
 smem_cluster,timed_endpoints,22367
-smem_cluster,wire_length_um,701831
+smem_cluster,wire_length_um,702254
 smem_lane,bench_steps_per_cycle,0.9878
 smem_lane,cell_area_um2,5169.08
 smem_lane,core_area_um2,13453
