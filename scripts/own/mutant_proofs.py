@@ -10,6 +10,8 @@ its mutant, joins them in a miter whose output rises when any output differs,
 gives every clock its own free input (so that the clocks' edges may come in
 any order, together or apart), starts every register at zero, and asks a
 property-directed reachability engine whether the miter's output can rise.
+A row may name a top module that holds the mutated one; the miter then
+compares the top with a copy of it that holds the mutant.
 
 A row passes when the answer is the one that the row expects: 'equivalent'
 (the property is proved) or 'different' (a trace reaches a difference). An
@@ -28,7 +30,8 @@ import sys
 import time
 from pathlib import Path
 
-COLUMNS = ["name", "source", "module", "params", "deps", "line", "original", "mutated", "expect", "reason"]
+COLUMNS = ["name", "source", "module", "top", "params", "deps", "line", "original", "mutated", "expect", "reason"]
+OPTIONAL = ("top", "params", "deps")
 
 PROVED = re.compile(r"^Property proved\.", re.M)
 REACHED = re.compile(r'^Output 0 of miter "[^"]*" was asserted in frame (\d+)\.', re.M)
@@ -36,15 +39,14 @@ REACHED = re.compile(r'^Output 0 of miter "[^"]*" was asserted in frame (\d+)\.'
 # The miter: both copies flat, memories as registers, clocks as free inputs,
 # every register from zero, latches written for the reachability engine.
 MITER_SCRIPT = """\
-{reads}
-chparam {params} {module} {mutant}
-hierarchy -check
+read_slang --single-unit {files} --top {top} --top {mutant} {params}
+setattr -mod -unset top
 proc
 flatten
 memory -nomap
 memory_map
 opt_clean
-miter -equiv -flatten {module} {mutant} miter
+miter -equiv -flatten {top} {mutant} miter
 hierarchy -top miter
 setattr -unset init
 clk2fflogic
@@ -58,7 +60,9 @@ dfflegalize -cell $_DFF_P_ 01
 write_blif {blif}
 """
 
-ENGINE_SCRIPT = "read_blif {blif}; strash; zero; scleanup; pdr"
+# Signal correspondence first merges the registers that the two copies share,
+# which leaves the engine the few that the mutant touches.
+ENGINE_SCRIPT = "read_blif {blif}; strash; zero; scleanup; scorr; pdr"
 
 
 class RowError(Exception):
@@ -71,7 +75,7 @@ def read_list(path):
     if not rows:
         raise ValueError(f"{path}: no rows")
     for row in rows:
-        missing = [column for column in COLUMNS if not (row.get(column) or "").strip() and column not in ("params", "deps")]
+        missing = [column for column in COLUMNS if not (row.get(column) or "").strip() and column not in OPTIONAL]
         if missing or set(row) != set(COLUMNS):
             raise ValueError(f"{path}: row {row.get('name')!r} lacks {', '.join(missing) or 'the columns ' + ', '.join(COLUMNS)}")
         if row["expect"] not in ("equivalent", "different"):
@@ -79,8 +83,17 @@ def read_list(path):
     return rows
 
 
-def write_copies(row, root, folder):
-    """Write the module as it is and its mutant under another name."""
+def rename_module(text, module, name, where):
+    header = re.compile(r"^(\s*module\s+)" + re.escape(module) + r"\b", re.M)
+    renamed, count = header.subn(lambda match: match.group(1) + name, text)
+    if count != 1:
+        raise RowError(f"module {module} is declared {count} times in {where}")
+    return renamed
+
+
+def write_copies(row, root, folder, deps):
+    """Write the module as it is, its mutant under another name and, for a
+    row with a top, a copy of the top that holds the mutant."""
     source = (root / row["source"]).read_text()
     lines = source.split("\n")
     number = int(row["line"])
@@ -90,28 +103,44 @@ def write_copies(row, root, folder):
         raise RowError(f"line {number} of {row['source']} does not hold {row['original']!r} once")
     lines[number - 1] = lines[number - 1].replace(row["original"], row["mutated"])
     mutant_name = row["module"] + "_mutant"
-    header = re.compile(r"^(\s*module\s+)" + re.escape(row["module"]) + r"\b", re.M)
-    mutated, count = header.subn(lambda match: match.group(1) + mutant_name, "\n".join(lines))
-    if count != 1:
-        raise RowError(f"module {row['module']} is declared {count} times in {row['source']}")
+    mutated = rename_module("\n".join(lines), row["module"], mutant_name, row["source"])
     (folder / "original.sv").write_text(source)
     (folder / "mutant.sv").write_text(mutated)
-    return mutant_name
+    files = [folder / "original.sv", folder / "mutant.sv"]
+
+    top = row["top"].strip()
+    if not top or top == row["module"]:
+        return row["module"], mutant_name, files
+
+    # The top's copy instantiates the mutant in place of the module
+    declares = re.compile(r"^\s*module\s+" + re.escape(top) + r"\b", re.M)
+    holders = [dep for dep in deps if declares.search(dep.read_text())]
+    if len(holders) != 1:
+        raise RowError(f"top {top} is declared in {len(holders)} of the files that the row reads")
+    text = rename_module(holders[0].read_text(), top, top + "_mutant", holders[0])
+    instance = re.compile(r"^(\s*)" + re.escape(row["module"]) + r"\b", re.M)
+    text, count = instance.subn(lambda match: match.group(1) + mutant_name, text)
+    if count == 0:
+        raise RowError(f"top {top} holds no instance of {row['module']}")
+    (folder / "top_mutant.sv").write_text(text)
+    return top, top + "_mutant", files + [folder / "top_mutant.sv"]
 
 
 def prove(row, args, root):
+    begin = time.monotonic()
     folder = args.out / row["name"]
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    mutant_name = write_copies(row, root, folder)
+    # The mutated source is read only as its two copies
+    deps = [root / dep for dep in row["deps"].split() if dep != row["source"]]
+    top, mutant_top, copies = write_copies(row, root, folder, deps)
 
-    deps = [str(root / dep) for dep in row["deps"].split()]
-    reads = "\n".join(f"read_verilog -sv {path}" for path in deps + [str(folder / "original.sv"), str(folder / "mutant.sv")])
-    params = " ".join(f"-set {key} {value}" for key, value in (item.split("=", 1) for item in row["params"].split()))
+    files = " ".join(str(path) for path in deps + copies)
+    params = " ".join(f"-G {item}" for item in row["params"].split())
     blif = folder / "miter.blif"
     script = folder / "miter.ys"
-    script.write_text(MITER_SCRIPT.format(reads=reads, params=params, module=row["module"], mutant=mutant_name, blif=blif))
+    script.write_text(MITER_SCRIPT.format(files=files, params=params, top=top, mutant=mutant_top, blif=blif))
 
     with open(folder / "miter.log", "w") as log:
         result = subprocess.run([args.yosys, "-q", "-s", str(script)], stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -121,7 +150,6 @@ def prove(row, args, root):
     if latches == 0:
         raise RowError(f"the miter has no register, see {folder / 'miter.log'}")
 
-    begin = time.monotonic()
     try:
         result = subprocess.run([args.abc, "-c", ENGINE_SCRIPT.format(blif=blif)], capture_output=True, text=True,
                                 timeout=args.timeout)
