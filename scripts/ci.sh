@@ -43,6 +43,7 @@ signoff_step lane-function    signoff/smem_lane.toml    --only lock,design,bench
 signoff_step cluster-function signoff/smem_cluster.toml --only lock,design,bench,coverage,mutants -j 4
 
 # Mutants that the sign-off's proof leaves undecided, proved at their module
+# or at the lane's search stages
 step mutant-proofs    make --no-print-directory own-mutant-proofs
 
 # Lane flow through global placement, its checks and equivalence

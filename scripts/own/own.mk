@@ -140,10 +140,11 @@ lane-budgets:
 
 # =============================================================================
 # Mutants that the sign-off's proof leaves undecided, proved at their module
+# or at the lane's search stages S2 to S6 (proofs/smem_lane_stages.sv)
 # =============================================================================
 # Sequential equivalence with Yosys and ABC's reachability engine, each clock
 # a free input. The equivalence checker of the tool layer gave no answer on
-# these (Tools, section 4).
+# the first of these mutants (Tools, section 4).
 own-mutant-proofs:
 	cd $(PROJECT_DIR) && $(PYTHON) $(OWN_DIR)/mutant_proofs.py --list scripts/own/mutant_proofs.csv \
 	  --out $(OWN_BUILD)/mutant_proofs
