@@ -303,18 +303,16 @@ with its effect.
 =======================================
 
 Lane mutants 11, 17, 18 and 108 survive the sign-off's draw (section 2, W4).
-Each was read against the RTL and the specification, and the mutated model
-was simulated beside the design with the same inputs at every port, in a
-comparison bench that the repository does not keep. No port
-differed in any cycle after the first reset, in all fourteen lane runs at the
-seed of the sign-off, in five of them at three more seeds from random start
-states, and in 200,000 cycles of random inputs with resets, enable changes
-and fill beats for any slot. A scratch miter of stages S2 to S6, also not kept, with every other
-input of the stages free and the outputs compared as the contexts, the caches
-and the result queue take them, proves mutants 11 and 108 equivalent, and
-fails in frame 4 on mutant 92, which the runs catch. The draw reads 27 of 30
-over all modules and 19 of 20 in control logic, against the sign-off's bars of
-26 and 14.
+Each was read against the RTL and the specification, and the reasons below
+rest on the specification. Mutants 11 and 108 lie in the search stages and are
+also proved equivalent by ``make own-mutant-proofs``, with the rows of
+``scripts/own/mutant_proofs.csv``. Its miter holds stages S2 to S6 with every
+other input of the stages free and compares the outputs as the contexts, the
+caches and the result queue take them (Own Sign-off Checks, section 6). The
+same miter finds mutant 92, which the lane runs catch, different in frame 7,
+where a frame is one sample of the free clock and a cycle takes two. Mutants
+17 and 18 lie outside the stages and rest on their reasons alone. The draw reads 27 of 30 over all modules and
+19 of 20 in control logic, against the sign-off's bars of 26 and 14.
 
 The four mutants and the reason why no port sequence shows them are listed
 below. No run was added, because a run that passes on each of them would
@@ -341,7 +339,8 @@ assert nothing that the present runs do not.
        of those as a step, so it writes no position and pushes no seed with
        it (design specification, sections 2.5 and 3.2).
      - None. The three flag registers are redundant with the compare flag.
-     - Survives. Proved equivalent by the miter of stages S2 to S6.
+     - Survives. Proved equivalent by ``make own-mutant-proofs``, row
+       ``lane_decided_stuck_high`` of ``scripts/own/mutant_proofs.csv``.
    * - 17
      - The clock of line 61's tag gate inverted
        (``u_line_tags.g_line[61].u_tag_gate``).
@@ -359,7 +358,7 @@ assert nothing that the present runs do not.
        specification excludes.
      - None. The lane runs hold ``test_mode`` low, as functional mode
        requires.
-     - Survives. No port differed with ``test_mode`` low.
+     - Survives.
    * - 18
      - The reset term of ``u_cache_clear`` stuck at 0, so no clear pass
        starts at a reset.
@@ -377,8 +376,8 @@ assert nothing that the present runs do not.
      - Lane runs ``reset`` and ``enable_clear`` check that no header is
        taken within 256 cycles of a reset or an enable and that no stale word
        hits. Both pass on the mutant, as the specification allows.
-     - Survives. No port differed, and the reason holds for every input
-       sequence after the first reset.
+     - Survives. The reason holds for every input sequence after the first
+       reset.
    * - 108
      - ``~line_miss`` stuck at 1 in ``s3_compare & ~line_miss``, so a pass
        with a line miss keeps its compare flag into S5.
@@ -390,7 +389,10 @@ assert nothing that the present runs do not.
        The miss itself sets its context waiting in S4, where the cache fill
        unit does not read the compare flag.
      - None. The term is redundant with the bubble flag.
-     - Survives. Proved equivalent by the miter of stages S2 to S6.
+     - Survives. Proved equivalent by ``make own-mutant-proofs``, row
+       ``lane_line_miss_term_high`` of ``scripts/own/mutant_proofs.csv``.
+       Row ``lane_line_miss_term_low`` finds mutant 92, the same term stuck
+       at 0, different.
 
 5. Review of Release 1.2
 ========================
