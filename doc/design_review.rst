@@ -286,9 +286,9 @@ with its effect.
        halves of the two FIFOs leave reset before the core side has seen a
        clock edge, and the seed output reads the write pointer that the core
        side has not yet cleared.
-     - Records already taken leave again. A scratch run of the cluster
-       testbench with a ``core_rst_n`` pulse of 0.5, 1 and 2 ns in bypass
-       gave repeated and stale records, and none at 4, 8 and 30 ns. Release
+     - Records already taken leave again. Cluster ``bypass``, which resets
+       the core for 1 ns in bypass, shows repeated records on the RTL of
+       commit 51612e9. Release
        1.2 required reset pulses of at least 20 ns in the interface
        specification, and its cluster run ``bypass`` reset the core for
        20 ns in bypass. Fixed after release 1.2: the fabric side of a core
@@ -297,7 +297,8 @@ with its effect.
        RTL of commit 51612e9. The pulse width is free again. The top laid out
        with the change signed off (run release-4), with setup and hold
        margins of 7.7 ps and the hand-off view of the seeds' input setup
-       28.0 ps worse than the sign-off, beyond the 20 ps allowed.
+       28.0 ps worse than the sign-off, beyond the 20 ps allowed. Both
+       were closed in the layout of release 1.3 (section 6).
 
 4. Review of the Surviving Lane Mutants
 =======================================
@@ -533,3 +534,107 @@ change 5 passing no reset, is caught by cluster ``bypass``.
        released after the core side has taken the reset, and the mutant that
        releases it earlier fails on a stale seed record (model run of commit
        ed285aa).
+
+6. Review of Release 1.3
+========================
+
+The layout with RTL change 5 (run top-signoff-4) signed off with +7.7 ps of
+setup and +7.7 ps of hold at the top, and its hand-off view read one port
+group beyond the view check's tolerance (run release-4). The review of that
+release found the items below, with the flat timing script's own credit and
+the evidence behind the lane survivors. The top was laid out twice (runs
+top-route-3 and top-signoff-5); the lane did not change. The targets of the
+review were +20 ps of setup and +15 ps of hold in the sign-off, in both modes
+and at both corners, and no port path passing flat through an adjustment of
+the project's own. Each item is listed with its case, the fix, the run that
+covers it and the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 30 18 20
+
+   * - Item
+     - Case
+     - Fix or reason
+     - Covered by
+     - Result
+   * - V1
+     - The view read the seeds' input setup 28.0 ps worse than the
+       sign-off (run release-4). ``seed_out_ready``'s first cell stood
+       113 um from its pin, and the view lumped that wire into a pin
+       capacitance of 22.0 fF. Every other input outside the memory fabric
+       port had its first cell 100 to 135 um in, up to 28.6 fF.
+     - Layout. Each input outside the memory fabric port and the clocks gets
+       a buffer at its pin after repair, so the wire lies inside the view's
+       arcs. The memory fabric inputs keep their long nets, since their pins
+       lie over lane 1, and the view does not carry that port.
+     - ``make handoff-check``, ``make records-inputs`` (input nets of
+       top-signoff-4 and top-signoff-5)
+     - Pass. Seeds' input setup 8.8 ps worse than the sign-off, every group
+       within 3.1 ps better and 8.8 ps worse; every input outside the
+       memory fabric port 1.4 fF or less but ``ref_clk`` (9.9 fF, the root
+       of its tree).
+   * - T1
+     - Setup +7.7 ps from ``mem_req_ready`` into the 48 request registers.
+       Its 51 capture registers were clocked 88 ps before ``core_clk_out`` at
+       its pin, after 67 ps of wire across lane 1 and four cells of a select
+       with fan-out 48. The RTL already lets the ready only select between
+       two values formed ahead of it.
+     - Layout. The 51 registers take their clock through one more buffer on
+       each of their six leaves, about 35 ps at the slow corner, before
+       repair. Their outputs had 175 ps of setup to give. They lie 38.3 ps
+       after the core clock's mean, within the port skew bar of 58.8 ps. No
+       RTL change was made.
+     - Sign-off slack and clocks checks
+     - Met. ``mem_req_ready`` +79.2 ps, the top's worst setup +73.2 ps
+       (``u_lane6`` to ``scan_out[13]``, func slow).
+   * - T2
+     - Hold +7.7 ps at the PLL's ``divider[2]``. Global routing's wire
+       estimate read the PLL's inputs 24 to 27 ps better at the fast corner
+       than the extraction (+34.8 against +7.7 ps), so repair stopped at its
+       margin by its own figure. ``scan_in[0]`` into lane 0 followed at
+       +11.1 ps.
+     - Layout. Each PLL input gets one buffer after repair, held from later
+       repair. The scan inputs' buffers of F2 cover ``scan_in[0]``.
+     - Sign-off slack check
+     - Met. PLL inputs +25.9 ps at the least, ``scan_in[0]`` +49.7 ps, the
+       top's worst hold +18.3 ps (register paths of the fill return, func and
+       shift fast).
+   * - F2
+     - Flat hold from ``scan_in[16]`` in shift at the fast corner met only
+       through the script's credit of the generated core clock's spread
+       (26.6 ps), which no chip timer takes.
+     - The credit is gone from ``make own-flat``. The scan inputs get two
+       more buffers behind their pin buffers. The first layout without them
+       failed flat at ``scan_in[0]`` by 3.0 ps (run top-route-3).
+     - ``make own-flat``
+     - Pass. Worst scan hold flat +22.1 ps in shift at the fast corner,
+       108 of 108 items.
+   * - F3
+     - Flat output hold read up to 22 ps below the sign-off (run flat-4,
+       section 4.3), since the flat timer counts from the reference
+       register's late arrival less the shared tree and the sign-off from
+       its early arrival.
+     - Reason. The integration notes tell the chip to take the flat figure
+       for output hold. The view gives the sign-off's.
+     - None
+     - Stated.
+   * - E1
+     - The lane survivors' reasons cited a comparison bench and a miter of
+       stages S2 to S6 that the repository did not keep.
+     - The miter is kept as rows of ``make own-mutant-proofs`` with its
+       assumptions (Own Sign-off Checks, section 6). The bench's results
+       were dropped from section 4, whose reasons rest on the specification.
+     - ``make own-mutant-proofs``, in CI
+     - Pass. Mutants 11 and 108 equivalent, 92 different in frame 7, and
+       both fail when listed with the wrong answer.
+   * - P1
+     - The protocol models were not run after change 5, and neither of them
+       modelled the order of a core reset's two sides.
+     - The message model splits a core reset into assertion, the core side
+       taking it and the fabric side's release, and a kept mutant releases
+       the fabric side early. The models' guide says how the model checker
+       is installed and what the models leave out.
+     - ``make model``, ``make -C formal mutants``
+     - Pass. No error in any of the four runs (4 min 20 s), and the mutant
+       fails on a stale seed record (model run of commit ed285aa).
