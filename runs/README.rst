@@ -318,3 +318,26 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 3,016.9
      - 25,990 / 21,736
+   * - `top-route-3 <smem_cluster/top-route-3.rst>`_
+     - smem_cluster, request port clock, port and PLL input buffers
+     - f3ff5f8 without the scan hold buffers
+     - routed, sign-off's slack, clocks and electrical checks: PASS; view
+       check pass; own flat FAIL on one scan hold item (-3.0 ps)
+     - +78.9
+     - 0
+     - +18.3
+     - 0
+     - not run
+     - not read
+     - not read
+   * - `top-signoff-5 <smem_cluster/top-signoff-5.rst>`_
+     - smem_cluster, as top-route-3 with scan hold buffers
+     - f3ff5f8
+     - routed, whole sign-off: SIGNOFF PASS
+     - +73.2
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 3,042.6 (with taps)
+     - 21,710
