@@ -33,7 +33,7 @@ RECORDS_TIMER = --timer "$(RECORDS_TIMER_EXE) -no_init -no_splash -threads $(THR
 
 .PHONY: records records-cells records-exceptions records-paths records-effects records-inputs records-selftest
 
-records: records-cells records-exceptions records-paths records-effects
+records: records-cells records-exceptions records-paths records-effects records-inputs
 
 # The run names become file names under runs/, so they must be given.
 records-cells records-exceptions records-paths records-effects records-inputs: records-named
