@@ -341,3 +341,15 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 3,042.6 (with taps)
      - 21,710
+   * - `release-5 <release-5.rst>`_
+     - both levels, clean checkout, release bars, release 1.3
+     - c14e558
+     - routed, whole sign-off of both: lane and top SIGNOFF PASS; hand-off
+       check pass
+     - +30.8 / +73.2
+     - 0
+     - +11.0 / +18.3
+     - 0
+     - 0
+     - 5,169.1 / 3,042.6
+     - 25,990 / 21,710
