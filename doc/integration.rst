@@ -139,9 +139,9 @@ the budget plus that latency on the cluster's inputs, and the budget less it
 on the outputs, with the register's late latency for setup and its early
 latency for hold, as the cluster's sign-off takes them. The clock latency
 table beside each Liberty view (section 8) names the register and gives both
-latencies for an ideal edge at the pin. On the views of run top-signoff-3 they
-are 241.9 ps early and 281.4 ps late at the slow corner, and 146.8 ps and
-169.9 ps at the fast one. They must be read again from the views that are
+latencies for an ideal edge at the pin. On the views of run top-signoff-5 they
+are 229.9 ps early and 272.3 ps late at the slow corner, and 140.6 ps and
+167.3 ps at the fast one. They must be read again from the views that are
 handed over.
 
 3.4 Reference Clock and PLL
@@ -438,11 +438,26 @@ its Liberty view alone against the port budgets and compares the slacks with
 the cluster's sign-off, and reads the LEF abstract, the GDS and the PLL's
 views against the design specification. The timing and abstract checks are
 also shown to fail on a broken view. The timing check prints the ``fabric_clk``
-latencies of section 3.3 for each corner. On the views of run top-signoff-3
-the worst slack of each port group through the view lies between 4.6 ps better
-and 17.8 ps worse than the sign-off's (the setup of ``seed_out_ready``, whose
-long input net the view lumps into a pin capacitance; every other group within
-5.3 ps), against a tolerance of 10 ps better and 20 ps worse.
+latencies of section 3.3 for each corner. On the views of run top-signoff-5
+the worst slack of each port group through the view lies between 3.1 ps better
+and 8.8 ps worse than the sign-off's (the setup of ``seed_out_ready``),
+against a tolerance of 10 ps better and 20 ps worse.
+
+Every input outside the memory fabric port, but the clock inputs, has a buffer
+at its pin, so the views give those inputs 1.4 fF at most. ``ref_clk`` gives
+up to 10.4 fF (fast corner), the root buffer of its tree and 60 um of wire,
+and ``fabric_clk`` 2.3 fF. The memory fabric inputs keep nets of up to 152 um
+across lane 1 to their port registers, and the views lump them into pin
+capacitances of up to 37.7 fF (``mem_rsp_data[107]``); the chip times that
+port from the constraints (section 3.2). The figures are from the views of
+run top-signoff-5, listed in the record of its input nets.
+
+For output hold the chip should take the figure of its own flat timing of
+both levels, not the view's. The view gives the cluster's sign-off figure,
+which counts the hold requirement from the reference register's early arrival
+and takes nothing back, where a flat timer counts from the late arrival less
+the tree that both registers share. The flat figure read up to 22 ps lower at
+the output ports (run flat-4) and lies nearer the budget's mean.
 
 9. Not Checked
 ==============
@@ -462,9 +477,10 @@ The items below were not checked, or were checked only in part.
   own sign-off's workload power (28.11 mW from run lane-signoff-3). Dynamic drop and electromigration were not analysed.
 * Port paths in flat timing. They are timed flat across both levels against
   the registers and clock arrivals that the top's sign-off counted the port
-  budgets from, and met in both modes and corners, down to +14.1 ps of setup
-  and +17.5 ps of hold (run flat-4, on the layouts of runs lane-signoff-3 and
-  top-signoff-3). They were timed in the router's timer only. The forwarded
+  budgets from, and met in both modes and corners with no adjustment of the
+  script's own, down to +74.1 ps of setup and +22.1 ps of hold (run
+  flat-5, on the layouts of runs lane-signoff-3 and top-signoff-5). They were
+  timed in the router's timer only. The forwarded
   ``core_clk_out`` is judged by its arrival at the pin, not as data.
 * Memory port in the Liberty view. The view has no arcs against
   ``core_clk_out``, because the core clock starts inside the cluster, so the

@@ -11,7 +11,7 @@ of the PLL, which is integrated as a black box.
 
 ![Routed cluster](runs/smem_cluster/routed.png)
 
-The routed cluster (run top-signoff-3): two rows of four lanes on a 2:1
+The routed cluster (runs top-signoff-5 and release-5): two rows of four lanes on a 2:1
 outline of 573.696 x 286.848 um, six plain channels of 11.232 um between
 them, the spine between the rows with the PLL at its west end, and the memory
 fabric wires crossing lane 1 on M7 from the north edge to their port
@@ -20,24 +20,20 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). Release 1.2, a
-clean checkout of commit 51612e9 (tag `v1.2`), gave SIGNOFF PASS at both
-levels with the release bars (run release-3). The present commit adds RTL
-change 5 and a new layout of the top. A clean checkout of it gave SIGNOFF
-PASS at both levels with the release bars too, but its hand-off view check
-failed on one group (run release-4), so it is not tagged. Top figures below
-are of that layout; release 1.2's are in runs/release-3.rst.
+figures, each with the run that made it (runs/README.rst). Release 1.3, a
+clean checkout of commit c14e558 (tag `v1.3`), gave SIGNOFF PASS at both
+levels with the release bars, and its hand-off check passed (run release-5).
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +30.8 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-3 |
-| Core clock, top | 850 MHz at SS | +7.7 ps setup, +7.7 ps hold, sign-off, both modes, lanes by their views | top-signoff-4, release-4 |
-| Flat timing across levels | met | register and port paths met in both modes and corners: setup +40.6 ps (ports +14.1 ps), hold +10.9 ps (ports +17.5 ps); recovery and removal met | `make own-flat`, flat-4 |
-| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +7.7 ps (the top's worst path) | top-signoff-4 |
+| Core clock, top | 850 MHz at SS | +73.2 ps setup, +18.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-5, release-5 |
+| Flat timing across levels | met | register and port paths met in both modes and corners with no credit of the script's own: setup +40.6 ps (ports +74.1 ps), hold +10.9 ps (ports +22.1 ps); recovery and removal met | `make own-flat`, flat-5 |
+| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +79.2 ps (`mem_req_ready`), output hold +86.1 ps at SS | top-signoff-5 |
 | Throughput | at least 0.95 steps a cycle, lowest lane | 0.9574 (cluster), 0.9878 (lane) | sign-off bench, top-signoff-3, lane-signoff-3 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
 | Lane cells as placed | 25,000 | 25,990 | `make own-targets`, lane-signoff-3 |
-| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,736 | `make own-targets`, release-4 |
+| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,710 | `make own-targets`, release-5 |
 | Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-3 |
 | Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-3 |
 | Lane utilization | 54% | 55.0% | `make own-targets`, lane-signoff-3 |
@@ -45,12 +41,12 @@ are of that layout; release 1.2's are in runs/release-3.rst.
 | Plain channels | at most 12 um | 11.232 um, all six | `make own-targets`, `make cluster-check` |
 | PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | no cells, no foreign wire below M7, the PLL's own wires on M4 and M5 in their corridors, VDD_PLL apart | `make own-targets`, top-signoff-3 |
 | Static IR drop, lane | at most 0.5% a rail | 0.220% VDD, 0.217% VSS | lane-signoff-3 |
-| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.215% VDD_PLL | top-signoff-3 |
+| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.214% VDD_PLL | release-5 |
 | Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.215% VDD_PLL | `make own-targets` |
-| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-3 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-3 |
-| Hand-off views | match the sign-off | release 1.2: every port group within the tolerance of 10 ps better and 20 ps worse; present layout: the seeds' input setup 28.0 ps worse, the rest within it; the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, release-3, release-4 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars, for release 1.2 and for the present commit | release-3, release-4 |
+| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | release-5 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-5 |
+| Hand-off views | match the sign-off | every port group between 3.1 ps better and 8.8 ps worse, against 10 ps better and 20 ps worse; inputs outside the memory port 1.4 fF at most but `ref_clk` (9.9 fF); the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, release-5 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | release-5 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -79,9 +75,8 @@ meets its bar with mutant 19 counted as a survivor.
 
 Weaknesses, listed with the others in the design review table's section 2:
 
-- The top's setup margin is 7.7 ps (14.4 ps in release 1.2), on the memory fabric input
-  `mem_req_ready`, whose capture registers are clocked 86 ps before
-  `core_clk_out` at its pin.
+- The top's hold margin is 18.3 ps, on register paths of the fill return,
+  and the lane's 11.0 ps; flat timing reads 10.9 ps inside lane 0.
 - The cluster workload's 0.9574 steps a cycle lies close to the 0.95 goal,
   and 3 of 40 seeds of the cluster workload fall below it (0.9442 at the
   lowest).
@@ -90,28 +85,49 @@ Weaknesses, listed with the others in the design review table's section 2:
   93, 94 and 104 since RTL change 5 added candidates). None can be shown
   by a port sequence that the specifications allow (design review, section
   5), and the lane's four survivors likewise (section 4).
-- The Liberty view reads the setup of `seed_out_ready` about 18 ps worse
-  than the sign-off, since it lumps the input's long net into a pin
-  capacitance, and it cannot time the memory port against `core_clk_out`:
-  the chip takes that port from the constraints and the interface
-  specification, section 5.4.
+- The Liberty view cannot time the memory port against `core_clk_out`, and
+  lumps that port's input nets of up to 152 um into pin capacitances of up
+  to 37.7 fF: the chip takes that port from the constraints and the
+  interface specification, section 5.4.
 - The flow's bound on `scan_en` rests on the tester's rule (integration
   notes, section 5.2), which the scan shift simulation asserts, and not on
   a sign-off mode. A capture that pulses both clocks leaves the fabric
   crossings untimed (specification, section 5.3, and W6).
 
-## After release 1.2
+## Release 1.3
 
-RTL change 5 releases the fabric side of a core reset only after two core
-clock edges have seen it, so a reset pulse of any width is taken (design
-review, W9). The cluster run `bypass` now resets the core for 1 ns in PLL
-bypass, and fails on the RTL of release 1.2. The top was laid out again
-(run top-signoff-4). A clean checkout of commit 18b3841 gave SIGNOFF PASS
-at both levels with the release bars and every own check passing (run
-release-4), but the hand-off view check read the seeds' input setup 28.0 ps
-worse than the sign-off, against a tolerance of 20 ps. The commit is
-therefore not tagged, and release 1.2 stays the released version. Open: that
-view group, and the top's margins of +7.7 ps setup and +7.7 ps hold.
+Release 1.3 is tagged `v1.3` on commit c14e558. A clean checkout of it gave
+SIGNOFF PASS at both levels with the release bars, every recorded figure
+equal, and every own check and hand-off check passing (run release-5,
+runs/release-5.rst). Commit 18b3841, with change 5 on the earlier layout,
+was not released, since its hand-off check failed on one group (run
+release-4). The changes over release 1.2 are listed below, with the review
+behind them in the design review table, section 6.
+
+- RTL change 5: the fabric side of a core reset is released only after two
+  core clock edges have seen it, so a reset pulse of any width is taken
+  (W9). The cluster run `bypass` resets the core for 1 ns in PLL bypass, and
+  fails on the RTL of release 1.2.
+- The 51 registers that take `mem_req_ready` are clocked through one more
+  buffer, so they capture about 35 ps later, nearer `core_clk_out` at its pin.
+  The top's setup rose from +7.7 ps (run top-signoff-4) to +73.2 ps.
+- Every input outside the memory fabric port and the clocks has a buffer at
+  its pin, and the scan inputs two more behind it. The views no longer lump a
+  long net into those pins (22.0 fF at `seed_out_ready` before, 0.8 fF now),
+  and the hand-off check passes every group.
+- Each PLL input has one buffer after repair, since the wire estimate read
+  their hold 27 ps better than the extraction. The top's hold rose from
+  +7.7 ps to +18.3 ps.
+- The own flat check takes back nothing of its own on the scan inputs, and
+  meets every port path (run flat-5).
+- The miter of the lane's stages S2 to S6 is kept as rows of `make
+  own-mutant-proofs`, which prove lane mutants 11 and 108 equivalent and find
+  92 different. The protocol models were run again with the message model's
+  core reset split into its ordered steps (`formal/README.rst`).
+
+Still open: the cluster workload gives 0.9574 steps a cycle against 0.95, the
+survivors listed in the design review have reasons but no tests, and the top's
+hold margin is 18.3 ps.
 
 ## Release 1.2
 
@@ -139,7 +155,7 @@ runs/release-3.rst). Its changes over release 1.1 are listed below.
   reference registers and clock arrivals that the top's sign-off used (run
   flat-4).
 
-Still open: the minimum reset pulse rests on the specification and not on
+Still open at release 1.2: the minimum reset pulse rests on the specification and not on
 the RTL, the top's setup margin is 14.4 ps, the cluster workload gives
 0.9574 steps a cycle against 0.95, and the survivors listed in the design
 review have reasons but no tests.
@@ -194,7 +210,7 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels, the own mutant proofs, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels |
+| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels, the own mutant proofs, the record generators' self-test, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels |
 | `make sim` | Both testbenches on the RTL, every run |
 | `make lane-ci` | Lane synthesis through global placement, checks, equivalence |
 | `make lane-final`, `make lane-views` | Lane to GDS and its LEF and Liberty views |
@@ -204,7 +220,7 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 | `make handoff-check` | The hand-off views as the chip will use them: timing through the Liberty view, the abstract read back, and both checks on bad inputs |
 | `make lane-budgets`, `make records` | The lane's budget table and the run records' tables, from a sign-off run |
 | `make signoff` | Both levels to GDS, the whole sign-off of each, then the own checks; `SIGNOFF_FLAGS=--release` for a release |
-| `make model` | The protocol models, outside CI |
+| `make model` | The protocol models, outside CI; needs the model checker of Debian's package `rumur` |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
 
 ## Documents
