@@ -44,8 +44,8 @@ the chip level either. The PLL shares VSS with the core.
 The static drop limit of 2% a rail is shared between the levels: 0.5% inside
 the lane, and 1.5% from the bumps to the lane pins and the top's cells. The
 chip must hold the drop from its supplies to the bumps outside these figures.
-The measured figures are listed below (the sign-off runs lane-signoff-3 and
-top-signoff-3, summed by ``make own``). They rest on the SRAMs' typical-only
+The measured figures are listed below (the release run release-5, summed by
+``make own``). They rest on the SRAMs' typical-only
 views and are estimates.
 
 =========  ==========  =========  ===========
@@ -53,11 +53,11 @@ Rail       Lane        Top        Both levels
 =========  ==========  =========  ===========
 VDD        0.220%      1.075%     1.295%
 VSS        0.217%      1.084%     1.301%
-VDD_PLL    --          0.215%     0.215%
+VDD_PLL    --          0.214%     0.214%
 =========  ==========  =========  ===========
 
-The whole cluster draws 234.1 mW in the throughput workload at the typical
-corner (run top-signoff-3), an estimate for the same reason.
+The whole cluster draws 234.2 mW in the throughput workload at the typical
+corner (run release-5), an estimate for the same reason.
 
 3. Clocks
 =========
@@ -213,8 +213,8 @@ functional mode ``scan_en`` and ``test_mode`` are held low.
 5.1 Chains
 ----------
 
-The chain lengths are listed below (``make own`` on the layouts of runs
-lane-signoff-3 and top-signoff-3).
+The chain lengths are listed below (``make own`` on the layouts of run
+release-5).
 
 =================  ==========  ===============================
 Chains             Clock       Flip-flops

@@ -42,7 +42,7 @@ levels with the release bars, and its hand-off check passed (run release-5).
 | PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | no cells, no foreign wire below M7, the PLL's own wires on M4 and M5 in their corridors, VDD_PLL apart | `make own-targets`, top-signoff-3 |
 | Static IR drop, lane | at most 0.5% a rail | 0.220% VDD, 0.217% VSS | lane-signoff-3 |
 | Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.214% VDD_PLL | release-5 |
-| Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.215% VDD_PLL | `make own-targets` |
+| Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.214% VDD_PLL | `make own-targets`, release-5 |
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | release-5 |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-5 |
 | Hand-off views | match the sign-off | every port group between 3.1 ps better and 8.8 ps worse, against 10 ps better and 20 ps worse; inputs outside the memory port 1.4 fF at most but `ref_clk` (9.9 fF); the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, release-5 |
