@@ -90,6 +90,7 @@ records-inputs:
 	  $(PNR_EXE) $(PNR_ARGS) $(RECORDS_DIR)/input_nets.tcl > $(RECORDS_WORK)/inputs.log 2>&1 || \
 	  { tail -5 $(RECORDS_WORK)/inputs.log; exit 1; }
 	$(RECORDS_PY) inputs --tsv $(RECORDS_WORK)/inputs-$(RECORDS_TOP_RUN).tsv --liberty $(RECORDS_TOP_VIEW) \
+	  --spef $(RECORDS_TOP_SIGNOFF)/parasitics/SS.spef \
 	  --run $(RECORDS_TOP_RUN) --port seed_out_ready \
 	  --command "make records-inputs RECORDS_TOP_RUN=$(RECORDS_TOP_RUN)" \
 	  --out runs/smem_cluster/inputs-$(RECORDS_TOP_RUN).rst
@@ -121,7 +122,9 @@ records-selftest:
 	  --root $(RECORDS_BAD)/signoff_unproved --proofs $(RECORDS_BAD)/signoff_unproved/proofs.toml \
 	  --run bad --work $(RECORDS_WORK)/selftest)
 	$(call records_refuses,inputs,has no capacitance,inputs --tsv $(RECORDS_BAD)/inputs_uncapped.tsv \
-	  --liberty $(RECORDS_BAD)/inputs_uncapped.lib --run bad)
+	  --liberty $(RECORDS_BAD)/inputs_uncapped.lib --spef $(RECORDS_BAD)/inputs_uncapped.spef --run bad)
+	$(call records_refuses,extraction,the extraction has no net,inputs --tsv $(RECORDS_BAD)/inputs_uncapped.tsv \
+	  --liberty $(RECORDS_BAD)/inputs_unextracted.lib --spef $(RECORDS_BAD)/inputs_uncapped.spef --run bad)
 	$(call records_refuses,paths,the least setup slack,paths --signoff $(RECORDS_BAD)/signoff_miscounted \
 	  --root $(RECORDS_BAD)/signoff_miscounted --run bad --timer false --work $(RECORDS_WORK)/selftest)
 	@cd $(RECORDS_WORK)/selftest && \

@@ -1216,6 +1216,40 @@ def liberty_input_caps(path):
     return caps, unit.group(2)
 
 
+def spef_net_caps(path, names):
+    """Total capacitance in fF of the named nets of a SPEF file."""
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error}")
+    scale, index, caps = None, {}, {}
+    with handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*") and not line.startswith("*D_NET") and line[1:2].isdigit():
+                key, _, name = line.rstrip("\n").partition(" ")
+                if name in names:
+                    index[key] = name
+            elif line.startswith("*D_NET"):
+                fields = line.split()
+                name = index.get(fields[1], fields[1])
+                if name in names:
+                    if scale is None:
+                        raise Failure(f"{path} gives no capacitance unit")
+                    caps[name] = float(fields[2]) * scale
+    return caps
+
+
+def input_table(names, nets, caps, wire_caps, unit):
+    return simple_table(["Port", "Net (um)", "Net cap. (fF)", "Loads", "Nearest load (um)", "Nearest load's cell",
+                         f"View pin cap. ({unit})"],
+                        [[f"``{n}``", f"{nets[n][0]:.1f}", f"{wire_caps[n]:.2f}" if n in wire_caps else "none",
+                          str(nets[n][1]), "none" if nets[n][2] is None else f"{nets[n][2]:.1f}",
+                          nets[n][3] or "none", f"{caps[n]:.2f}"] for n in names])
+
+
 def command_inputs(args):
     rows = read_tsv(args.tsv)
     nets = {}
@@ -1226,6 +1260,11 @@ def command_inputs(args):
     if not nets:
         raise Failure(f"{args.tsv} lists no input")
     caps, unit = liberty_input_caps(args.liberty)
+    loaded = {n for n, (_, loads, _, _) in nets.items() if loads}
+    wire_caps = spef_net_caps(args.spef, loaded)
+    if loaded - set(wire_caps):
+        raise Failure(f"the extraction has no net for {len(loaded - set(wire_caps))} inputs, "
+                      f"such as {sorted(loaded - set(wire_caps))[0]}")
     missing = sorted(set(nets) - set(caps))
     unrouted = sorted(set(caps) - set(nets))
     if missing:
@@ -1237,9 +1276,10 @@ def command_inputs(args):
         return "memory" if name.startswith("mem_") else "other"
 
     text = [title(f"Input Nets of {args.run}"), "",
-            para(f"Each input port's routed net in the top's final database of run {args.run}, the distance "
-                 f"from its pin to the nearest load, and the pin capacitance that the slow-corner timing view "
-                 f"gives it ({os.path.basename(args.liberty)})."), "",
+            para(f"Each input port's routed net in the top's final database of run {args.run}, its total "
+                 f"capacitance in the sign-off's slow-corner extraction, the distance from its pin to the nearest "
+                 f"load, and the pin capacitance that the slow-corner timing view gives it "
+                 f"({os.path.basename(args.liberty)})."), "",
             generated_note(args.command), ""]
     for number_text, name, members in (("1", "Longest Nets", list(nets)),
                                        ("2", "Longest Nets outside the Memory Fabric Port",
@@ -1247,22 +1287,14 @@ def command_inputs(args):
         ordered = sorted(members, key=lambda n: (-nets[n][0], n))[:args.count]
         text += [section(number_text, name),
                  para(f"The {len(ordered)} longest of {len(members)} input nets are listed below."), "",
-                 simple_table(["Port", "Net (um)", "Loads", "Nearest load (um)", "Nearest load's cell",
-                               f"View pin cap. ({unit})"],
-                              [[f"``{n}``", f"{nets[n][0]:.1f}", str(nets[n][1]),
-                                "none" if nets[n][2] is None else f"{nets[n][2]:.1f}", nets[n][3] or "none",
-                                f"{caps[n]:.2f}"] for n in ordered]), ""]
+                 input_table(ordered, nets, caps, wire_caps, unit), ""]
     if args.port:
         absent = [n for n in args.port if n not in nets]
         if absent:
             raise Failure(f"no input port {absent[0]}")
         text += [section("3", "Named Ports"),
                  para("The ports named on the command line are listed below."), "",
-                 simple_table(["Port", "Net (um)", "Loads", "Nearest load (um)", "Nearest load's cell",
-                               f"View pin cap. ({unit})"],
-                              [[f"``{n}``", f"{nets[n][0]:.1f}", str(nets[n][1]),
-                                "none" if nets[n][2] is None else f"{nets[n][2]:.1f}", nets[n][3] or "none",
-                                f"{caps[n]:.2f}"] for n in args.port]), ""]
+                 input_table(args.port, nets, caps, wire_caps, unit), ""]
     largest = {g: max((n for n in nets if group(n) == g), key=lambda n: caps[n]) for g in ("memory", "other")}
     text += [section("4" if args.port else "3", "Largest Pin Capacitances"),
              para("The largest pin capacitance that the view gives in each group is listed below."), "",
@@ -1287,6 +1319,7 @@ def main():
     inputs = commands.add_parser("inputs")
     inputs.add_argument("--tsv", required=True)
     inputs.add_argument("--liberty", required=True)
+    inputs.add_argument("--spef", required=True)
     inputs.add_argument("--run", required=True)
     inputs.add_argument("--count", type=int, default=5)
     inputs.add_argument("--port", nargs="*", default=[])
