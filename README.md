@@ -123,7 +123,8 @@ behind them in the design review table, section 6.
 - The miter of the lane's stages S2 to S6 is kept as rows of `make
   own-mutant-proofs`, which prove lane mutants 11 and 108 equivalent and find
   92 different. The protocol models were run again with the message model's
-  core reset split into its ordered steps (`formal/README.rst`).
+  core reset split into its ordered steps (Miss and Fill Protocol Models,
+  sections 3 and 4).
 
 Still open: the cluster workload gives 0.9574 steps a cycle against 0.95, the
 survivors listed in the design review have reasons but no tests, and the top's
