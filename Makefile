@@ -233,6 +233,7 @@ ci:
 include $(PROJECT_DIR)/scripts/own/own.mk
 include $(PROJECT_DIR)/scripts/views/views.mk
 include $(PROJECT_DIR)/scripts/records/records.mk
+include $(PROJECT_DIR)/eco/eco.mk
 
 # =============================================================================
 # Sign-off of both levels

@@ -294,6 +294,7 @@ Offset  Name             Type  Reset        Fields
 0x028   PLL_CTRL         RW    0x0000_0111  [5:0] divider, [8] enable, [9] bypass
 0x02C   SNAPSHOT         WO    --           Any write takes a snapshot of the counters
 0x030   CYCLE_COUNT      RO    0            Core clock cycles at the last snapshot
+0x034   PLL_EVENTS       RW    0            [0] lock_lost, [7:4] loss_count (section 6.6)
 0x040   STEP_COUNT0      RO    0            Steps retired by lane 0 at the last snapshot
 ...     ...              RO    0            One register a lane
 0x05C   STEP_COUNT7      RO    0            Steps retired by lane 7 at the last snapshot
@@ -356,6 +357,90 @@ for several ``ref_clk`` cycles after a write. STATUS.core_ready shows the end
 of a change. A STATUS read in the transfer right after the write can still
 return 1, and later reads return 0 until the core domain runs on the new
 setting and holds its configuration again.
+
+6.6 Lock-Loss Events
+--------------------
+
+PLL_EVENTS records each loss of lock that holds the core domain in reset.
+Such a hold drops every read in flight without an end record (section 7.2),
+while STATUS.pll_lock and STATUS.core_ready recover by themselves, so the
+register keeps a lasting sign of it for software.
+
+An event is a rise of the lock-loss term below. The term is the part of the
+core hold that a loss of lock alone causes, and it is true while all of its
+conditions hold.
+
+=====================================  ==========================================
+Condition                              Source
+=====================================  ==========================================
+Lock low                               PLL ``lock`` output
+PLL enabled and not in bypass          PLL_CTRL as the ``ref_clk`` registers hold it
+No PLL_CTRL change crossing            Fabric side of the PLL handshake
+No relock pending                      ``ref_clk`` side of the PLL handshake
+``test_mode`` low                      Port
+``por_rst_n`` and ``fabric_rst_n``     Ports, and the fabric and ``ref_clk``
+released                               domains' reset synchronizers
+=====================================  ==========================================
+
+The fields of the register are given below.
+
+===============  ==========  ============================================================
+Bits             Field       Meaning
+===============  ==========  ============================================================
+[0]              lock_lost   Set by every event
+[7:4]            loss_count  Events counted, saturating at 15
+[31:8], [3:1]    --          Read 0, writes ignored
+===============  ==========  ============================================================
+
+A write to PLL_EVENTS subtracts its bits [7:4] from loss_count, stopping at 0,
+and clears lock_lost where bit 0 is set and loss_count is then 0. Software
+therefore writes back the value that it read, and an event counted after the
+read stays counted. An event in the cycle of a write is counted after the
+subtraction, so it leaves lock_lost set and loss_count at least 1.
+
+A hold counts once however long lock stays low. The term clears a capture
+flip-flop pair on ``fabric_clk`` asynchronously, and the pair stays cleared
+until two ``fabric_clk`` edges after the term falls, so a low pulse of lock
+that is shorter than a clock period is kept. The core hold takes the same
+pulse through a synchronizer of the same cell and clear, so a pulse that holds
+the core is counted. The pair's output then crosses through a two-flop
+synchronizer, and the register takes the event there. An event shows in the
+register within four ``fabric_clk`` cycles (10 ns) of its rise.
+
+Two holds separated by a short time with the term low can merge. A gap
+shorter than one ``fabric_clk`` period (2.5 ns) always counts once, because
+the capture pair is still cleared when the second hold starts. A gap of five
+periods (12.5 ns) or more always counts twice. Between the two, either
+outcome is allowed. The outcome of the other cases is given below.
+
+=====================================================  =======================================================
+Case                                                   Outcome
+=====================================================  =======================================================
+Loss of lock while the PLL is locked, enabled and      Counted, once per hold
+out of bypass
+``core_rst_n`` asserted, or a loss of lock while it    ``core_rst_n`` sets nothing. A loss of lock while it
+is asserted                                            is asserted is counted. The register keeps its value.
+``fabric_rst_n`` or ``por_rst_n`` asserted             Register cleared, and it stays clear until the release
+                                                       has reached the ``ref_clk`` domain. A loss of lock
+                                                       during the reset is not counted.
+A reset pulse during a loss of lock                    Register cleared. The reset restarts the PLL handshake,
+                                                       whose relock ends only with lock high, so the loss
+                                                       that was under way is not counted again.
+A PLL_CTRL write that changes a field, and its relock  Not counted. The term is low from the write until the
+                                                       relock ends.
+Lock falls during a relock and is still low when the   Counted once, at the end of the relock, although the
+relock ends                                            core had not left reset
+Bypass, set by PLL_CTRL or by ``test_mode``            Not counted
+``test_mode`` and scan shift                           Not counted. The register's flip-flops are on chain 18
+                                                       and shift like every other register, so the register
+                                                       must be reset after a test.
+A read of PLL_EVENTS while an event is counted         Returns the value before or after the event
+A write of PLL_EVENTS in the cycle of an event         The event is counted after the subtraction
+=====================================================  =======================================================
+
+The hold itself and the recovery of the core leave the register as it is, so
+it can be read once the core has recovered. 0x034 was unmapped before change
+order 1 (section 11), and a read of it returned 0.
 
 7. Resets
 =========
@@ -776,3 +861,34 @@ The meetings between AHB-Lite accesses and the core side are listed below.
      - The beat waits until ``read_in_ready`` rises. The access is answered
        once ``ahb_hreadyout`` is high.
      - Cluster ``core_reset``, ``fabric_reset``, ``pll_change`` and ``ahb``
+   * - An access to PLL_EVENTS in the first cycle after each reset
+     - Answered once ``ahb_hreadyout`` is high. A read returns 0 after
+       ``fabric_rst_n`` and ``por_rst_n``, and the value before the reset
+       after ``core_rst_n``.
+     - Cluster ``lock_loss``
+   * - A loss of lock between a read of PLL_EVENTS and the write of the value
+       read
+     - The write takes back the count that was read, and the later event
+       stays counted with lock_lost set (section 6.6).
+     - Cluster ``lock_loss``
+
+11. Changes
+===========
+
+The changes to this specification since release 1.3 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Change
+     - What changed
+     - Reason
+   * - Change order 1
+     - Register PLL_EVENTS at 0x034 (section 6.6), which counts each hold of
+       the core domain by a loss of lock. Made as an ECO on the routed top of
+       release 1.3.
+     - A loss of lock that no PLL_CTRL write caused dropped every read in
+       flight without an end record, and left software no lasting sign of
+       it, since STATUS.pll_lock and STATUS.core_ready recover by
+       themselves.
