@@ -33,3 +33,79 @@ eco1-src: $(ECO1_SRC)/.applied
 # =============================================================================
 eco1-sim: eco1-src
 	cd $(ECO1_SRC) && SIM_BUILD="$(SIM_BUILD)" TB_BUILD=$(ECO1_DIR)/tb bash tb/run.sh cluster
+
+# =============================================================================
+# Synthesis of the patched RTL
+# =============================================================================
+# The same synthesis as the release's, on the patched copy. Its netlist is the
+# reference of the sign-off's equivalence check and the source of the ECO's
+# netlist edits.
+ECO1_SYNTH_DIR := $(ECO1_DIR)/smem_cluster
+ECO1_VERILOG    = $(filter-out $(ECO1_SRC)/rtl/lane/% $(ECO1_SRC)/rtl/top/clk_pll.sv, \
+                    $(addprefix $(ECO1_SRC)/,$(shell sed -e 's@//.*@@' -e 's@#.*@@' $(PROJECT_DIR)/rtl/cluster.f)))
+
+.PHONY: eco1-synth
+
+$(ECO1_DIR)/stamps/synth: $(ECO1_SRC)/.applied FORCE
+	$(call input_stamp,$@,$(ECO1_VERILOG) $(CLUSTER_SDC) $(CLUSTER_PLL_VIEWS) $(CLUSTER_LANE_VIEWS) \
+	  $(TOOLS_DIR)/synth_block.tcl $(CLUSTER_SETTINGS))
+
+$(ECO1_SYNTH_DIR)/synth/smem_cluster.v: $(ECO1_DIR)/stamps/synth
+	$(CLUSTER_FLOW) RESULTS_DIR=$(ECO1_SYNTH_DIR) LOG_DIR=$(ECO1_SYNTH_DIR)/logs \
+	  REPORTS_DIR=$(ECO1_SYNTH_DIR)/reports OBJECTS_DIR=$(ECO1_SYNTH_DIR)/objects \
+	  VERILOG_FILES="$(ECO1_VERILOG)" do-synthesis
+
+eco1-synth: $(ECO1_SYNTH_DIR)/synth/smem_cluster.v
+
+# =============================================================================
+# ECO on the released routed top
+# =============================================================================
+# The stage reads the release's routed database and the sign-off's extraction
+# of it, adds the cone edits, the read data and the scan links, routes only the
+# nets whose pins changed, and leaves 5_route.odb for the flow's finish.
+ECO1_LAYOUT  := $(ECO1_DIR)/layout
+ECO1_EDITS   := $(ECO1_DIR)/edits.tcl
+ECO1_SCRIPTS := $(PROJECT_DIR)/flow/smem_cluster/eco1
+ECO1_START   ?= $(CLUSTER_DIR)/6_final.odb
+ECO1_SPEF    ?= $(SIGNOFF_OUT)/smem_cluster/parasitics
+ECO1_LIBERTY  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*) \
+                $(PROJECT_DIR)/views/clk_pll/clk_pll_ss.lib $(LANE_LIB_SLOW)
+
+ECO1_FLOW = $(CLUSTER_FLOW) RESULTS_DIR=$(ECO1_LAYOUT) LOG_DIR=$(ECO1_LAYOUT)/logs \
+  REPORTS_DIR=$(ECO1_LAYOUT)/reports OBJECTS_DIR=$(ECO1_LAYOUT)/objects
+
+.PHONY: eco1-edits eco1-route eco1-final
+
+$(ECO1_EDITS): $(ECO1_SYNTH_DIR)/synth/smem_cluster.v $(ECO1_SCRIPTS)/cone_edits.py
+	$(PYTHON) $(ECO1_SCRIPTS)/cone_edits.py --netlist $< \
+	  --registers $(ECO1_SYNTH_DIR)/synth/registers.tsv \
+	  --released-registers $(CLUSTER_DIR)/synth/registers.tsv \
+	  --liberty $(ECO1_LIBERTY) --out $@
+
+eco1-edits: $(ECO1_EDITS)
+
+$(ECO1_DIR)/stamps/route: $(ECO1_EDITS) FORCE
+	$(call input_stamp,$@,$(ECO1_EDITS) $(ECO1_START) $(ECO1_SPEF)/SS.spef $(ECO1_SPEF)/FF.spef \
+	  $(ECO1_SCRIPTS)/eco1.tcl $(CLUSTER_SDC) $(CLUSTER_FLOW_DIR)/fastroute.tcl $(CLUSTER_SETTINGS))
+
+$(ECO1_LAYOUT)/5_route.odb: $(ECO1_DIR)/stamps/route
+	rm -rf $(ECO1_LAYOUT)
+	mkdir -p $(ECO1_LAYOUT)/logs $(ECO1_LAYOUT)/reports $(ECO1_LAYOUT)/objects
+	cp $(CLUSTER_DIR)/5_route.sdc $(ECO1_LAYOUT)/5_route.sdc
+	$(ECO1_FLOW) run RUN_SCRIPT=$(ECO1_SCRIPTS)/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+	  ECO_START=$(ECO1_START) ECO_SPEF=$(ECO1_SPEF) ECO_EDITS=$(ECO1_EDITS) \
+	  ECO_SDC=$(PROJECT_DIR)/constraints/smem_cluster_func.sdc ECO_REPORT=$(ECO1_LAYOUT)/reports/eco1.txt \
+	  > /dev/null
+	@grep -h "^Error\|\[ERROR" $(ECO1_LAYOUT)/logs/eco1.log && exit 1 || true
+	test -s $@
+
+eco1-route: $(ECO1_LAYOUT)/5_route.odb
+
+$(ECO1_DIR)/final/smem_cluster.gds: $(ECO1_LAYOUT)/5_route.odb $(CLUSTER_LANE_GDS)
+	$(ECO1_FLOW) do-finish
+	$(ECO1_FLOW) do-gds
+	mkdir -p $(ECO1_DIR)/final
+	cp $(ECO1_LAYOUT)/6_final.def $(ECO1_DIR)/final/smem_cluster.def
+	cp $(ECO1_LAYOUT)/6_final.gds $@
+
+eco1-final: $(ECO1_DIR)/final/smem_cluster.gds
