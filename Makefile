@@ -240,8 +240,10 @@ include $(PROJECT_DIR)/eco/eco.mk
 # =============================================================================
 # Builds the lane to GDS and signs it off, writes its views from the final
 # database with the sign-off's extraction, then builds the top, runs the
-# sign-off command whole on it and the project's own checks. Every step runs,
-# and the target fails if any of them failed.
+# sign-off command whole on it and the project's own checks. Change order 1
+# then runs as an ECO on that routed top and is signed off with its own
+# configuration and own checks. Every step runs, and the target fails if any
+# of them failed.
 SIGNOFF_JOBS ?= 8
 # --release for a release run, which also takes the release bars
 SIGNOFF_FLAGS ?=
@@ -256,6 +258,9 @@ signoff:
 	$(MAKE) --no-print-directory cluster-final || status=1; \
 	signoff run signoff/smem_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_cluster || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
+	$(MAKE) --no-print-directory eco1-final || status=1; \
+	signoff run signoff/smem_cluster_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_cluster_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-own || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -264,21 +269,25 @@ signoff:
 # The cluster's GDS with the lanes merged, LEF, Liberty a corner, routed
 # netlist, parasitics and constraints of each mode; the same views of the lane
 # as the cluster's sign-off used, with its netlist, parasitics and budgets;
-# and the PLL's views. HANDOFF_RUN names the run in the manifest.
+# and the PLL's views. HANDOFF_RUN names the run in the manifest. The top's
+# views come from the ECO of change order 1 and its sign-off run.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_RUN ?= handoff-$(shell git -C $(PROJECT_DIR) rev-parse --short HEAD 2>/dev/null || echo unknown)
 
+HANDOFF_TOP     = $(ECO1_LAYOUT)
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/smem_cluster_eco1
+
 HANDOFF_FILES = \
-  smem_cluster/smem_cluster.gds=$(CLUSTER_DIR)/final/smem_cluster.gds \
-  smem_cluster/smem_cluster.lef=$(CLUSTER_DIR)/views/smem_cluster.lef \
-  smem_cluster/smem_cluster_ss.lib=$(CLUSTER_DIR)/views/smem_cluster_ss.lib \
-  smem_cluster/smem_cluster_tt.lib=$(CLUSTER_DIR)/views/smem_cluster_tt.lib \
-  smem_cluster/smem_cluster_ff.lib=$(CLUSTER_DIR)/views/smem_cluster_ff.lib \
-  smem_cluster/smem_cluster_ss_clocks.csv=$(CLUSTER_DIR)/views/smem_cluster_ss_clocks.csv \
-  smem_cluster/smem_cluster_tt_clocks.csv=$(CLUSTER_DIR)/views/smem_cluster_tt_clocks.csv \
-  smem_cluster/smem_cluster_ff_clocks.csv=$(CLUSTER_DIR)/views/smem_cluster_ff_clocks.csv \
-  smem_cluster/smem_cluster.v=$(CLUSTER_DIR)/6_final.v \
-  smem_cluster/smem_cluster.spef=$(SIGNOFF_OUT)/smem_cluster/parasitics/SS.spef \
+  smem_cluster/smem_cluster.gds=$(HANDOFF_TOP)/final/smem_cluster.gds \
+  smem_cluster/smem_cluster.lef=$(HANDOFF_TOP)/views/smem_cluster.lef \
+  smem_cluster/smem_cluster_ss.lib=$(HANDOFF_TOP)/views/smem_cluster_ss.lib \
+  smem_cluster/smem_cluster_tt.lib=$(HANDOFF_TOP)/views/smem_cluster_tt.lib \
+  smem_cluster/smem_cluster_ff.lib=$(HANDOFF_TOP)/views/smem_cluster_ff.lib \
+  smem_cluster/smem_cluster_ss_clocks.csv=$(HANDOFF_TOP)/views/smem_cluster_ss_clocks.csv \
+  smem_cluster/smem_cluster_tt_clocks.csv=$(HANDOFF_TOP)/views/smem_cluster_tt_clocks.csv \
+  smem_cluster/smem_cluster_ff_clocks.csv=$(HANDOFF_TOP)/views/smem_cluster_ff_clocks.csv \
+  smem_cluster/smem_cluster.v=$(HANDOFF_TOP)/6_final.v \
+  smem_cluster/smem_cluster.spef=$(HANDOFF_SIGNOFF)/parasitics/SS.spef \
   smem_cluster/smem_cluster_func.sdc=$(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
   smem_cluster/smem_cluster_shift.sdc=$(PROJECT_DIR)/constraints/smem_cluster_shift.sdc \
   smem_lane/smem_lane.gds=$(LANE_DIR)/final/smem_lane.gds \
@@ -310,7 +319,7 @@ handoff:
 handoff-views:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory $(LANE_SIGNOFF_VIEWS)
-	$(MAKE) --no-print-directory cluster-views CLUSTER_VIEWS_SPEF=$(SIGNOFF_OUT)/smem_cluster/parasitics
+	$(MAKE) --no-print-directory eco1-views
 
 handoff-gather:
 	$(PYTHON) $(PROJECT_DIR)/scripts/views/handoff_set.py --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \

@@ -74,7 +74,7 @@ ECO1_LIBERTY  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*) \
 ECO1_FLOW = $(CLUSTER_FLOW) RESULTS_DIR=$(ECO1_LAYOUT) LOG_DIR=$(ECO1_LAYOUT)/logs \
   REPORTS_DIR=$(ECO1_LAYOUT)/reports OBJECTS_DIR=$(ECO1_LAYOUT)/objects
 
-.PHONY: eco1-edits eco1-route eco1-final
+.PHONY: eco1-edits eco1-route eco1-final eco1-views
 
 $(ECO1_EDITS): $(ECO1_SYNTH_DIR)/synth/smem_cluster.v $(ECO1_SCRIPTS)/cone_edits.py
 	$(PYTHON) $(ECO1_SCRIPTS)/cone_edits.py --netlist $< \
@@ -101,11 +101,58 @@ $(ECO1_LAYOUT)/5_route.odb: $(ECO1_DIR)/stamps/route
 
 eco1-route: $(ECO1_LAYOUT)/5_route.odb
 
-$(ECO1_DIR)/final/smem_cluster.gds: $(ECO1_LAYOUT)/5_route.odb $(CLUSTER_LANE_GDS)
+$(ECO1_LAYOUT)/final/smem_cluster.gds: $(ECO1_LAYOUT)/5_route.odb $(CLUSTER_LANE_GDS)
 	$(ECO1_FLOW) do-finish
 	$(ECO1_FLOW) do-gds
-	mkdir -p $(ECO1_DIR)/final
-	cp $(ECO1_LAYOUT)/6_final.def $(ECO1_DIR)/final/smem_cluster.def
+	mkdir -p $(ECO1_LAYOUT)/final
+	cp $(ECO1_LAYOUT)/6_final.def $(ECO1_LAYOUT)/final/smem_cluster.def
 	cp $(ECO1_LAYOUT)/6_final.gds $@
 
-eco1-final: $(ECO1_DIR)/final/smem_cluster.gds
+eco1-final: $(ECO1_LAYOUT)/final/smem_cluster.gds
+
+# Abstract of the ECO's top, each corner in a session of its own with the
+# sign-off's extraction, as cluster-views writes the release's
+eco1-views: $(ECO1_LAYOUT)/final/smem_cluster.gds
+	@rm -rf $(ECO1_LAYOUT)/views
+	@for corner in ss ff tt; do \
+	  spef=$(ECO1_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	  echo "eco1 views: $$corner corner from 6_final with $$spef"; \
+	  $(ECO1_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEWS_DIR=$(ECO1_LAYOUT)/views VIEW_SPEF=$$spef \
+	    VIEW_SDC=$(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
+	    VIEW_MACRO_LIBS="$(PROJECT_DIR)/views/clk_pll/clk_pll_$$corner.lib $(dir $(LANE_LEF))smem_lane_$$corner.lib" \
+	    > /dev/null || exit 1; \
+	  test -s $(ECO1_LAYOUT)/views/smem_cluster_$$corner.lib || { echo "no $$corner view"; exit 1; }; \
+	  test -s $(ECO1_LAYOUT)/views/smem_cluster_$${corner}_clocks.csv || { echo "no $$corner clock latencies"; exit 1; }; \
+	done
+	test -s $(ECO1_LAYOUT)/views/smem_cluster.lef
+	@grep -h "^Error\|\[ERROR" $(ECO1_LAYOUT)/logs/views_*.log && exit 1 || true
+
+# =============================================================================
+# Own checks on the ECO
+# =============================================================================
+# The checks of `make own` that the change can touch, on the ECO's layout and
+# its sign-off run: four-state run of the patched RTL, scan shift through the
+# chains with the new registers, the targets and flat timing. The lock-loss
+# capture has an asynchronous clear and stays off the chains beside the reset
+# synchronizers.
+ECO1_SIGNOFF := $(SIGNOFF_OUT)/smem_cluster_eco1
+ECO1_OWN     := $(ECO1_DIR)/own
+
+.PHONY: eco1-own
+
+eco1-own: eco1-src
+	@status=0; \
+	rm -rf $(ECO1_SRC)/scripts && mkdir -p $(ECO1_SRC)/scripts/own && cp -r $(OWN_DIR)/fourstate $(ECO1_SRC)/scripts/own/; \
+	cd $(ECO1_SRC) && $(PYTHON) $(OWN_DIR)/run_fourstate.py --simulator "$(OWN_SIM_RTL)" \
+	  --level cluster:scripts/own/fourstate/cluster_fourstate.f:cluster_fourstate_tb \
+	  --case tests/cases/tiny --out $(ECO1_OWN)/fourstate || status=1; \
+	cd $(PROJECT_DIR); \
+	$(MAKE) --no-print-directory own-scan OWN_BUILD=$(ECO1_OWN) OWN_CLUSTER_ODB=$(ECO1_LAYOUT)/6_final.odb \
+	  OWN_SCAN_OFF_CHAIN="*_rst_sync.stage* *_lock_loss_capture.stage*" || status=1; \
+	$(MAKE) --no-print-directory own-targets OWN_CLUSTER_DEF=$(ECO1_LAYOUT)/final/smem_cluster.def \
+	  OWN_CLUSTER_REPORT=$(ECO1_SIGNOFF)/report.json || status=1; \
+	$(MAKE) --no-print-directory own-flat OWN_BUILD=$(ECO1_OWN) \
+	  OWN_FLAT_TOP_NETLIST=$(ECO1_SIGNOFF)/layout/final.v OWN_FLAT_TOP_SPEF=$(ECO1_SIGNOFF)/parasitics/CORNER.spef \
+	  OWN_FLAT_VIEW_TIMING=$(ECO1_SIGNOFF)/timing OWN_CLUSTER_REPORT=$(ECO1_SIGNOFF)/report.json || status=1; \
+	exit $$status

@@ -12,8 +12,8 @@ patience = 4
 
 [files]
 synth = "build/eco1/smem_cluster/synth/smem_cluster.v"
-def   = "build/eco1/final/smem_cluster.def"
-gds   = "build/eco1/final/smem_cluster.gds"
+def   = "build/eco1/layout/final/smem_cluster.def"
+gds   = "build/eco1/layout/final/smem_cluster.gds"
 
 # -----------------------------------------------------------------------------
 # Frozen layout of release 1.3
