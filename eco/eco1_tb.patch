@@ -19,7 +19,7 @@
        default:      watchdog_ns = 60000.0;
      endcase
  
-@@ -1532,6 +1534,597 @@
+@@ -1532,6 +1534,606 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -435,7 +435,7 @@
 +    // A pulse at every offset across a write's cycle. Writing back the value
 +    // read leaves one loss whatever the order. Writing 15 removes a loss
 +    // counted before the write, while one counted in or after the write's
-+    // cycle stays. Each offset is repeated from 0x11.
++    // cycle stays. Each offset starts from 0x11.
 +    case_begin("loss_in_write");
 +    for (int step = 0; step < 24; step++) begin
 +      write_across_loss(32'h0000_0011, 0.75 * step);
@@ -501,9 +501,18 @@
 +    events_check("PLL_CTRL change and relock");
 +    case_end("not counted");
 +
++    // A loss while the change is still crossing to the reference side
++    case_begin("change_loss");
++    reg_write(REG_PLL_CTRL, PLL_CTRL_RESET);
++    #(2.0 * FABRIC_HALF);
++    lock_low(3.0);
++    wait_locked("PLL not locked or core not ready after a loss during a PLL_CTRL change");
++    events_check("loss of lock while a PLL_CTRL change crosses");
++    case_end("not counted");
++
 +    // Lock stays low after the PLL has locked again, so the relock ends late
 +    case_begin("late_lock");
-+    reg_write(REG_PLL_CTRL, PLL_CTRL_RESET);
++    reg_write(REG_PLL_CTRL, 32'h0000_0110);
 +    wait_status(32'h1 << ST_PLL_LOCK, 32'h0, 2000.0, "lock not low after a PLL_CTRL change");
 +    pll_lock_loss = 1'b1;
 +    @(posedge core_clk_out);
@@ -515,7 +524,7 @@
 +
 +    // Lock falls 5 ns after the first reference edge that saw it high again
 +    case_begin("relock_loss");
-+    reg_write(REG_PLL_CTRL, 32'h0000_0110);
++    reg_write(REG_PLL_CTRL, PLL_CTRL_RESET);
 +    wait_status(32'h1 << ST_PLL_LOCK, 32'h0, 2000.0, "lock not low after a PLL_CTRL change");
 +    @(posedge core_clk_out);
 +    @(posedge ref_clk);
@@ -528,7 +537,7 @@
 +    pll_lock_loss = 1'b0;
 +    wait_locked("PLL not locked or core not ready after a loss during a relock");
 +    events_check("loss of lock during a relock, lock returned");
-+    pll_switch(PLL_CTRL_RESET, CORE_PERIOD);
++    pll_switch(32'h0000_0110, 1.25);
 +    events_check("relock after a loss during a relock");
 +    case_end("counted once");
 +
@@ -617,7 +626,7 @@
    // Sequence
    // ---------------------------------------------------------------------------
    initial begin
-@@ -1550,6 +2143,7 @@
+@@ -1550,6 +2152,7 @@
        "reindex":      run_reindex();
        "bypass":       run_bypass();
        "ahb":          run_ahb();
