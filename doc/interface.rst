@@ -374,8 +374,11 @@ conditions hold.
 Condition                              Source
 =====================================  ==========================================
 Lock low                               PLL ``lock`` output
-PLL enabled and not in bypass          PLL_CTRL as the ``ref_clk`` registers hold it
-No PLL_CTRL change crossing            Fabric side of the PLL handshake
+PLL enabled and not in bypass          PLL_CTRL as the ``ref_clk`` registers hold it,
+                                       and ``test_mode``, which forces bypass
+No PLL_CTRL change crossing            Fabric side of the PLL handshake, from the
+                                       ``fabric_clk`` edge that ends the write's data
+                                       phase
 No relock pending                      ``ref_clk`` side of the PLL handshake
 ``test_mode`` low                      Port
 ``por_rst_n`` and ``fabric_rst_n``     Ports, and the fabric and ``ref_clk``
@@ -433,9 +436,14 @@ relock ends                                            core had not left reset
 Bypass, set by PLL_CTRL or by ``test_mode``            Not counted
 ``test_mode`` and scan shift                           Not counted. The register's flip-flops are on chain 18
                                                        and shift like every other register, so the register
-                                                       must be reset after a test.
+                                                       must be reset after a test. ``test_mode`` falling
+                                                       without a reset ends the bypass, and the PLL's loss of
+                                                       lock that follows can be counted.
 A read of PLL_EVENTS while an event is counted         Returns the value before or after the event
-A write of PLL_EVENTS in the cycle of an event         The event is counted after the subtraction
+A write of PLL_EVENTS in the cycle of an event         The event is counted after the subtraction. The cycle
+                                                       in which an event is taken is not fixed against the
+                                                       write, so an event near it may also be counted in the
+                                                       cycle before, ahead of the subtraction
 =====================================================  =======================================================
 
 The hold itself and the recovery of the core leave the register as it is, so
@@ -548,7 +556,9 @@ of ``por_rst_n`` until it rises as given in section 5.2.
 
 ``test_mode`` forces the PLL into bypass, so ``ref_clk`` clocks the core
 domain, and hands the reset inputs straight to each domain. With ``scan_en``
-high, every flip-flop but the reset synchronizers shifts. The chains are listed
+high, every flip-flop shifts but the reset synchronizers and the two flip-flops
+of the lock-loss capture (section 6.6), which have asynchronous clears and no
+scan twin in the kit. The chains are listed
 below. Chains 0 to 15 run through the lanes, two a lane, and hold core-clock
 flip-flops only.
 

@@ -74,7 +74,7 @@ ECO1_LIBERTY  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_*.lib*) \
 ECO1_FLOW = $(CLUSTER_FLOW) RESULTS_DIR=$(ECO1_LAYOUT) LOG_DIR=$(ECO1_LAYOUT)/logs \
   REPORTS_DIR=$(ECO1_LAYOUT)/reports OBJECTS_DIR=$(ECO1_LAYOUT)/objects
 
-.PHONY: eco1-edits eco1-route eco1-final eco1-views
+.PHONY: eco1-edits eco1-route eco1-final eco1-views eco1-image
 
 $(ECO1_EDITS): $(ECO1_SYNTH_DIR)/synth/smem_cluster.v $(ECO1_SCRIPTS)/cone_edits.py
 	$(PYTHON) $(ECO1_SCRIPTS)/cone_edits.py --netlist $< \
@@ -156,3 +156,11 @@ eco1-own: eco1-src
 	  OWN_FLAT_TOP_NETLIST=$(ECO1_SIGNOFF)/layout/final.v OWN_FLAT_TOP_SPEF=$(ECO1_SIGNOFF)/parasitics/CORNER.spef \
 	  OWN_FLAT_VIEW_TIMING=$(ECO1_SIGNOFF)/timing OWN_CLUSTER_REPORT=$(ECO1_SIGNOFF)/report.json || status=1; \
 	exit $$status
+
+# Picture of the spine around the new cells, drawn by openroad from the DEF
+eco1-image: $(ECO1_LAYOUT)/final/smem_cluster.gds
+	IMAGE_LEFS="$(CLUSTER_LEFS)" IMAGE_DEF=$(ECO1_LAYOUT)/final/smem_cluster.def \
+	  IMAGE_PNG=$(ECO1_LAYOUT)/reports/eco1_spine.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(THREADS) $(ECO1_SCRIPTS)/eco1_image.tcl \
+	  > $(ECO1_LAYOUT)/logs/eco1_image.log 2>&1
+	test -s $(ECO1_LAYOUT)/reports/eco1_spine.png
