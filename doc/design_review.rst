@@ -638,3 +638,78 @@ covers it and the result.
      - ``make model``, ``make -C formal mutants``
      - Pass. No error in any of the four runs (4 min 20 s), and the mutant
        fails on a stale seed record (model run of commit ed285aa).
+
+7. Change Order 1
+=================
+
+Change order 1 adds the register PLL_EVENTS (interface specification,
+section 6.6) as an ECO on the routed top of release 1.3. The plan of the
+change was reviewed before the RTL was written, by working cases through it.
+Each finding is listed below with its case, the fix that the specification
+and the patches carry, and the run that covers it. The lock_loss run is the
+cluster testbench's run of that name on the patched RTL (``make eco1-sim``)
+and on the ECO's netlists (the ECO's sign-off, bench and gate-level checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 18 16
+
+   * - Item
+     - Case
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - Lock is low and the event term is true. ``fabric_rst_n`` pulses for
+       1 ns, the fabric synchronizer releases after 4 ns, but the relock
+       flag is set only at the next ``ref_clk`` edge, 9 ns later. The
+       register would leave reset with the capture set and read 0x11. In
+       bypass, bypass falling and relock rising at one ``ref_clk`` edge
+       could also make a pulse.
+     - The term includes the cluster reset and the ``ref_clk`` domain's
+       synchronized reset, as the core hold does, and the fabric domain's.
+       The capture recovers while the fabric domain is in reset, the
+       synchronizer behind it is reset, and the register stays clear until
+       the release has reached the ``ref_clk`` domain.
+     - lock_loss cases ``reset_in_loss`` and ``reset_in_bypass`` (1 ns
+       ``fabric_rst_n`` and ``por_rst_n`` at two ``ref_clk`` phases)
+     - Pass. The register reads 0 after each pulse and stays clear.
+   * - C2
+     - Software reads 0x11, a second loss raises the count to 2 three cycles
+       later, and a write of 1 clears both fields, so the second loss leaves
+       no sign.
+     - A write subtracts its bits [7:4] from loss_count, stopping at 0.
+       lock_lost clears on bit 0 only where the count is then 0. An event in
+       the write's cycle counts after the subtraction.
+     - lock_loss cases ``loss_after_read`` and ``loss_in_write`` (a loss
+       swept in 0.75 ns steps across a write's cycle)
+     - Pass.
+   * - C3
+     - The read data select of 0x034 replaces cells of the released read
+       data cone, and the frozen check counts a removed start cell.
+     - The new read data is ORed in front of the output buffers of
+       ``ahb_hrdata`` bits 0 and 4 to 7, and no start cell is removed. Fill
+       and decap cells give their sites to the new cells, which the frozen
+       check does not compare.
+     - Frozen check of the ECO's sign-off
+     - Pass. No start cell moved, removed or resized, 94 cells added.
+   * - C4
+     - A divider change relocks, lock returns and falls again before the
+       relock ends with lock low, so the hold term rises though the core
+       never left reset. One rule counted it and another did not.
+     - An event is a rise of the qualified hold term, so a relock that ends
+       with lock low counts.
+     - lock_loss case ``relock_loss``
+     - Pass. Counted once.
+   * - C5
+     - Lock low 1 ns, high 3 ns, low 1 ns. A capture held until
+       ``fabric_clk`` samples it spans several periods, so the count read 1
+       or 2 by phase.
+     - The specification states the gaps: under one ``fabric_clk`` period
+       two holds count once, from five periods on they count twice, and
+       between the two either outcome is allowed. The capture is cleared by
+       the term and released two fabric edges after it, and a second
+       synchronizer takes its output.
+     - lock_loss case ``merge`` (0.5, 1.5 and 2.0 ns against 12.5, 15 and
+       20 ns, each at three phases)
+     - Pass.

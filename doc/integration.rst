@@ -207,21 +207,25 @@ The cluster has full scan with 20 chains, each holding flip-flops of one clock
 bypass, so ``ref_clk`` clocks the core domain through the PLL's 80 ps
 reference-to-output arc, the clock gates are open and the reset inputs reach
 each domain directly. ``scan_en`` high shifts every flip-flop but the reset
-synchronizer stages. ``ref_clk`` and ``fabric_clk`` both shift at 10 ns. In
+synchronizer stages and the two flip-flops of the lock-loss capture, which
+clear asynchronously and have no scan twin in the kit. At the top 16
+flip-flops are off the chains, against 14 in release 1.3 (run eco1-3), so a
+capture cannot set or observe the capture's two stages, and their outputs
+are held by ``test_mode``. ``ref_clk`` and ``fabric_clk`` both shift at 10 ns. In
 functional mode ``scan_en`` and ``test_mode`` are held low.
 
 5.1 Chains
 ----------
 
-The chain lengths are listed below (``make own`` on the layouts of run
-release-5).
+The chain lengths are listed below (``make eco1-own`` on the ECO's layout,
+run eco1-3). Change order 1 put its eight scan flip-flops into chain 18.
 
 =================  ==========  ===============================
 Chains             Clock       Flip-flops
 =================  ==========  ===============================
 0 to 15 (lanes)    core_clk    4,299 and 4,300 in each lane
 16 and 17          core_clk    1,279 and 1,280
-18                 fabric_clk  1,298
+18                 fabric_clk  1,306
 19                 ref_clk     18
 =================  ==========  ===============================
 
@@ -366,6 +370,24 @@ are the difference of STEP_COUNTi between two snapshots over that of
 CYCLE_COUNT, both modulo 2^32. Every reset of the core domain, a PLL change
 included, clears the live counters, so a difference across such a reset is
 void.
+
+6.5 Lock-Loss Events
+--------------------
+
+A loss of lock holds the core domain in reset and drops the reads in flight
+without end records. PLL_EVENTS (0x034, change order 1) keeps the count of
+such holds. Software handles it with the sequence below.
+
+#. Read PLL_EVENTS. A value other than 0 means that reads sent before the
+   last hold may have been dropped, so the reads in flight are sent again.
+#. Write the value read back to PLL_EVENTS. The write takes back the count
+   that was read, so a loss counted between the read and the write stays
+   counted and lock_lost stays set.
+
+A loss shows in the register within 10 ns. Two losses less than 2.5 ns apart
+count once, and losses 12.5 ns or more apart count twice. A PLL_CTRL change
+and its relock, bypass, test mode and the reset inputs set nothing. After a
+test, the cluster must be reset as section 5.3 gives.
 
 7. Budgets
 ==========

@@ -133,7 +133,9 @@ eco1-views: $(ECO1_LAYOUT)/final/smem_cluster.gds
 # =============================================================================
 # The checks of `make own` that the change can touch, on the ECO's layout and
 # its sign-off run: four-state run of the patched RTL, scan shift through the
-# chains with the new registers, the targets and flat timing. The lock-loss
+# chains with the new registers, the targets and flat timing. The patched PLL
+# model reads the bench package's lock-loss flag, so the four-state run takes
+# that package too. The lock-loss
 # capture has an asynchronous clear and stays off the chains beside the reset
 # synchronizers.
 ECO1_SIGNOFF := $(SIGNOFF_OUT)/smem_cluster_eco1
@@ -144,6 +146,7 @@ ECO1_OWN     := $(ECO1_DIR)/own
 eco1-own: eco1-src
 	@status=0; \
 	rm -rf $(ECO1_SRC)/scripts && mkdir -p $(ECO1_SRC)/scripts/own && cp -r $(OWN_DIR)/fourstate $(ECO1_SRC)/scripts/own/; \
+	sed -i 's@^tb/models/clk_pll_model.sv@tb/smem_tb_pkg.sv\n&@' $(ECO1_SRC)/scripts/own/fourstate/cluster_fourstate.f; \
 	cd $(ECO1_SRC) && $(PYTHON) $(OWN_DIR)/run_fourstate.py --simulator "$(OWN_SIM_RTL)" \
 	  --level cluster:scripts/own/fourstate/cluster_fourstate.f:cluster_fourstate_tb \
 	  --case tests/cases/tiny --out $(ECO1_OWN)/fourstate || status=1; \

@@ -15,6 +15,21 @@ smem_cluster,setup_slack_ns,0.073197
 smem_cluster,synth_cells,13204
 smem_cluster,timed_endpoints,22367
 smem_cluster,wire_length_um,702254
+smem_cluster_eco1,bench_steps_per_cycle,0.9574
+smem_cluster_eco1,bench_window_end_ns,12896.6
+smem_cluster_eco1,bench_window_start_ns,10494.1
+smem_cluster_eco1,cell_area_um2,3053.93
+smem_cluster_eco1,core_area_um2,31480.2
+smem_cluster_eco1,die_area_um2,164564
+smem_cluster_eco1,excepted_endpoints,5520
+smem_cluster_eco1,exceptions,34
+smem_cluster_eco1,hold_slack_ns,0.018333
+smem_cluster_eco1,max_delays_ns,18.6765
+smem_cluster_eco1,period_ns,2.5
+smem_cluster_eco1,power_mw,234.213
+smem_cluster_eco1,setup_slack_ns,0.073202
+smem_cluster_eco1,synth_cells,13324
+smem_cluster_eco1,wire_length_um,705308
 smem_lane,bench_steps_per_cycle,0.9878
 smem_lane,cell_area_um2,5169.08
 smem_lane,core_area_um2,13453
