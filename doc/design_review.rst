@@ -692,7 +692,8 @@ and on the ECO's netlists (the ECO's sign-off, bench and gate-level checks).
        and decap cells give their sites to the new cells, which the frozen
        check does not compare.
      - Frozen check of the ECO's sign-off
-     - Pass. No start cell moved, removed or resized, 94 cells added.
+     - Pass (run eco1-3). No start cell moved, removed or resized, 94
+       cells added.
    * - C4
      - A divider change relocks, lock returns and falls again before the
        relock ends with lock low, so the hold term rises though the core
@@ -713,3 +714,54 @@ and on the ECO's netlists (the ECO's sign-off, bench and gate-level checks).
      - lock_loss case ``merge`` (0.5, 1.5 and 2.0 ns against 12.5, 15 and
        20 ns, each at three phases)
      - Pass.
+
+The weaknesses of the change that the runs and its testbench found are listed
+below. None of them fails a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Item
+     - Weakness
+     - Effect and reason
+   * - X1
+     - Five hand-made mutants of the new logic survive the lock_loss run:
+       the term without the fabric domain's reset, without the cluster
+       reset, without the PLL's enable and without ``test_mode``, and the
+       edge register without its reset.
+     - None can be caught at the ports. The ``ref_clk`` domain's reset
+       always releases after the fabric domain's, both synchronizers clear
+       at the same instant, a disabled PLL keeps its relock pending, test
+       mode already forces the bypass pin that the term takes, and the
+       synchronizer's reset value masks the edge register's.
+   * - X2
+     - A sixth hand-made mutant survives: the event counted ahead of the
+       write's subtraction, with the clear taking precedence.
+     - It acts as an event taken one cycle earlier, which the
+       specification allows, since the cycle of an event is not fixed
+       against a write (section 6.6).
+   * - X3
+     - The ECO's draw of the sign-off leaves mutants 5, 12 and 18 of all
+       modules and 93 and 104 of the control draw alive. None lies in the
+       new logic.
+     - 12 changes the power-on synchronizer's test-mode pass, 5 a FIFO
+       half's reset-done flag and 18 a reset value of the configuration
+       copy that the next transfer overwrites; 93 and 104 are the release's
+       control survivors. No test was added for them.
+   * - X4
+     - The capture's two flip-flops are off the chains.
+     - A capture can neither set nor observe them, and the term's cone is
+       tested only through the capture's clear.
+   * - X5
+     - The assertions of the capture and its crossing are bound into the
+       RTL, and the sign-off's gate-level runs do not read them.
+     - The netlists are judged by the lock_loss run's register reads
+       alone.
+   * - X6
+     - The cluster testbench stalls at power-up when it is run in four
+       states, with STATUS unknown. Its ``basic`` run does the same on the
+       RTL of release 1.3.
+     - The testbench runs in two states, as the sign-off runs it. The
+       four-state checks of both levels are the own ``make own-fourstate``
+       and ``make eco1-own``, which pass.

@@ -353,3 +353,42 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 3,042.6
      - 25,990 / 21,710
+   * - `eco1-1 <smem_cluster/eco1-1.rst>`_
+     - smem_cluster, change order 1 as an ECO on release 1.3's routed top,
+       stage as first written
+     - not committed in that form (d383934 holds it mended)
+     - ECO routed; sign-off's frozen and crossings checks ERROR (a net and a
+       cell of one name), slack and electrical PASS
+     - +73.2
+     - 0
+     - +18.3
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - `eco1-2 <smem_cluster/eco1-2.rst>`_
+     - smem_cluster, as eco1-1 with the new nets renamed
+     - not committed in that form
+     - ECO routed; frozen FAIL (exception names that match nothing),
+       crossings FAIL (PLL enable unlisted), slack, electrical and clocks
+       PASS
+     - +73.2
+     - 0
+     - +18.3
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+   * - `eco1-3 <smem_cluster/eco1-3.rst>`_
+     - smem_cluster, change order 1 as an ECO on release 1.3's routed top
+     - d383934
+     - ECO routed, whole sign-off of the ECO's configuration: every check
+       passed but record, which had no rows yet and passed once they were
+       written
+     - +73.2
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 3,053.9 (with taps)
+     - 21,804

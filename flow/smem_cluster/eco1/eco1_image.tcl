@@ -36,7 +36,7 @@ foreach pattern $patterns {
   select -type Inst -name $pattern -highlight 0
 }
 save_image -area [list [expr {$x0 / double($unit)}] [expr {$y0 / double($unit)}] [expr {$x1 / double($unit)}] [expr {$y1 / double($unit)}]] \
-  -width 1400 \
+  -width 1100 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
