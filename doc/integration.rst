@@ -410,7 +410,10 @@ The top's port budgets are those of section 3.
 
 ``make handoff`` builds every view from the repository alone and gathers them
 in ``build/handoff``, with a manifest that gives each file's size, SHA-256,
-run and commit. None of them is kept in the repository. The files are listed
+run and commit. The cluster's views are those of the ECO of change
+order 1, written from its routed database with its sign-off's extraction.
+The PLL model in the set is the release's, without the testbench's hook that
+drops lock. None of them is kept in the repository. The files are listed
 below.
 
 ========================================  =======================================================
@@ -516,3 +519,9 @@ The items below were not checked, or were checked only in part.
 * Collisions. The cases without a testbench run are marked in the interface
   specification, section 10. Two liveness hazards of the miss unit, found by
   reading the RTL, are listed in the design review table, section 2.
+* Change order 1. The lock-loss capture is judged in simulation by its
+  register's reads and by assertions bound into the RTL, and structurally by
+  the sign-off's crossing check, which names it under the reset scheme.
+  Pulse widths near the minimum pulse width of the kit's asynchronous clear,
+  and metastability of its synchronizer, were not analysed. The capture's two
+  flip-flops are not tested by scan.
