@@ -33,7 +33,7 @@ levels with the release bars, and its hand-off check passed (run release-5).
 | Throughput | at least 0.95 steps a cycle, lowest lane | 0.9574 (cluster), 0.9878 (lane) | sign-off bench, top-signoff-3, lane-signoff-3 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
 | Lane cells as placed | 25,000 | 25,990 | `make own-targets`, lane-signoff-3 |
-| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,710 | `make own-targets`, release-5 |
+| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,710; 21,804 with change order 1 | `make own-targets`, release-5, eco1-3 |
 | Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-3 |
 | Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-3 |
 | Lane utilization | 54% | 55.0% | `make own-targets`, lane-signoff-3 |
@@ -47,11 +47,23 @@ levels with the release bars, and its hand-off check passed (run release-5).
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-5 |
 | Hand-off views | match the sign-off | every port group between 3.1 ps better and 8.8 ps worse, against 10 ps better and 20 ps worse; inputs outside the memory port 1.4 fF at most but `ref_clk` (9.9 fF); the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, release-5 |
 | Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | release-5 |
+| Change order 1, ECO timing | setup at least +20 ps, hold at least +15 ps, both modes and corners | +73.2 ps setup, +18.3 ps hold; the new registers' paths +342.2 ps setup and +20.7 ps hold | eco1-3 |
+| Change order 1, ECO size | at most 100 cells added, none moved | 94 added (estimate 94), 0 moved, removed or resized, 149 nets rerouted | eco1-3 |
+| Change order 1, sign-off | SIGNOFF PASS of the ECO's configuration, frozen table passing | every check passed; the record passed once its rows were written | eco1-3 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
 
 ## Status
+
+Change order 1 adds the register PLL_EVENTS (interface specification,
+section 6.6), which counts each hold of the core domain by a loss of PLL
+lock. It is made as an ECO on the routed top of release 1.3: its RTL and
+testbench changes are patches in `eco/`, applied to a copy under `build/`,
+and `make eco1-final` adds its cells to the release's routed database
+(`flow/smem_cluster/eco1/`). `make signoff` runs it after the release's
+levels and signs it off with `signoff/smem_cluster_eco1.toml`, and `make
+handoff` writes the top's views from it.
 
 The RTL was frozen at commit 3fd3414; five changes followed, each with its
 reason in the specification's change list (section 1): the power-on reset in
@@ -211,16 +223,18 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels, the own mutant proofs, the record generators' self-test, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels |
+| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels and of change order 1, the own mutant proofs, the record generators' self-test, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels and of change order 1's synthesis |
 | `make sim` | Both testbenches on the RTL, every run |
 | `make lane-ci` | Lane synthesis through global placement, checks, equivalence |
 | `make lane-final`, `make lane-views` | Lane to GDS and its LEF and Liberty views |
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
 | `make own` | The project's own checks: four-state, scan shift, targets, flat timing, mutant proofs |
-| `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv` |
+| `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv`, the top's from the ECO |
 | `make handoff-check` | The hand-off views as the chip will use them: timing through the Liberty view, the abstract read back, and both checks on bad inputs |
 | `make lane-budgets`, `make records` | The lane's budget table and the run records' tables, from a sign-off run |
-| `make signoff` | Both levels to GDS, the whole sign-off of each, then the own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make eco1-sim`, `make eco1-final` | Change order 1: the cluster testbench on the patched RTL; the ECO on the release's routed top, to GDS |
+| `make eco1-own` | The own checks that the ECO can touch, on its layout and sign-off run |
+| `make signoff` | Both levels to GDS, the whole sign-off of each, the own checks, then change order 1's ECO with its sign-off and own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make model` | The protocol models, outside CI; needs the model checker of Debian's package `rumur` |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
 
