@@ -19,7 +19,7 @@
        default:      watchdog_ns = 60000.0;
      endcase
  
-@@ -1532,6 +1534,606 @@
+@@ -1532,6 +1534,635 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -422,6 +422,35 @@
 +    events_check("bit 0 written with the count at 0");
 +    case_end("stops at 0");
 +
++    // Writes to the other registers carry bits [7:4] and [0], which would clear
++    // the register if they were taken as a PLL_EVENTS write. The PLL_CTRL write
++    // keeps every field and sets the unused bits [7:6], so the PLL does not relock.
++    case_begin("other_writes");
++    repeat (2) lock_event(1.0);
++    set_lanes_applied(8'hF1);
++    events_check("write of 000000f1 to CTRL");
++    set_lanes(8'h00);
++    wait_status(32'hFF | (32'h1 << ST_CFG_PENDING), 32'hFF, 3000.0, "lanes not idle after CTRL = 0");
++    for (logic [11:0] offset = REG_SAMPLE_BASE_LO; offset <= REG_CONTEXT_LIMIT; offset += 12'h004) begin
++      reg_write(offset, 32'h0000_00F1);
++      events_check($sformatf("write of 000000f1 to configuration register %03x", offset));
++    end
++    reg_read(REG_PLL_CTRL, data);
++    reg_write(REG_PLL_CTRL, data | 32'h0000_00C0);
++    events_check($sformatf("write of %08x to PLL_CTRL", data | 32'h0000_00C0));
++    reg_expect(REG_PLL_CTRL, data, "PLL_CTRL after a write of its unused bits");
++    reg_write(REG_SNAPSHOT, 32'h0000_00F1);
++    events_check("write of 000000f1 to SNAPSHOT");
++    wait_status(32'h1 << ST_SNAPSHOT_BUSY, 32'h0, 2000.0, "snapshot_busy never fell");
++
++    // Configuration and lanes as before
++    program_config();
++    set_lanes_applied(8'hFF);
++    events_check("configuration restored");
++    events_write(32'h0000_0021);
++    events_check("both losses written back");
++    case_end("unchanged by writes to the other registers");
++
 +    // Software reads, a loss follows, and the write-back takes only what was read
 +    case_begin("loss_after_read");
 +    lock_event(1.0);
@@ -626,7 +655,7 @@
    // Sequence
    // ---------------------------------------------------------------------------
    initial begin
-@@ -1550,6 +2152,7 @@
+@@ -1550,6 +2181,7 @@
        "reindex":      run_reindex();
        "bypass":       run_bypass();
        "ahb":          run_ahb();
