@@ -757,7 +757,16 @@ below. None of them fails a check.
      - The assertions of the capture and its crossing are bound into the
        RTL, and the sign-off's gate-level runs do not read them.
      - The netlists are judged by the lock_loss run's register reads
-       alone.
+       alone. Two hand-made mutants pass those reads and are caught only by
+       the assertions: a capture released one edge after the term falls,
+       and a synchronizer of one stage.
+   * - X7
+     - A hand-made mutant that also decoded the PLL_EVENTS write at another
+       register's address survived the first form of the lock_loss run,
+       which wrote other registers only while the count was 0.
+     - Closed. The case ``other_writes`` writes every other writable
+       register with bits [7:4] and [0] set while the count is 2, and the
+       mutant fails at 0x014, 0x028 and 0x02C.
    * - X6
      - The cluster testbench stalls at power-up when it is run in four
        states, with STATUS unknown. Its ``basic`` run does the same on the
