@@ -29,6 +29,7 @@ smem_cluster_eco1,period_ns,2.5
 smem_cluster_eco1,power_mw,234.213
 smem_cluster_eco1,setup_slack_ns,0.073202
 smem_cluster_eco1,synth_cells,13324
+smem_cluster_eco1,timed_endpoints,22416
 smem_cluster_eco1,wire_length_um,705308
 smem_lane,bench_steps_per_cycle,0.9878
 smem_lane,cell_area_um2,5169.08
