@@ -392,3 +392,16 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 3,053.9 (with taps)
      - 21,804
+   * - `release-6 <release-6.rst>`_
+     - both levels and change order 1's ECO, clean checkout, release bars
+     - 62995db
+     - routed, whole sign-off of the three: lane and top SIGNOFF PASS, ECO
+       SIGNOFF FAIL on its record alone (no timed_endpoints row); hand-off
+       check pass
+     - +30.8 / +73.2 / +73.2
+     - 0
+     - +11.0 / +18.3 / +18.3
+     - 0
+     - 0
+     - 5,169.1 / 3,042.6 / 3,053.9
+     - 25,990 / 21,710 / 21,804

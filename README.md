@@ -106,6 +106,37 @@ Weaknesses, listed with the others in the design review table's section 2:
   a sign-off mode. A capture that pulses both clocks leaves the fabric
   crossings untimed (specification, section 5.3, and W6).
 
+## Release 1.4
+
+Release 1.4 is release 1.3 with change order 1, the register PLL_EVENTS,
+made as an ECO on release 1.3's routed top. `make signoff` rebuilds both
+levels of release 1.3 byte for byte, then runs the ECO and signs it off with
+its own configuration, whose frozen table holds the release's layout. The
+review of the change and its findings C1 to C5 are in the design review
+table, section 7, and the ECO's runs are eco1-1 to eco1-3.
+
+- The change: a capture synchronizer on the fabric clock, cleared by the term
+  that holds the core for lock, a two-flop synchronizer, and the register
+  with its write-back rule (interface specification, section 6.6). Two
+  holds less than 2.5 ns apart count once, and 12.5 ns or more apart twice.
+- The ECO adds 94 cells (the estimate from the patched RTL's synthesis was
+  94), removes, moves and resizes none, and routes 149 nets again. Slack is
+  unchanged at +73.2 ps setup and +18.3 ps hold, and the new registers' paths
+  have +342.2 ps and +20.7 ps.
+- The cluster testbench's new run `lock_loss`, with assertions on the capture
+  and its crossing, passes on the patched RTL and on the ECO's netlists, and
+  fails on release 1.3.
+- Chain 18 holds 1,306 flip-flops, and the capture's two flip-flops stay off
+  the chains beside the reset synchronizers.
+
+The first release run, release-6 on commit 62995db, passed every check but
+the ECO's record, which lacked one row, and is not tagged.
+
+Still open: the cluster workload gives 0.9574 steps a cycle against 0.95, the
+survivors listed in the design review have reasons but no tests, the top's
+hold margin is 18.3 ps, and five hand-made mutants of the new logic cannot
+be caught at the ports (design review, section 7).
+
 ## Release 1.3
 
 Release 1.3 is tagged `v1.3` on commit c14e558. A clean checkout of it gave
