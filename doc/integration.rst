@@ -218,7 +218,7 @@ functional mode ``scan_en`` and ``test_mode`` are held low.
 ----------
 
 The chain lengths are listed below (``make eco1-own`` on the ECO's layout,
-run eco1-3). Change order 1 put its eight scan flip-flops into chain 18.
+runs eco1-3 and release-7). Change order 1 put its eight scan flip-flops into chain 18.
 
 =================  ==========  ===============================
 Chains             Clock       Flip-flops

@@ -405,3 +405,16 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 3,042.6 / 3,053.9
      - 25,990 / 21,710 / 21,804
+   * - `release-7 <release-7.rst>`_
+     - both levels and change order 1's ECO, clean checkout, release bars,
+       release 1.4
+     - ba142e3
+     - routed, whole sign-off of the three: lane, top and ECO SIGNOFF PASS;
+       hand-off check pass
+     - +30.8 / +73.2 / +73.2
+     - 0
+     - +11.0 / +18.3 / +18.3
+     - 0
+     - 0
+     - 5,169.1 / 3,042.6 / 3,053.9
+     - 25,990 / 21,710 / 21,804

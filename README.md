@@ -20,9 +20,10 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). Release 1.3, a
-clean checkout of commit c14e558 (tag `v1.3`), gave SIGNOFF PASS at both
-levels with the release bars, and its hand-off check passed (run release-5).
+figures, each with the run that made it (runs/README.rst). Release 1.4, a
+clean checkout of commit ba142e3 (tag `v1.4`), gave SIGNOFF PASS at both
+levels of release 1.3 and for the ECO of change order 1, with the release
+bars, and its hand-off check passed on the ECO's views (run release-7).
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
@@ -45,11 +46,11 @@ levels with the release bars, and its hand-off check passed (run release-5).
 | Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.214% VDD_PLL | `make own-targets`, release-5 |
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | release-5 |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-5 |
-| Hand-off views | match the sign-off | every port group between 3.1 ps better and 8.8 ps worse, against 10 ps better and 20 ps worse; inputs outside the memory port 1.4 fF at most but `ref_clk` (9.9 fF); the memory port by the constraints; abstract 15 of 15 | `make handoff-check`, release-5 |
+| Hand-off views | match the sign-off | every port group between 3.1 ps better and 8.8 ps worse, against 10 ps better and 20 ps worse; inputs outside the memory port 1.4 fF at most but `ref_clk` (9.9 fF); the memory port by the constraints; abstract 15 of 15; the same 30 pass, 0 fail and 3 open on the ECO's views | `make handoff-check`, release-5, release-7 |
 | Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | release-5 |
 | Change order 1, ECO timing | setup at least +20 ps, hold at least +15 ps, both modes and corners | +73.2 ps setup, +18.3 ps hold; the new registers' paths +342.2 ps setup and +20.7 ps hold | eco1-3 |
 | Change order 1, ECO size | at most 100 cells added, none moved | 94 added (estimate 94), 0 moved, removed or resized, 149 nets rerouted | eco1-3 |
-| Change order 1, sign-off | SIGNOFF PASS of the ECO's configuration, frozen table passing | every check passed; the record passed once its rows were written | eco1-3 |
+| Change order 1, sign-off | SIGNOFF PASS of the ECO's configuration, frozen table passing | SIGNOFF PASS with the release bars, frozen 7 of 7 | release-7 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -108,7 +109,10 @@ Weaknesses, listed with the others in the design review table's section 2:
 
 ## Release 1.4
 
-Release 1.4 is release 1.3 with change order 1, the register PLL_EVENTS,
+Release 1.4 is tagged `v1.4` on commit ba142e3. A clean checkout of it gave
+SIGNOFF PASS for the lane, the top and the ECO with the release bars, every
+recorded figure equal, and every own check and hand-off check passing (run
+release-7, runs/release-7.rst). It is release 1.3 with change order 1, the register PLL_EVENTS,
 made as an ECO on release 1.3's routed top. `make signoff` rebuilds both
 levels of release 1.3 byte for byte, then runs the ECO and signs it off with
 its own configuration, whose frozen table holds the release's layout. The
