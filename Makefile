@@ -233,17 +233,14 @@ ci:
 include $(PROJECT_DIR)/scripts/own/own.mk
 include $(PROJECT_DIR)/scripts/views/views.mk
 include $(PROJECT_DIR)/scripts/records/records.mk
-include $(PROJECT_DIR)/eco/eco.mk
 
 # =============================================================================
 # Sign-off of both levels
 # =============================================================================
 # Builds the lane to GDS and signs it off, writes its views from the final
 # database with the sign-off's extraction, then builds the top, runs the
-# sign-off command whole on it and the project's own checks. Change order 1
-# then runs as an ECO on that routed top and is signed off with its own
-# configuration and own checks. Every step runs, and the target fails if any
-# of them failed.
+# sign-off command whole on it and the project's own checks. Every step runs,
+# and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 # --release for a release run, which also takes the release bars
 SIGNOFF_FLAGS ?=
@@ -258,9 +255,6 @@ signoff:
 	$(MAKE) --no-print-directory cluster-final || status=1; \
 	signoff run signoff/smem_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_cluster || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
-	$(MAKE) --no-print-directory eco1-final || status=1; \
-	signoff run signoff/smem_cluster_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/smem_cluster_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-own || status=1; \
 	exit $$status
 
 # =============================================================================
@@ -269,13 +263,13 @@ signoff:
 # The cluster's GDS with the lanes merged, LEF, Liberty a corner, routed
 # netlist, parasitics and constraints of each mode; the same views of the lane
 # as the cluster's sign-off used, with its netlist, parasitics and budgets;
-# and the PLL's views. HANDOFF_RUN names the run in the manifest. The top's
-# views come from the ECO of change order 1 and its sign-off run.
+# and the PLL's views, with the bench package whose lock-loss flag the PLL's
+# model reads. HANDOFF_RUN names the run in the manifest.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_RUN ?= handoff-$(shell git -C $(PROJECT_DIR) rev-parse --short HEAD 2>/dev/null || echo unknown)
 
-HANDOFF_TOP     = $(ECO1_LAYOUT)
-HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/smem_cluster_eco1
+HANDOFF_TOP     = $(CLUSTER_DIR)
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/smem_cluster
 
 HANDOFF_FILES = \
   smem_cluster/smem_cluster.gds=$(HANDOFF_TOP)/final/smem_cluster.gds \
@@ -306,7 +300,8 @@ HANDOFF_FILES = \
   clk_pll/clk_pll_ss.lib=$(PROJECT_DIR)/views/clk_pll/clk_pll_ss.lib \
   clk_pll/clk_pll_tt.lib=$(PROJECT_DIR)/views/clk_pll/clk_pll_tt.lib \
   clk_pll/clk_pll_ff.lib=$(PROJECT_DIR)/views/clk_pll/clk_pll_ff.lib \
-  clk_pll/clk_pll_model.sv=$(PROJECT_DIR)/tb/models/clk_pll_model.sv
+  clk_pll/clk_pll_model.sv=$(PROJECT_DIR)/tb/models/clk_pll_model.sv \
+  clk_pll/smem_tb_pkg.sv=$(PROJECT_DIR)/tb/smem_tb_pkg.sv
 
 .PHONY: handoff handoff-views handoff-gather
 
@@ -319,7 +314,7 @@ handoff:
 handoff-views:
 	$(MAKE) --no-print-directory lane-final
 	$(MAKE) --no-print-directory $(LANE_SIGNOFF_VIEWS)
-	$(MAKE) --no-print-directory eco1-views
+	$(MAKE) --no-print-directory cluster-views CLUSTER_VIEWS_SPEF=$(SIGNOFF_OUT)/smem_cluster/parasitics
 
 handoff-gather:
 	$(PYTHON) $(PROJECT_DIR)/scripts/views/handoff_set.py --out $(HANDOFF_DIR) --run $(HANDOFF_RUN) \

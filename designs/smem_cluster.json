@@ -93,7 +93,8 @@
    "+test=pll_change",
    "+test=reindex",
    "+test=ahb",
-   "+test=bypass"
+   "+test=bypass",
+   "+test=lock_loss"
   ]
  },
  "spec": "doc/specification.rst",

@@ -649,6 +649,9 @@ Each finding is listed below with its case, the fix that the specification
 and the patches carry, and the run that covers it. The lock_loss run is the
 cluster testbench's run of that name on the patched RTL (``make eco1-sim``)
 and on the ECO's netlists (the ECO's sign-off, bench and gate-level checks).
+The ECO's make targets named in this section are those of release 1.4
+(commit ba142e3). The change has since been merged into the RTL and the
+testbench, and run ``lock_loss`` is one of the top's sign-off bench runs.
 
 .. list-table::
    :header-rows: 1

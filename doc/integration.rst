@@ -410,10 +410,11 @@ The top's port budgets are those of section 3.
 
 ``make handoff`` builds every view from the repository alone and gathers them
 in ``build/handoff``, with a manifest that gives each file's size, SHA-256,
-run and commit. The cluster's views are those of the ECO of change
-order 1, written from its routed database with its sign-off's extraction.
-The PLL model in the set is the release's, without the testbench's hook that
-drops lock. None of them is kept in the repository. The files are listed
+run and commit. The cluster's views are written from its routed database
+with its sign-off's extraction. The PLL model in the set is the testbench's,
+whose lock output also falls with the flag ``pll_lock_loss`` of the
+testbench's package, so the package is in the set beside it; the flag stays
+low unless a testbench sets it. None of them is kept in the repository. The files are listed
 below.
 
 ========================================  =======================================================
@@ -443,6 +444,7 @@ File                                      Contents
 ``clk_pll/clk_pll.lef``                   PLL abstract
 ``clk_pll/clk_pll_{ss,tt,ff}.lib``        PLL timing, one set of figures at every corner
 ``clk_pll/clk_pll_model.sv``              Behavioural PLL model for simulation
+``clk_pll/smem_tb_pkg.sv``                Testbench package whose flag the PLL model reads
 ``MANIFEST.csv``                          Every other file with its size, SHA-256, run and commit
 ``SHA256SUMS``                            The same checksums, for ``sha256sum -c``
 ========================================  =======================================================

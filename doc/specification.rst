@@ -41,9 +41,9 @@ protection handover of section 3.5). A later RTL change needs a reason from a
 report, a review or a failing test, and is listed here with it and with the
 runs that cover it.
 
-The RTL changes made since the freeze are listed below. Change 6 stands in
-the patches of the ECO of change order 1, and the RTL of release 1.3 is kept
-as it was.
+The RTL changes made since the freeze are listed below. Change 6 was first
+made as an ECO on the routed top of release 1.3 (release 1.4) and is now
+merged into the RTL, which the top is laid out from.
 
 .. list-table::
    :header-rows: 1
@@ -110,14 +110,14 @@ as it was.
        domain by a loss of lock (interface specification, section 6.6). The
        term that holds the core for lock clears a capture synchronizer on
        the fabric clock, whose output crosses a two-flop synchronizer into
-       the register. Made as an ECO on the routed top of release 1.3, with
-       the RTL change as a patch.
+       the register. Made as an ECO on the routed top of release 1.3 for
+       release 1.4, and merged into the RTL after it.
      - Reset control, AHB-Lite registers
      - A loss of lock that no PLL_CTRL write caused dropped every read in
        flight without an end record, and left software no lasting sign of
        it.
-     - Cluster run ``lock_loss`` on the patched RTL and the ECO's netlists,
-       every cluster run on the patched RTL, and the ECO's sign-off
+     - Cluster run ``lock_loss``, one of the sign-off bench's runs, every
+       cluster run, and the top's sign-off
 
 2. Function
 ===========

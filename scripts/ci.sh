@@ -42,10 +42,6 @@ step model            python3 model/test_model.py
 signoff_step lane-function    signoff/smem_lane.toml    --only lock,design,bench,coverage,mutants -j 4
 signoff_step cluster-function signoff/smem_cluster.toml --only lock,design,bench,coverage,mutants -j 4
 
-# Change order 1 on its patched copy of the RTL and testbench
-step eco1-src         make --no-print-directory eco1-src
-signoff_step eco1-function    signoff/smem_cluster_eco1.toml --only lock,design,bench,coverage,mutants -j 4
-
 # Mutants that the sign-off's proof leaves undecided, proved at their module
 # or at the lane's search stages
 step mutant-proofs    make --no-print-directory own-mutant-proofs
@@ -61,8 +57,6 @@ signoff_step lane-early       signoff/smem_lane.toml    --early build/smem_lane/
 step lane-views       make --no-print-directory lane-views
 step cluster-synth    make --no-print-directory cluster-synth
 signoff_step cluster-early    signoff/smem_cluster.toml --early build/smem_cluster/synth/smem_cluster.v -j 4
-step eco1-synth       make --no-print-directory eco1-synth
-signoff_step eco1-early       signoff/smem_cluster_eco1.toml --early build/eco1/smem_cluster/synth/smem_cluster.v -j 4
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

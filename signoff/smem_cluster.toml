@@ -130,6 +130,15 @@ from   = ["fabric_rst_n", "core_rst_n", "por_rst_n",
           "u_reset_ctrl.u_ref_rst_sync.stage2", "u_reset_ctrl.u_core_taken_rst_sync.stage2"]
 reason = "resets are asserted asynchronously and released through the reset synchronizer of each domain; the PLL's lock, its bypass and a setting change hold the core domain in reset; the fabric side of a core reset is released only once the core clock's synchronizer has seen the reset"
 
+# The lock-loss capture behind PLL_EVENTS is a reset synchronizer on the
+# fabric clock, cleared by the same term that holds the core for lock, which
+# also takes the PLL's enable.
+[[crossing]]
+scheme = "reset"
+from   = ["u_pll_ctrl.current[6]"]
+to     = ["u_reset_ctrl.u_lock_loss_capture.stage*"]
+reason = "the PLL's enable is one condition of the lock-loss term, which clears the capture's two flip-flops asynchronously; they are released through the fabric clock, and the fabric side takes their output through a two-flop synchronizer"
+
 # The lanes' scan inputs carry nothing while scan_en is low.
 [[crossing]]
 scheme = "static"

@@ -30,6 +30,7 @@ module smem_ahb_regs (
 
   input  logic [7:0]       lane_idle,
   input  logic             pll_lock,
+  input  logic             lock_loss_n,
   input  logic             cfg_pending,
   input  logic             snapshot_busy,
   input  logic [31:0]      cycle_count,
@@ -50,6 +51,7 @@ module smem_ahb_regs (
   localparam logic [9:0] ADDR_PLL_CTRL    = 10'h00a;
   localparam logic [9:0] ADDR_SNAPSHOT    = 10'h00b;
   localparam logic [9:0] ADDR_CYCLE_COUNT = 10'h00c;
+  localparam logic [9:0] ADDR_PLL_EVENTS  = 10'h00d;
   localparam logic [6:0] ADDR_STEP_COUNT  = 7'b0000_010;
 
   localparam logic [31:0] ID_VALUE = 32'h534d_454d;
@@ -66,6 +68,15 @@ module smem_ahb_regs (
   logic        write;
   logic        data_config;
   logic [7:0]  pll_new;
+
+  logic        lock_loss_seen_n;
+  logic        lock_loss_last_n;
+  logic        lock_event;
+  logic        events_write;
+  logic [3:0]  loss_taken;
+  logic [3:0]  loss_left;
+  logic        lock_lost;
+  logic [3:0]  loss_count;
 
   logic [7:0]  lane_idle_sync;
   logic [31:0] status;
@@ -172,6 +183,53 @@ module smem_ahb_regs (
   end
 
   // ---------------------------------------------------------------------------
+  // Lock-loss events
+  // ---------------------------------------------------------------------------
+
+  smem_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_lock_loss_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (lock_loss_n),
+    .q     (lock_loss_seen_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_loss_last_n <= 1'b1;
+    end else begin
+      lock_loss_last_n <= lock_loss_seen_n;
+    end
+  end
+
+  assign lock_event = lock_loss_last_n & ~lock_loss_seen_n;
+
+  // A write takes back the count that software read, so an event counted
+  // since the read is kept. An event in the write's cycle counts after it.
+  assign events_write = write & (data_word == ADDR_PLL_EVENTS);
+  assign loss_taken   = (ahb_hwdata[7:4] > loss_count) ? 4'd0 : loss_count - ahb_hwdata[7:4];
+  assign loss_left    = events_write ? loss_taken : loss_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_lost  <= 1'b0;
+      loss_count <= 4'd0;
+    end else begin
+      if (lock_event) begin
+        lock_lost <= 1'b1;
+      end else if (events_write & ahb_hwdata[0] & (loss_left == 4'd0)) begin
+        lock_lost <= 1'b0;
+      end
+      if (lock_event & (loss_left != 4'd15)) begin
+        loss_count <= loss_left + 4'd1;
+      end else begin
+        loss_count <= loss_left;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Register reads
   // ---------------------------------------------------------------------------
 
@@ -204,6 +262,7 @@ module smem_ahb_regs (
         ADDR_CONTEXT:     read_value = {28'd0, context_limit};
         ADDR_PLL_CTRL:    read_value = {22'd0, pll_setting[7:6], 2'd0, pll_setting[5:0]};
         ADDR_CYCLE_COUNT: read_value = cycle_count;
+        ADDR_PLL_EVENTS:  read_value = {24'd0, loss_count, 3'd0, lock_lost};
         default:          read_value = 32'd0;
       endcase
     end

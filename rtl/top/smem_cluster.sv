@@ -61,6 +61,7 @@ module smem_cluster (
   logic              pll_setting_change;
   logic              pll_relock;
   logic              pll_lock_status;
+  logic              lock_loss_n;
 
   // Registers
   logic [7:0]        lane_enable;
@@ -165,6 +166,7 @@ module smem_cluster (
     .pll_setting_change (pll_setting_change),
     .pll_relock         (pll_relock),
     .pll_lock           (pll_lock),
+    .pll_enable         (pll_enable),
     .pll_bypass         (pll_bypass),
     .outstanding_idle   (outstanding_idle),
     .fabric_rst_sync_n  (fabric_rst_sync_n),
@@ -172,7 +174,8 @@ module smem_cluster (
     .ref_rst_sync_n     (ref_rst_sync_n),
     .por_core_rst_n     (por_core_rst_n),
     .core_run_n         (core_run_n),
-    .lane_rst_n         (lane_rst_n)
+    .lane_rst_n         (lane_rst_n),
+    .lock_loss_n        (lock_loss_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -205,6 +208,7 @@ module smem_cluster (
     .snapshot_write (snapshot_write),
     .lane_idle      (status_idle),
     .pll_lock       (pll_lock_status),
+    .lock_loss_n    (lock_loss_n),
     .cfg_pending    (cfg_pending),
     .snapshot_busy  (snapshot_busy),
     .cycle_count    (cycle_count),

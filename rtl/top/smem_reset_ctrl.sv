@@ -13,6 +13,7 @@ module smem_reset_ctrl (
   input  logic       pll_setting_change,
   input  logic       pll_relock,
   input  logic       pll_lock,
+  input  logic       pll_enable,
   input  logic       pll_bypass,
   input  logic       outstanding_idle,
 
@@ -21,7 +22,8 @@ module smem_reset_ctrl (
   output logic       ref_rst_sync_n,
   output logic       por_core_rst_n,
   output logic       core_run_n,
-  output logic [7:0] lane_rst_n
+  output logic [7:0] lane_rst_n,
+  output logic       lock_loss_n
 );
 
   logic cluster_rst_n;
@@ -33,6 +35,7 @@ module smem_reset_ctrl (
   logic core_rst_sync_n;
   logic core_reset_taken_n;
   logic drained;
+  logic lock_loss;
 
   // ---------------------------------------------------------------------------
   // Asynchronous reset terms
@@ -44,6 +47,11 @@ module smem_reset_ctrl (
   // setting change is on its way. Scan shift takes the reset pins alone.
   assign clock_good  = test_mode | (~pll_setting_change & ~pll_relock & (pll_lock | pll_bypass));
   assign core_hold_n = cluster_rst_n & core_rst_n & ref_rst_sync_n & clock_good;
+
+  // The hold of the core by a loss of lock alone, outside every reset, change
+  // and relock. Each of its rises is a lock-loss event.
+  assign lock_loss = ~pll_lock & pll_enable & ~pll_bypass & ~test_mode & ~pll_setting_change & ~pll_relock
+                   & cluster_rst_n & ref_rst_sync_n & fabric_rst_sync_n;
 
   // ---------------------------------------------------------------------------
   // Synchronizers
@@ -118,6 +126,16 @@ module smem_reset_ctrl (
   );
 
   assign fabric_flush_n = fabric_rst_sync_n & fabric_core_rst_n;
+
+  // Lock-loss capture. The event clears this synchronizer asynchronously, as
+  // the same term clears the core's, so a pulse of any width that holds the
+  // core is kept low until two fabric clock edges after it ends.
+  smem_reset_sync u_lock_loss_capture (
+    .clk         (fabric_clk),
+    .rst_n_async (~lock_loss),
+    .test_mode   (test_mode),
+    .rst_n       (lock_loss_n)
+  );
 
   // ---------------------------------------------------------------------------
   // Drain after a core reset

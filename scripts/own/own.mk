@@ -48,7 +48,7 @@ own-fourstate:
 # Both levels hold scan enable to the tester's rule that the top's bound on it
 # sets, since the lanes' scan enable comes from the top's port.
 # Flip-flops with no scan twin, which stay off the chains
-OWN_SCAN_OFF_CHAIN ?= *_rst_sync.stage*
+OWN_SCAN_OFF_CHAIN ?= *_rst_sync.stage* *_lock_loss_capture.stage*
 
 OWN_SCAN = $(PYTHON) $(OWN_DIR)/scan_chains.py --cells $(OWN_CELLS_DIR) --simulate "$(OWN_SIM_GATE)" \
   --hold test_mode=1 --scan-enable-bound $(PROJECT_DIR)/constraints/smem_cluster_func.sdc \
@@ -70,10 +70,10 @@ own-scan:
 	  $(PNR_EXE) $(PNR_ARGS) $(OWN_DIR)/write_netlist.tcl > $(OWN_BUILD)/scan/smem_cluster_netlist.log 2>&1 || \
 	  { echo "FAIL  cluster netlist, see $(OWN_BUILD)/scan/smem_cluster_netlist.log"; status=1; }; \
 	$(OWN_SCAN) --netlist $(OWN_BUILD)/scan/smem_cluster.v --top smem_cluster \
-	  --models $(OWN_SRAM_MODELS) $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(PROJECT_DIR)/rtl/lane/smem_lane.sv \
+	  --models $(OWN_SRAM_MODELS) $(PROJECT_DIR)/tb/smem_tb_pkg.sv $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(PROJECT_DIR)/rtl/lane/smem_lane.sv \
 	  --block smem_lane=$(OWN_BUILD)/scan/smem_lane/smem_lane_chains.json \
 	  --clock ref_clk --clock fabric_clk $(foreach pattern,$(OWN_SCAN_OFF_CHAIN),--off-chain '$(pattern)') \
-	  --sim-files $(OWN_SRAM_MODELS) $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(OWN_BUILD)/scan/smem_lane.v \
+	  --sim-files $(OWN_SRAM_MODELS) $(PROJECT_DIR)/tb/smem_tb_pkg.sv $(PROJECT_DIR)/tb/models/clk_pll_model.sv $(OWN_BUILD)/scan/smem_lane.v \
 	  --out $(OWN_BUILD)/scan/smem_cluster || status=1; \
 	exit $$status
 

@@ -7,7 +7,7 @@
 VIEWS_SCRIPTS   := $(PROJECT_DIR)/scripts/views
 VIEWS_BUILD     ?= $(BUILD_DIR)/views
 VIEWS_CASES     ?= $(PROJECT_DIR)/scripts/views/bad/bad_views.csv
-VIEWS_SIGNOFF   ?= $(SIGNOFF_OUT)/smem_cluster_eco1
+VIEWS_SIGNOFF   ?= $(SIGNOFF_OUT)/smem_cluster
 VIEWS_KIT       := $(FLOW_HOME)/platforms/asap7
 VIEWS_CELLS_SLOW = $(wildcard $(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*)
 VIEWS_CELLS_FAST = $(wildcard $(VIEWS_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*)

@@ -59,19 +59,18 @@ estimates.
 
 Change order 1 adds the register PLL_EVENTS (interface specification,
 section 6.6), which counts each hold of the core domain by a loss of PLL
-lock. It is made as an ECO on the routed top of release 1.3: its RTL and
-testbench changes are patches in `eco/`, applied to a copy under `build/`,
-and `make eco1-final` adds its cells to the release's routed database
-(`flow/smem_cluster/eco1/`). `make signoff` runs it after the release's
-levels and signs it off with `signoff/smem_cluster_eco1.toml`, and `make
-handoff` writes the top's views from it.
+lock. Release 1.4 made it as an ECO on the routed top of release 1.3; it is
+now merged into the RTL and the testbench, the sign-off bench runs
+`lock_loss`, and `make signoff` builds and signs off the lane and the top
+from RTL. The ECO's scripts, patches and sign-off configuration stay at
+commit ba142e3 (release 1.4) and are no longer on main.
 
-The RTL was frozen at commit 3fd3414; five changes followed, each with its
+The RTL was frozen at commit 3fd3414; six changes followed, each with its
 reason in the specification's change list (section 1): the power-on reset in
 mid-traffic, the protection holder's request order and replay rule, the seed
 record's reserved fields, the handover mark of every miss outside the
-protection, and the release of a core reset's fabric side after two core
-clock edges. Closed: the specification and interface, the reference model, the
+protection, the release of a core reset's fabric side after two core
+clock edges, and PLL_EVENTS. Closed: the specification and interface, the reference model, the
 protocol models, the RTL of both levels, both testbenches, both levels to GDS
 on the 2:1 outline, the whole sign-off of both levels, flat timing across
 both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
@@ -140,6 +139,16 @@ Still open: the cluster workload gives 0.9574 steps a cycle against 0.95, the
 survivors listed in the design review have reasons but no tests, the top's
 hold margin is 18.3 ps, and five hand-made mutants of the new logic cannot
 be caught at the ports (design review, section 7).
+
+Since change order 1 was merged into the RTL and the testbench of main, the
+testbench of later commits is locked with that change's testbench patch
+applied. A sign-off of commit ba142e3 now fails its lock check on the six
+merged testbench files (`tb/cluster_tb.sv`, `tb/cluster_tb.f`,
+`tb/run.sh`, `tb/smem_tb_pkg.sv`, `tb/models/clk_pll_model.sv` and
+`tb/assertions/smem_lock_loss_checks.sv`); its other results stand as run
+release-7 recorded them. Its ECO scripts are in `eco/` and
+`flow/smem_cluster/eco1/` of that commit, and its sign-off configuration is
+`signoff/smem_cluster_eco1.toml` there.
 
 ## Release 1.3
 
@@ -258,18 +267,16 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels and of change order 1, the own mutant proofs, the record generators' self-test, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels and of change order 1's synthesis |
+| `make ci` | The test command (run by `.ci/run`): model self-test, function checks with coverage and mutants at both levels, the own mutant proofs, the record generators' self-test, the lane's flow through placement with its checks and equivalence proof, and the early constraint checks of both levels |
 | `make sim` | Both testbenches on the RTL, every run |
 | `make lane-ci` | Lane synthesis through global placement, checks, equivalence |
 | `make lane-final`, `make lane-views` | Lane to GDS and its LEF and Liberty views |
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
 | `make own` | The project's own checks: four-state, scan shift, targets, flat timing, mutant proofs |
-| `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv`, the top's from the ECO |
+| `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv` |
 | `make handoff-check` | The hand-off views as the chip will use them: timing through the Liberty view, the abstract read back, and both checks on bad inputs |
 | `make lane-budgets`, `make records` | The lane's budget table and the run records' tables, from a sign-off run |
-| `make eco1-sim`, `make eco1-final` | Change order 1: the cluster testbench on the patched RTL; the ECO on the release's routed top, to GDS |
-| `make eco1-own` | The own checks that the ECO can touch, on its layout and sign-off run |
-| `make signoff` | Both levels to GDS, the whole sign-off of each, the own checks, then change order 1's ECO with its sign-off and own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | Both levels to GDS, the whole sign-off of each, the own checks; `SIGNOFF_FLAGS=--release` for a release |
 | `make model` | The protocol models, outside CI; needs the model checker of Debian's package `rumur` |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
 
