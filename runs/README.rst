@@ -418,3 +418,24 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 3,042.6 / 3,053.9
      - 25,990 / 21,710 / 21,804
+
+2. Throughput Records
+=====================
+
+The records of the cluster workload's seed sweeps and bubble counts are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it decided
+     - Lowest seed
+     - Seeds below 0.95
+   * - `throughput-1 <throughput-1.rst>`_
+     - cf5eed2
+     - cause of the lost steps: compulsory sample misses at the cluster's
+       fill latency, about seven issue slots each
+     - 0.9442 (seed 31)
+     - 3 of 40

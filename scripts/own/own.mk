@@ -23,12 +23,12 @@ OWN_CLUSTER_DEF ?= $(firstword $(wildcard $(CLUSTER_DIR)/final/smem_cluster.def)
 OWN_LANE_REPORT    ?= $(SIGNOFF_OUT)/smem_lane/report.json
 OWN_CLUSTER_REPORT ?= $(SIGNOFF_OUT)/smem_cluster/report.json
 
-.PHONY: own own-fourstate own-scan own-targets own-flat own-mutant-proofs
+.PHONY: own own-fourstate own-scan own-targets own-flat own-mutant-proofs own-throughput throughput-diagnose
 
 # Every check runs, and the target fails if any of them failed.
 own:
 	@status=0; \
-	for check in own-fourstate own-scan own-targets own-flat own-mutant-proofs; do \
+	for check in own-fourstate own-scan own-targets own-flat own-mutant-proofs own-throughput; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -151,3 +151,24 @@ lane-budgets:
 own-mutant-proofs:
 	cd $(PROJECT_DIR) && $(PYTHON) $(OWN_DIR)/mutant_proofs.py --list scripts/own/mutant_proofs.csv \
 	  --out $(OWN_BUILD)/mutant_proofs
+
+# =============================================================================
+# Cluster workload on many seeds
+# =============================================================================
+# Every seed's lowest lane must reach the throughput goal. OWN_THROUGHPUT_ROOT
+# names another tree (rtl/, tb/, tests/cases/) to sweep, such as a release's.
+OWN_THROUGHPUT_ROOT  ?= $(PROJECT_DIR)
+OWN_THROUGHPUT_SEEDS ?= 1-40
+OWN_THROUGHPUT_JOBS  ?= 8
+THROUGHPUT_SCRIPT    := $(PYTHON) $(PROJECT_DIR)/scripts/throughput/throughput.py
+
+own-throughput:
+	$(THROUGHPUT_SCRIPT) sweep --simulator "$(SIM_BUILD)" --root $(OWN_THROUGHPUT_ROOT) \
+	  --seeds $(OWN_THROUGHPUT_SEEDS) --bar 0.95 --jobs $(OWN_THROUGHPUT_JOBS) \
+	  --out $(OWN_BUILD)/throughput --table $(OWN_BUILD)/throughput/seeds.txt
+
+# Bubble counts of each lane inside the workload's window, for run records
+throughput-diagnose:
+	$(THROUGHPUT_SCRIPT) diagnose --simulator "$(SIM_BUILD)" --root $(OWN_THROUGHPUT_ROOT) \
+	  --seeds $(OWN_THROUGHPUT_SEEDS) --jobs $(OWN_THROUGHPUT_JOBS) \
+	  --out $(OWN_BUILD)/throughput-diagnose --table $(OWN_BUILD)/throughput-diagnose/counts.txt
