@@ -777,3 +777,177 @@ below. None of them fails a check.
      - The testbench runs in two states, as the sign-off runs it. The
        four-state checks of both levels are the own ``make own-fourstate``
        and ``make eco1-own``, which pass.
+
+8. Sample Preload
+=================
+
+Run throughput-1 found that the cluster workload loses about seven issue
+slots for each compulsory sample miss, since six contexts exactly fill the
+six-stage loop and a context waits 30 cycles for its fill in the cluster.
+The change loads a sample table that fits the sample cache (255 ranks or
+fewer) whole after each clear, by fills that no context waits for
+(specification, section 3.4). It was reviewed before its RTL was committed, by
+working the cases below through the cache fill unit and by running the first
+forms of the RTL on the existing runs. Each case is listed with the fix that
+the specification and the RTL carry and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 18 16
+
+   * - Item
+     - Case
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - The preload starts at the clear that follows reset and sends a
+       request before any read was taken, which the cluster testbench fails
+       at the memory port.
+     - The preload is armed by the clear and starts at the first miss in S4,
+       which needs a read.
+     - Every cluster run, whose port monitor fails a request before the
+       first read
+     - Pass.
+   * - P2
+     - A first form requested every rank without looking at the cache.
+       Every lane run failed on a request for a sample that was filled and
+       not replaced since.
+     - A rank's index is read in a cycle in which S1 issues nothing and
+       holds nothing, and its valid bit is checked a cycle later. A rank
+       that the cache holds, or whose index an entry fetches, is skipped.
+     - Every lane run, whose port monitor fails a second request for a held
+       beat
+     - Pass.
+   * - P3
+     - A probe read meets an issued pass, a fill write or the clear on the
+       single port of the sample cache, and a pass reads the wrong sample.
+     - The probe reads only with no context ready and S1 not held. Its index
+       is ORed into the issued address, which is zero without a grant.
+     - Every lane and cluster run, which compare each record with the
+       reference model's
+     - Pass.
+   * - P4
+     - Preload entries take the entries that misses and the holder of the
+       protection need, so a step waits longer than the protection allows.
+     - A preload takes an entry only in a cycle without a miss in S4, while
+       two more entries stay free and no holder keeps a freed entry, and its
+       requests go after every miss's.
+     - Pipeline model with the preload (Miss and Fill Protocol Models,
+       section 1.2). The lane runs that bound a step's wait use tables of
+       511 and 4,063 ranks, where the preload is off.
+     - See the models' results. No testbench run bounds a step's wait with
+       the preload on.
+   * - P5
+     - A preload request is still outstanding when the lane goes idle, and a
+       lane reset or a clear follows. A first form failed run
+       ``holder_release``: the fill came back after the reset and its sample
+       was written, and the next request for it was a second request for a
+       held beat.
+     - The preload runs only while the lane holds a read, and the lane is
+       not idle while a preload entry is busy, so a lane is idle, cleared or
+       reset between cases only with no preload fill outstanding.
+     - Lane runs ``basic``, ``reset`` and ``enable_clear``, cluster runs
+       ``reindex``, ``core_reset`` and ``por_reset``
+     - Pass.
+   * - P6
+     - A new configuration changes the table, and the preload goes on with
+       the old count or position.
+     - The clear that follows a configuration change restarts the preload
+       at rank 1 and judges the new table's size when it starts.
+     - Lane run ``enable_clear``, cluster run ``reindex``
+     - Pass.
+   * - P7
+     - With a larger table, preloaded ranks share cache indices with the
+       ranks that searches use and evict them. A first form that preloaded
+       evenly spaced ranks of any table failed ``holder_order`` and
+       ``holder_replay`` (item P8).
+     - A table of more than 255 ranks is not preloaded.
+     - Lane runs ``alias``, ``starvation`` and ``holder_*`` (511 to 4,063
+       ranks)
+     - Pass.
+   * - P8
+     - The lane testbench reads a sample request for a rank that exactly one
+       step still needs as that step's start. A preload request for such a
+       rank marks the step as started before its read reaches it, and the
+       step's time runs from there (85,266 cycles for one step in the first
+       form of P7).
+     - None in the RTL. The holder runs use tables that are not preloaded.
+     - Listed as weakness X8
+     - Open.
+   * - P9
+     - A lane's idle flag now waits for the preload's outstanding fills, up
+       to one fill latency after the last read. The configuration transfer
+       waits for every lane to be idle, and STATUS shows the lanes busy for
+       that long.
+     - None needed. The flag still falls only with no read and no fill
+       outstanding.
+     - Cluster runs ``reindex``, ``basic`` and ``ahb``, lane run
+       ``enable_clear``
+     - Pass.
+   * - P10
+     - Each preloaded rank's fill holds S1 for a cycle, 255 for each lane and
+       clear, mostly while the caches warm.
+     - None needed. The hold replaces a miss that would cost about seven
+       slots.
+     - Cluster run ``workload`` and ``make own-throughput`` (seeds 1 to 40)
+     - Pass (run throughput-2).
+
+The weakness below is kept open with the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Item
+     - Weakness
+     - Reason
+   * - X8
+     - The lane testbench's step tracking takes any sample request as a
+       step's progress, so its bound on a step cannot be judged with the
+       preload on.
+     - The testbench is locked for this release. The holder runs use
+       tables of more than 255 ranks, which are not preloaded.
+
+9. Review of Release 1.5
+========================
+
+The plan of release 1.5 was reviewed before the work began. Each finding is
+listed below with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Item
+     - Case
+     - Fix
+     - Covered by
+   * - T1
+     - The testbench is locked, and the top's draw catches 27 of 30 against
+       26, so two survivors in new logic would fail the release with no test
+       to add.
+     - The preload is exercised by the existing runs. A survivor or a case
+       that no run covers is listed in ``signoff/pending``, and its test
+       comes with the next release.
+     - The mutant draws of both levels' sign-off on the respin, and the
+       pending list at release
+   * - T2
+     - More contexts cannot help and break the size bars.
+     - The context count stays at twelve entries with six active. The fix
+       works on the misses instead.
+     - The lane's size and die area in its sign-off run
+   * - T3
+     - Release 1.4's commit fails the new lock.
+     - The merge, the ECO's removal and the CI change land in one commit,
+       and the README says so beside release 1.4's results.
+     - The lock check of CI on that commit
+   * - T4
+     - A locked pending row ``*`` might open nothing.
+     - No change. The lock check passes a project list with any row.
+     - ``signoff lock``
+   * - T5
+     - The cell counts had no bound.
+     - The lane is held to 26,250 cells and the top to 23,000 by ``make
+       own-targets``.
+     - ``make own-targets`` at release

@@ -118,6 +118,16 @@ merged into the RTL, which the top is laid out from.
        it.
      - Cluster run ``lock_loss``, one of the sign-off bench's runs, every
        cluster run, and the top's sign-off
+   * - 7
+     - A sample table of at most 255 ranks is loaded into the sample cache
+       after each invalidation, by fills that no context waits for
+       (section 3.4).
+     - Cache fill
+     - Run throughput-1: the cluster workload lost about seven issue slots
+       for each compulsory sample miss, and three of seeds 1 to 40 fell below
+       0.95 steps a cycle at their lowest lane.
+     - Every lane and cluster run, ``make own-throughput`` (seeds 1 to 40),
+       the protocol models, and both levels' sign-off
 
 2. Function
 ===========
@@ -364,6 +374,21 @@ while idle: it writes valid = 0 into all 256 sample words and clears every line
 valid bit. It takes no read until this is done. An SRAM holds random words at
 power-up, and a new index may be loaded while the lanes are disabled, so a
 stale or random word would otherwise hit.
+
+A sample table of at most 255 ranks (``SA_COUNT`` up to 255) fits the sample
+cache, each rank at its own index. After each invalidation such a table is
+loaded whole, from the first miss on and while the lane holds a read, so that
+its ranks never miss a second time and a lane's first uses of them cost no
+waits. Ranks 1 to ``SA_COUNT`` are taken in order. The sample word of a rank
+is read in a cycle in which S1 issues nothing and holds nothing, and a rank
+that is valid, or whose index a miss entry is fetching, is skipped. Any other
+rank takes a free miss entry as a sample miss does, but only in a cycle
+without a miss in S4, while two more entries stay free and the holder keeps
+no freed entry (section 3.5). Otherwise its word is read again later. Its
+request goes after every pending miss request. Its fill is written and
+completes as a miss's fill does, and no context waits for it. The lane is not
+idle while such a fill is outstanding. A larger table is not loaded, because
+its ranks share indices and a load would evict the samples that searches use.
 
 3.5 Misses and Fills
 --------------------
