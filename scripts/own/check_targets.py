@@ -443,6 +443,10 @@ def check_level(report, level, layout, masters, args, source):
                 f"{share:.1f}% of {len(cells):,} cells are SLVT ({slvt:,}), at most {args.slvt_max:g}%",
                 key=f"own_slvt_share_{level}", source=source)
 
+    bound = args.cells_lane_max if level == "lane" else args.cells_cluster_max
+    report.item(f"cells {level} bound", bool(cells) and len(cells) <= bound,
+                f"{len(cells):,} cells as placed, at most {bound:,}")
+
     planned = args.cells_lane if level == "lane" else args.cells_cluster
     deviation = 100.0 * (len(cells) - planned) / planned
     detail = f"{len(cells):,} cells as placed against {planned:,} planned ({deviation:+.1f}%)"
@@ -672,6 +676,8 @@ def main():
     parser.add_argument("--slvt-max", type=float, default=28.0)
     parser.add_argument("--cells-lane", type=int, default=25000)
     parser.add_argument("--cells-cluster", type=int, default=23000)
+    parser.add_argument("--cells-lane-max", type=int, default=26250, help="5%% over the lane's plan")
+    parser.add_argument("--cells-cluster-max", type=int, default=23000, help="the specification's figure")
     parser.add_argument("--cells-margin", type=float, default=10.0, help="percent off the plan that is no miss")
     parser.add_argument("--lane-master", default="smem_lane")
     parser.add_argument("--pll-instance", default="u_pll")
