@@ -424,10 +424,14 @@ proc compare_delays {held wanted} {
 
 # The sign-off counted each of these budgets from the clock's arrival at the
 # register nearest the mean, and recorded the register and that arrival,
-# midway between early and late. The arrival must be the report's mean, and
-# the flat session must clock the register alike, or the budgets would count
-# from another point. The tolerance is a quarter of the hold uncertainty.
+# midway between early and late. The flat session must clock the register
+# alike, within a quarter of the hold uncertainty, or the budgets would count
+# from another point. The nearest register can lie more than that from the
+# mean (2.2 ps in release 1.5's top), and both timers then count from it, so
+# the recorded arrival is held to the hold uncertainty of the mean, which a
+# table of another layout or clock misses.
 set reference_tolerance 2.0
+set mean_tolerance      8.0
 set problems {}
 set latencies {}
 set counted 0
@@ -470,7 +474,7 @@ dict for {clock pins} $latencies {
     }
     set flat [expr {($early + $late) / 2.0}]
     lappend arrivals [format "%s %.1f ps at %s (mean %.1f, flat %.1f)" $clock $latency $pin $mean $flat]
-    if {abs($latency - $mean) > $reference_tolerance} {
+    if {abs($latency - $mean) > $mean_tolerance} {
       lappend problems [format "%s arrives at %s %.1f ps in the sign-off, %+.1f ps from the mean" $clock $pin $latency \
                           [expr {$latency - $mean}]]
     }
