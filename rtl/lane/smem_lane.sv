@@ -241,6 +241,10 @@ module smem_lane
   logic                     protection_release;
   logic [1:0]               epoch;
   logic                     fill_hold;
+  logic                     preload_probe;
+  logic                     preload_busy;
+  logic [7:0]               preload_index;
+  logic                     probe_read;
   logic                     fill_sample_write;
   logic [7:0]               fill_sample_address;
   logic [63:0]              fill_sample_data;
@@ -458,12 +462,18 @@ module smem_lane
     .s2_epoch       (s2_epoch)
   );
 
-  // Sample and prefix-table caches, shared with fills and the clear
+  // The sample preload reads the sample cache in a cycle in which S1 issues
+  // nothing and holds nothing, where the issued address is zero.
+  assign probe_read = preload_probe & ~issue_hold & ~(|ctx_ready);
+
+  // Sample and prefix-table caches, shared with fills, the clear and the
+  // preload
   smem_sram_256x64 u_sample_cache (
     .clk        (clk),
-    .enable     (clear_active | fill_sample_write | sample_read),
+    .enable     (clear_active | fill_sample_write | sample_read | probe_read),
     .write      (clear_active | fill_sample_write),
-    .address    (clear_active ? clear_index : (fill_sample_write ? fill_sample_address : sample_address)),
+    .address    (clear_active ? clear_index : (fill_sample_write ? fill_sample_address :
+                                               (sample_address | (probe_read ? preload_index : 8'd0)))),
     .write_data (clear_active ? 64'd0 : fill_sample_data),
     .read_data  (sample_read_data)
   );
@@ -795,6 +805,14 @@ module smem_lane
     .test_mode            (test_mode),
     .sample_base          (sample_base),
     .ref_base             (ref_base),
+    .root_hi              (root_hi),
+    .clear_active         (clear_active),
+    .reads_held           (reads_held),
+    .preload_busy         (preload_busy),
+    .preload_probe        (preload_probe),
+    .preload_index        (preload_index),
+    .probe_read           (probe_read),
+    .probe_data           (sample_read_data),
     .s4_valid             (s4_valid),
     .s4_ctx               (s4_ctx),
     .s4_epoch             (s4_epoch),
@@ -863,7 +881,7 @@ module smem_lane
       status_idle  <= 1'b1;
     end else begin
       status_steps <= status_steps + {31'd0, step_retired};
-      status_idle  <= ~reads_held;
+      status_idle  <= ~reads_held & ~preload_busy;
     end
   end
 

@@ -9,6 +9,14 @@ module smem_lane_cache_fill #(
   input  logic                test_mode,
   input  logic [39:0]         sample_base,
   input  logic [39:0]         ref_base,
+  input  logic [24:0]         root_hi,
+  input  logic                clear_active,
+  input  logic                reads_held,
+  output logic                preload_busy,
+  output logic                preload_probe,
+  output logic [7:0]          preload_index,
+  input  logic                probe_read,
+  input  logic [63:0]         probe_data,
 
   input  logic                s4_valid,
   input  logic [CONTEXTS-1:0] s4_ctx,
@@ -87,6 +95,24 @@ module smem_lane_cache_fill #(
   logic               room;
   logic               proceed;
   logic               allocate;
+  logic               load;
+  logic               load_line;
+  logic [23:0]        load_number;
+
+  logic               preload_fits;
+  logic               preload_armed;
+  logic               preload_active;
+  logic [7:0]         preload_rank;
+  logic               preload_end;
+  logic [ENTRIES-1:0] preload_match;
+  logic [3:0]         free_count;
+  logic               probe_s2_valid;
+  logic               probe_hit;
+  logic               probe_fetched;
+  logic               preload_take;
+  logic               preload_advance;
+  logic [ENTRIES-1:0] entry_preload;
+  logic [ENTRIES-1:0] demand_pending;
 
   logic                holder_valid;
   logic [CONTEXTS-1:0] holder_ctx;
@@ -343,8 +369,83 @@ module smem_lane_cache_fill #(
   end
 
   // ---------------------------------------------------------------------------
+  // Sample preload
+  // ---------------------------------------------------------------------------
+  // A sample table of up to 255 ranks fits the sample cache whole, each rank
+  // at its own index with tag zero, so that nothing evicts it until the next
+  // clear. After every clear of the caches, from the first miss on, such a
+  // table is fetched rank by rank (1 to root_hi - 1) while the lane holds a
+  // read, and the lane's compulsory sample misses become fills that no
+  // context waits for. A larger table is not preloaded.
+  //
+  // A rank's index is read in a cycle in which S1 issues nothing and holds
+  // nothing (probe_read), and its valid bit is checked a cycle later, as S2
+  // checks a pass's sample. A rank that the cache holds, or whose index an
+  // entry fetches, is skipped. One that misses takes a free entry like a
+  // sample miss, but only in a cycle without a miss in S4, while two more
+  // entries stay free and no holder keeps a freed entry; otherwise it is read
+  // again later. Its request waits behind those of misses, its fill is
+  // written and completes as a miss's does, and the lane is not idle while
+  // such an entry is busy.
+  always_comb begin
+    free_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_count = free_count + 4'(free[e]);
+    end
+  end
+
+  assign preload_fits  = (root_hi >= 25'd2) & (root_hi <= 25'd256);
+  assign preload_index = preload_rank;
+  assign preload_end   = ({1'b0, preload_rank} + 9'd1 == root_hi[8:0]);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_preload_match
+    assign preload_match[e] = entry_busy[e] & ~entry_line[e] & (entry_number[e][7:0] == preload_rank);
+  end
+
+  assign preload_probe = preload_active & reads_held & ~probe_s2_valid;
+  assign preload_busy  = |(entry_busy & entry_preload);
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_active) begin
+      probe_s2_valid <= 1'b0;
+    end else begin
+      probe_s2_valid <= probe_read;
+    end
+  end
+
+  // Valid bit 63 of the sample word. Within a table that fits, the tag is zero.
+  assign probe_hit       = probe_data[63];
+  assign probe_fetched   = |preload_match;
+  assign preload_take    = probe_s2_valid & ~probe_hit & ~probe_fetched & ~s4_miss & ~entry_kept &
+                           (free_count >= 4'd3);
+  assign preload_advance = probe_s2_valid & (probe_hit | probe_fetched | preload_take);
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_active) begin
+      preload_armed  <= 1'b1;
+      preload_active <= 1'b0;
+      preload_rank   <= 8'd1;
+    end else begin
+      if (preload_armed && s4_miss) begin
+        preload_armed  <= 1'b0;
+        preload_active <= preload_fits;
+      end else if (preload_advance && preload_end) begin
+        preload_active <= 1'b0;
+      end
+      if (preload_advance) begin
+        preload_rank <= preload_rank + 8'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Miss entries
   // ---------------------------------------------------------------------------
+  // A miss and a preload never load an entry in the same cycle.
+  assign load        = allocate | preload_take;
+  assign load_line   = ~preload_take & s4_miss_line;
+  assign load_number = preload_take ? {16'd0, preload_rank} : s4_miss_number;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic        entry_clock;
     logic        line;
@@ -352,14 +453,14 @@ module smem_lane_cache_fill #(
 
     smem_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (allocate && (free_entry == 3'(e))),
+      .enable      (load && (free_entry == 3'(e))),
       .test_enable (test_mode),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      line   <= s4_miss_line;
-      number <= s4_miss_number;
+      line   <= load_line;
+      number <= load_number;
     end
 
     assign entry_line[e]   = line;
@@ -367,16 +468,19 @@ module smem_lane_cache_fill #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        entry_busy[e] <= 1'b0;
-      end else if (allocate && (free_entry == 3'(e))) begin
-        entry_busy[e] <= 1'b1;
+        entry_busy[e]    <= 1'b0;
+        entry_preload[e] <= 1'b0;
+      end else if (load && (free_entry == 3'(e))) begin
+        entry_busy[e]    <= 1'b1;
+        entry_preload[e] <= preload_take;
       end else if (complete && (fill_s2_entry == 3'(e))) begin
-        entry_busy[e] <= 1'b0;
+        entry_busy[e]    <= 1'b0;
+        entry_preload[e] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (allocate && (free_entry == 3'(e))) begin
+      if (load && (free_entry == 3'(e))) begin
         entry_sent[e] <= 3'd0;
       end else if (request_load && any_request && (request_entry == 3'(e))) begin
         entry_sent[e] <= entry_sent[e] + 3'd1;
@@ -384,7 +488,7 @@ module smem_lane_cache_fill #(
     end
 
     always_ff @(posedge clk) begin
-      if (allocate && (free_entry == 3'(e))) begin
+      if (load && (free_entry == 3'(e))) begin
         entry_received[e] <= 2'd0;
       end else if (fill_s2_valid && fill_s2_line && (fill_s2_entry == 3'(e))) begin
         entry_received[e] <= entry_received[e] + 2'd1;
@@ -392,6 +496,7 @@ module smem_lane_cache_fill #(
     end
 
     assign request_pending[e] = entry_busy[e] & (entry_sent[e] != (entry_line[e] ? 3'd4 : 3'd1));
+    assign demand_pending[e]  = request_pending[e] & ~entry_preload[e];
   end
 
   // ---------------------------------------------------------------------------
@@ -399,11 +504,17 @@ module smem_lane_cache_fill #(
   // ---------------------------------------------------------------------------
   assign priority_pending = priority_valid & request_pending[priority_entry];
 
-  // Lowest pending entry first, after the holder's
+  // Lowest pending entry of a miss first, then of a preload, after the
+  // holder's
   always_comb begin
     request_entry = 3'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (request_pending[e]) begin
+        request_entry = 3'(e);
+      end
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (demand_pending[e]) begin
         request_entry = 3'(e);
       end
     end
