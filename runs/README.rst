@@ -439,3 +439,9 @@ listed below.
        fill latency, about seven issue slots each
      - 0.9442 (seed 31)
      - 3 of 40
+   * - `throughput-2 <throughput-2.rst>`_
+     - 34c42f1
+     - the sample preload recovers the steps: 4 misses in all windows
+       against 1,494, lost issue slots from 16,386 to 5,621
+     - 0.9848 (seeds 4 and 31)
+     - 0 of 40
