@@ -89,7 +89,8 @@ cluster-route: $(CLUSTER_DIR)/5_route.odb
 
 $(CLUSTER_STAMPS)/route: $(CLUSTER_DIR)/4_cts.odb FORCE
 	$(call input_stamp,$@,$(CLUSTER_DIR)/4_cts.odb $(CLUSTER_DIR)/4_cts.sdc $(CLUSTER_FLOW_DIR)/fastroute.tcl \
-	  $(CLUSTER_FLOW_DIR)/global_route_final.tcl $(CLUSTER_FLOW_DIR)/fabric_inputs.tcl $(CLUSTER_SETTINGS))
+	  $(CLUSTER_FLOW_DIR)/global_route_final.tcl $(CLUSTER_FLOW_DIR)/fabric_inputs.tcl \
+	  $(CLUSTER_FLOW_DIR)/port_eco.tcl $(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/5_route.odb: $(CLUSTER_STAMPS)/route
 	$(CLUSTER_FLOW) do-route

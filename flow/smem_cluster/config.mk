@@ -123,6 +123,12 @@ export HOLD_SLACK_MARGIN  = 20
 # Routing and GDS
 # -----------------------------------------------------------------------------
 export FASTROUTE_TCL    = $(CLUSTER_FLOW_DIR)/fastroute.tcl
+# Hold repair pads the memory request outputs with more buffers than the
+# routed layout's extraction needs. The routed database is trimmed back to
+# 40 ps of setup where 20 ps of hold remain, about twice the sign-off's bars.
+export PRE_FILLCELL_TCL = $(CLUSTER_FLOW_DIR)/port_eco.tcl
+export PORT_ECO_SETUP_PS = 40
+export PORT_ECO_HOLD_PS  = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW_DIR)/global_route_final.tcl
 
