@@ -313,7 +313,9 @@ caches and the result queue take them (Own Sign-off Checks, section 6). The
 same miter finds mutant 92, which the lane runs catch, different in frame 7,
 where a frame is one sample of the free clock and a cycle takes two. Mutants
 17 and 18 lie outside the stages and rest on their reasons alone. The draw reads 27 of 30 over all modules and
-19 of 20 in control logic, against the sign-off's bars of 26 and 14.
+19 of 20 in control logic, against the sign-off's bars of 26 and 14. On the
+RTL of change 7 (run lane-signoff-4) the draw reads the same, and the same
+four mutants survive, the last of them numbered 109 in that draw.
 
 The four mutants and the reason why no port sequence shows them are listed
 below. No run was added, because a run that passes on each of them would
@@ -908,6 +910,16 @@ The weakness below is kept open with the others.
        preload on.
      - The testbench is locked for this release. The holder runs use
        tables of more than 255 ranks, which are not preloaded.
+   * - X9
+     - Mutant 8 of the top's draw over all modules survives on the RTL of
+       change 7 (run top-signoff-7), though the same draw caught it on the
+       RTL before: ``~record_valid`` stuck at 1 in the result collection's
+       grant, so a lane is granted while the record register still waits for
+       the seed output FIFO, and a record can be overwritten.
+     - The preload moves the lanes' timing, and no run now meets a full FIFO
+       at the cycle of such a grant. The draw reads 26 of 30 against its bar
+       of 26. A case with the seed output stalled while several lanes end
+       searches at once waits for the testbench to be unlocked.
 
 9. Review of Release 1.5
 ========================

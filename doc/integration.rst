@@ -217,19 +217,19 @@ functional mode ``scan_en`` and ``test_mode`` are held low.
 5.1 Chains
 ----------
 
-The chain lengths are listed below (``make eco1-own`` on the ECO's layout,
-runs eco1-3 and release-7). Change order 1 put its eight scan flip-flops into chain 18.
+The chain lengths are listed below, as the layouts of release 1.5 stitch
+them. The sample preload of RTL change 7 added 19 flip-flops to each lane.
 
 =================  ==========  ===============================
 Chains             Clock       Flip-flops
 =================  ==========  ===============================
-0 to 15 (lanes)    core_clk    4,299 and 4,300 in each lane
+0 to 15 (lanes)    core_clk    4,309 in each
 16 and 17          core_clk    1,279 and 1,280
 18                 fabric_clk  1,306
 19                 ref_clk     18
 =================  ==========  ===============================
 
-A load of the longest chain takes 4,300 shift cycles, 43.0 us at 10 ns. The
+A load of the longest chain takes 4,309 shift cycles, 43.1 us at 10 ns. The
 kit's scan flip-flop has only an inverted output, so every flip-flop of a
 chain inverts, and the pattern source must take each chain's parity into
 account.

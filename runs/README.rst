@@ -418,6 +418,39 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,169.1 / 3,042.6 / 3,053.9
      - 25,990 / 21,710 / 21,804
+   * - `lane-signoff-4 <smem_lane/lane-signoff-4.rst>`_
+     - smem_lane
+     - 34c42f1
+     - routed, whole sign-off: SIGNOFF PASS
+     - +32.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 5,164.6
+     - 25,905
+   * - `top-signoff-6 <smem_cluster/top-signoff-6.rst>`_
+     - smem_cluster
+     - 34c42f1
+     - routed, whole sign-off: SIGNOFF FAIL on slack (two request outputs)
+     - -22.5
+     - -37.8
+     - +19.3
+     - 0
+     - 0
+     - 3,138.0
+     - not kept
+   * - `top-signoff-7 <smem_cluster/top-signoff-7.rst>`_
+     - smem_cluster
+     - 31114ca
+     - routed, whole sign-off: SIGNOFF PASS
+     - +41.5
+     - 0
+     - +19.3
+     - 0
+     - 0
+     - 3,132.7
+     - 22,731
 
 2. Throughput Records
 =====================

@@ -1,20 +1,20 @@
 name,figure,value
-smem_cluster,bench_steps_per_cycle,0.9574
-smem_cluster,bench_window_end_ns,12896.6
-smem_cluster,bench_window_start_ns,10494.1
-smem_cluster,cell_area_um2,3042.55
+smem_cluster,bench_steps_per_cycle,0.9878
+smem_cluster,bench_window_end_ns,12301.6
+smem_cluster,bench_window_start_ns,9899.1
+smem_cluster,cell_area_um2,3132.72
 smem_cluster,core_area_um2,31480.2
 smem_cluster,die_area_um2,164564
-smem_cluster,excepted_endpoints,5479
+smem_cluster,excepted_endpoints,5517
 smem_cluster,exceptions,34
-smem_cluster,hold_slack_ns,0.018333
+smem_cluster,hold_slack_ns,0.019285
 smem_cluster,max_delays_ns,18.6765
 smem_cluster,period_ns,2.5
-smem_cluster,power_mw,234.204
-smem_cluster,setup_slack_ns,0.073197
-smem_cluster,synth_cells,13204
-smem_cluster,timed_endpoints,22367
-smem_cluster,wire_length_um,702254
+smem_cluster,power_mw,234.288
+smem_cluster,setup_slack_ns,0.041465
+smem_cluster,synth_cells,13233
+smem_cluster,timed_endpoints,22415
+smem_cluster,wire_length_um,695935
 smem_cluster_eco1,bench_steps_per_cycle,0.9574
 smem_cluster_eco1,bench_window_end_ns,12896.6
 smem_cluster_eco1,bench_window_start_ns,10494.1
@@ -31,16 +31,16 @@ smem_cluster_eco1,setup_slack_ns,0.073202
 smem_cluster_eco1,synth_cells,13324
 smem_cluster_eco1,timed_endpoints,22416
 smem_cluster_eco1,wire_length_um,705308
-smem_lane,bench_steps_per_cycle,0.9878
-smem_lane,cell_area_um2,5169.08
+smem_lane,bench_steps_per_cycle,0.9938
+smem_lane,cell_area_um2,5164.57
 smem_lane,core_area_um2,13453
 smem_lane,die_area_um2,15078.1
 smem_lane,excepted_endpoints,0
 smem_lane,exceptions,4
-smem_lane,hold_slack_ns,0.010961
+smem_lane,hold_slack_ns,0.011009
 smem_lane,period_ns,1.1765
-smem_lane,power_mw,28.1094
-smem_lane,setup_slack_ns,0.030827
-smem_lane,synth_cells,21503
-smem_lane,timed_endpoints,35736
-smem_lane,wire_length_um,200755
+smem_lane,power_mw,28.0786
+smem_lane,setup_slack_ns,0.03203
+smem_lane,synth_cells,21677
+smem_lane,timed_endpoints,35812
+smem_lane,wire_length_um,201266
