@@ -11,10 +11,13 @@ BUILD   ?= $(abspath ../build/formal)
 CFLAGS_MODEL := -O2 -mcx16
 DEADLOCK_miss_protocol            := stuck
 DEADLOCK_miss_protocol_one_entry  := stuck
+DEADLOCK_miss_protocol_preload    := stuck
 DEADLOCK_pipeline                 := stuttering
 DEADLOCK_pipeline_three           := stuttering
+DEADLOCK_pipeline_preload         := stuttering
 
-RUNS    := miss_protocol miss_protocol_one_entry pipeline pipeline_three
+RUNS    := miss_protocol miss_protocol_one_entry miss_protocol_preload \
+           pipeline pipeline_three pipeline_preload
 LOGS    := $(RUNS:%=$(BUILD)/%.log)
 
 .PHONY: model mutants check-tools clean FORCE
@@ -35,6 +38,13 @@ $(BUILD)/miss_protocol_one_entry.m: miss_protocol.m | $(BUILD)
 	sed 's/^  ENTRY_COUNT   : 2;$$/  ENTRY_COUNT   : 1;/' $< > $@
 	! cmp -s $< $@
 
+# Each rank on its own sample index, so that the sample preload runs. Lines
+# have two beats to stay within the time.
+$(BUILD)/miss_protocol_preload.m: miss_protocol.m | $(BUILD)
+	sed -e 's/^  TABLE_FITS    : false;$$/  TABLE_FITS    : true;/' \
+	    -e 's/^  LINE_BEATS    : 4;$$/  LINE_BEATS    : 2;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
 # A third context and a second line index, so that two contexts can refill
 # while the holder waits. The reads are fixed, lines have two beats and the
 # memory may refuse a request three cycles in a row, to stay within the time.
@@ -48,6 +58,14 @@ $(BUILD)/pipeline_three.m: pipeline.m | $(BUILD)
 	    -e 's/^  AGE_CHECK         : true;$$/  AGE_CHECK         : false;/' \
 	    -e 's/^  FIXED_READS       : false;$$/  FIXED_READS       : true;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 8
+
+# Each rank on its own sample index, so that the sample preload runs, and five
+# entries, so that it can take one while both contexts hold one and two stay
+# free.
+$(BUILD)/pipeline_preload.m: pipeline.m | $(BUILD)
+	sed -e 's/^  TABLE_FITS        : false;$$/  TABLE_FITS        : true;/' \
+	    -e 's/^  ENTRY_COUNT       : 2;$$/  ENTRY_COUNT       : 5;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
 
 # The logs are rebuilt on every call, so that a missing tool fails the target.
 $(BUILD)/%.log: $(BUILD)/%.m FORCE | check-tools

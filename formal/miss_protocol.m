@@ -3,7 +3,7 @@
 -- -----------------------------------------------------------------------------
 
 -- =============================================================================
--- Sizes
+-- Sizes and switches
 -- =============================================================================
 
 const
@@ -11,8 +11,12 @@ const
   ENTRY_COUNT   : 2;
   LINE_BEATS    : 4;
   TAG_COUNT     : 2;
+  TABLE_FITS    : false;
   RESET_LIMIT   : 2;
   SEED_DEPTH    : 1;
+  PRELOAD       : true;
+
+  SAMPLE_INDEX_COUNT : TABLE_FITS ? TAG_COUNT : 1;
 
 type
   context_id    : 0..CONTEXT_COUNT-1;
@@ -20,12 +24,14 @@ type
   beat_id       : 0..LINE_BEATS-1;
   beat_count    : 0..LINE_BEATS;
   tag_id        : 0..TAG_COUNT-1;
+  sample_index  : 0..SAMPLE_INDEX_COUNT-1;
   reset_count   : 0..RESET_LIMIT;
   request_count : 0..ENTRY_COUNT*LINE_BEATS;
   seed_slot     : 0..SEED_DEPTH-1;
   seed_pointer  : 0..2*SEED_DEPTH-1;
 
-  fill_kind : enum { SAMPLE, LINE };
+  fill_kind     : enum { SAMPLE, LINE };
+  preload_state : enum { ARMED, WALKING, DONE };
 
   -- Memory content is symbolic: a word holds the address it was read from.
   beat_address : record
@@ -44,13 +50,15 @@ type
     kind    : fill_kind;
     tag     : tag_id;
     owner   : context_id;
+    preload : boolean;
     sent    : beat_count;
     written : array [beat_id] of boolean;
   end;
 
   context_state : enum { FREE, READY, WAITING };
 
-  -- A read is one step on one sample rank and one line, both on the one index.
+  -- A read is one step on one sample rank and one line on the one line index.
+  -- The ranks share one sample index unless the table fits.
   context_entry : record
     state   : context_state;
     rank    : tag_id;
@@ -75,9 +83,9 @@ var
   -- lane
   contexts       : array [context_id] of context_entry;
   entries        : array [entry_id] of miss_entry;
-  sample_valid   : boolean;
-  sample_tag     : tag_id;
-  sample_data    : tag_id;
+  sample_valid   : array [sample_index] of boolean;
+  sample_tag     : array [sample_index] of tag_id;
+  sample_data    : array [sample_index] of tag_id;
   line_valid     : boolean;
   line_tag       : tag_id;
   line_words     : array [beat_id] of line_word;
@@ -86,6 +94,7 @@ var
   protect_sample : boolean;
   protect_line   : boolean;
   marked         : array [context_id] of boolean;
+  preload_phase  : preload_state;
 
   -- top
   outstanding    : request_count;
@@ -115,9 +124,22 @@ begin
   return LINE_BEATS;
 end;
 
-function fill_busy(kind : fill_kind) : boolean;
+function sample_index_of(rank : tag_id) : sample_index;
 begin
-  return exists e : entry_id do entries[e].busy & entries[e].kind = kind end;
+  return rank % SAMPLE_INDEX_COUNT;
+end;
+
+function index_busy(kind : fill_kind; tag : tag_id) : boolean;
+begin
+  return exists e : entry_id do
+           entries[e].busy & entries[e].kind = kind &
+           (kind = LINE | sample_index_of(entries[e].tag) = sample_index_of(tag))
+         end;
+end;
+
+function reads_held() : boolean;
+begin
+  return exists c : context_id do contexts[c].state != FREE end;
 end;
 
 function all_written(e : entry_id) : boolean;
@@ -145,6 +167,7 @@ begin
   undefine entries[e].kind;
   undefine entries[e].tag;
   undefine entries[e].owner;
+  undefine entries[e].preload;
   undefine entries[e].sent;
   undefine entries[e].written;
 end;
@@ -184,9 +207,13 @@ begin
   end;
 end;
 
+-- A preload entry has no owner.
 procedure wake(e : entry_id);
 var c : context_id;
 begin
+  if entries[e].preload then
+    return;
+  end;
   c := entries[e].owner;
   contexts[c].state := READY;
   undefine contexts[c].entry;
@@ -200,6 +227,9 @@ var
   blocked : boolean;
   taken   : boolean;
 begin
+  if preload_phase = ARMED then
+    preload_phase := WALKING;
+  end;
   if !holder_valid then
     holder_valid := true;
     holder := c;
@@ -211,7 +241,7 @@ begin
   if holder != c then
     marked[c] := true;
     if kind = SAMPLE then
-      blocked := protect_sample;
+      blocked := protect_sample & sample_index_of(contexts[holder].rank) = sample_index_of(tag);
     else
       blocked := protect_line;
     end;
@@ -219,7 +249,7 @@ begin
   if blocked then
     return;
   end;
-  if fill_busy(kind) then
+  if index_busy(kind, tag) then
     return;
   end;
 
@@ -231,6 +261,7 @@ begin
       entries[e].kind := kind;
       entries[e].tag := tag;
       entries[e].owner := c;
+      entries[e].preload := false;
       entries[e].sent := 0;
       for b : beat_id do
         entries[e].written[b] := false;
@@ -261,13 +292,16 @@ begin
   end;
 
   -- invalidated after reset, SRAM words random
-  sample_valid := false;
+  for i : sample_index do
+    sample_valid[i] := false;
+  end;
   undefine sample_tag;
   undefine sample_data;
   line_valid := false;
   undefine line_tag;
   undefine line_words;
   release_protection();
+  preload_phase := (PRELOAD & TABLE_FITS) ? ARMED : DONE;
 
   outstanding := 0;
   draining := false;
@@ -309,19 +343,21 @@ ruleset c : context_id do
   var
     rank : tag_id;
     line : tag_id;
+    i    : sample_index;
   begin
     rank := contexts[c].rank;
     line := contexts[c].line;
+    i := sample_index_of(rank);
 
     -- sample
     if holder_valid & holder = c then
       protect_sample := true;
     end;
-    if !(sample_valid & sample_tag = rank) then
+    if !(sample_valid[i] & sample_tag[i] = rank) then
       miss(c, SAMPLE, rank);
       return;
     end;
-    assert !isundefined(sample_data) & sample_data = rank "sample hit returns another rank";
+    assert !isundefined(sample_data[i]) & sample_data[i] = rank "sample hit returns another rank";
 
     -- the line index is known once the sample hits
     if holder_valid & holder = c then
@@ -377,6 +413,33 @@ ruleset e : entry_id do
   end;
 end;
 
+-- The preload walks the ranks in order. Here it may fetch any rank whose
+-- index is invalid and idle, and it may take the last free entry.
+ruleset rank : tag_id do
+  rule "preload a sample"
+    !draining & preload_phase = WALKING & reads_held() &
+    !sample_valid[sample_index_of(rank)] & !index_busy(SAMPLE, rank) &
+    exists e : entry_id do !entries[e].busy end
+  ==>
+  var taken : boolean;
+  begin
+    taken := false;
+    for e : entry_id do
+      if !taken & !entries[e].busy then
+        taken := true;
+        entries[e].busy := true;
+        entries[e].kind := SAMPLE;
+        entries[e].tag := rank;
+        entries[e].preload := true;
+        entries[e].sent := 0;
+        for b : beat_id do
+          entries[e].written[b] := false;
+        end;
+      end;
+    end;
+  end;
+end;
+
 rule "write a fill beat"
   !draining & fill_return.valid
 ==>
@@ -384,6 +447,7 @@ var
   e       : entry_id;
   beat    : beat_id;
   address : beat_address;
+  i       : sample_index;
 begin
   e := fill_return.entry;
   beat := fill_return.beat;
@@ -400,9 +464,10 @@ begin
 
   -- data comes from the response, not from the entry
   if entries[e].kind = SAMPLE then
-    sample_data := address.tag;
-    sample_tag := entries[e].tag;
-    sample_valid := true;
+    i := sample_index_of(entries[e].tag);
+    sample_data[i] := address.tag;
+    sample_tag[i] := entries[e].tag;
+    sample_valid[i] := true;
     wake(e);
     free_entry(e);
   else
@@ -472,12 +537,15 @@ begin
   for e : entry_id do
     free_entry(e);
   end;
-  sample_valid := false;
+  for i : sample_index do
+    sample_valid[i] := false;
+  end;
   line_valid := false;
   release_protection();
   for c : context_id do
     marked[c] := false;
   end;
+  preload_phase := (PRELOAD & TABLE_FITS) ? ARMED : DONE;
   fill_return.valid := false;
   undefine fill_return.entry;
   undefine fill_return.beat;
@@ -523,12 +591,14 @@ invariant "a valid line has no fill in flight"
 invariant "a waiting context owns a busy entry"
   forall c : context_id do
     contexts[c].state = WAITING ->
-      (entries[contexts[c].entry].busy & entries[contexts[c].entry].owner = c)
+      (entries[contexts[c].entry].busy & !entries[contexts[c].entry].preload &
+       entries[contexts[c].entry].owner = c)
   end;
 
 invariant "one fill a cache index"
   forall e : entry_id do forall f : entry_id do
-    (e != f & entries[e].busy & entries[f].busy) -> entries[e].kind != entries[f].kind
+    (e != f & entries[e].busy & entries[f].busy & entries[e].kind = entries[f].kind) ->
+      (entries[e].kind = SAMPLE & sample_index_of(entries[e].tag) != sample_index_of(entries[f].tag))
   end end;
 
 liveness "both contexts retire"

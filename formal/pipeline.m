@@ -12,6 +12,8 @@ const
   LINE_BEATS        : 4;
   TAG_COUNT         : 2;
   LINE_INDEX_COUNT  : 1;
+  TABLE_FITS        : false;
+  UNREAD_RANKS      : 1;
   STAGE_COUNT       : 6;
   MEMORY_GAP        : 1;
   ACCEPT_GAP        : 1;
@@ -25,11 +27,15 @@ const
   FIXED_READS       : false;
   HOLDER_FIRST      : true;
   HOLDER_OWN_REPLAY : true;
+  PRELOAD           : true;
+  PRELOAD_RESERVE   : 2;
 
-  SLOT_COUNT        : ENTRY_COUNT * LINE_BEATS;
-  NO_RESPONSE       : SLOT_COUNT;
-  LINE_CHOICES      : LINE_INDEX_COUNT * TAG_COUNT;
-  PROGRAM_COUNT     : TAG_COUNT * (LINE_CHOICES + 1);
+  SLOT_COUNT         : ENTRY_COUNT * LINE_BEATS;
+  NO_RESPONSE        : SLOT_COUNT;
+  LINE_CHOICES       : LINE_INDEX_COUNT * TAG_COUNT;
+  PROGRAM_COUNT      : TAG_COUNT * (LINE_CHOICES + 1);
+  RANK_COUNT         : TAG_COUNT + UNREAD_RANKS;
+  SAMPLE_INDEX_COUNT : TABLE_FITS ? RANK_COUNT : 1;
 
 type
   context_id    : 0..CONTEXT_COUNT-1;
@@ -37,7 +43,9 @@ type
   beat_id       : 0..LINE_BEATS-1;
   beat_count    : 0..LINE_BEATS;
   tag_id        : 0..TAG_COUNT-1;
+  rank_id       : 0..RANK_COUNT-1;
   line_index    : 0..LINE_INDEX_COUNT-1;
+  sample_index  : 0..SAMPLE_INDEX_COUNT-1;
   stage_id      : 1..STAGE_COUNT;
   slot_id       : 0..SLOT_COUNT-1;
   response_id   : 0..SLOT_COUNT;
@@ -47,10 +55,12 @@ type
   gap_count     : 0..MEMORY_GAP;
   refusal_count : 0..ACCEPT_GAP;
   buffer_count  : 0..STAGE_COUNT;
+  entry_count   : 0..ENTRY_COUNT;
 
   fill_kind     : enum { SAMPLE, LINE };
   context_state : enum { FREE, READY, WAITING, WAITING_ANY };
   stage_kind    : enum { EMPTY, STEP, BUBBLE };
+  preload_state : enum { ARMED, WALKING, DONE };
 
   -- Memory content is symbolic: a word holds the address it was read from.
   line_word : record
@@ -60,8 +70,8 @@ type
 
   sample_word : record
     valid : boolean;
-    tag   : tag_id;
-    data  : tag_id;
+    tag   : rank_id;
+    data  : rank_id;
   end;
 
   line_set : record
@@ -88,7 +98,7 @@ type
     kind          : stage_kind;
     context       : context_id;
     missed        : boolean;
-    filled_sample : boolean;
+    filled_sample : array [sample_index] of boolean;
     filled_line   : array [line_index] of boolean;
     sample        : sample_word;
     fill_valid    : boolean;
@@ -97,12 +107,14 @@ type
     fill_word     : line_word;
   end;
 
+  -- The tag of a fill is a line tag or a sample rank.
   miss_entry : record
     busy    : boolean;
     kind    : fill_kind;
-    tag     : tag_id;
+    tag     : rank_id;
     index   : line_index;
     owner   : context_id;
+    preload : boolean;
     sent    : beat_count;
     written : array [beat_id] of boolean;
   end;
@@ -110,7 +122,7 @@ type
   fabric_request : record
     pending : boolean;
     kind    : fill_kind;
-    tag     : tag_id;
+    tag     : rank_id;
   end;
 
   fill_beat : record
@@ -118,7 +130,7 @@ type
     entry   : entry_id;
     beat    : beat_id;
     kind    : fill_kind;
-    tag     : tag_id;
+    tag     : rank_id;
   end;
 
 var
@@ -128,7 +140,7 @@ var
   stages         : array [stage_id] of stage_entry;
 
   -- caches
-  sample         : sample_word;
+  samples        : array [sample_index] of sample_word;
   lines          : array [line_index] of line_set;
 
   -- cache fill
@@ -147,6 +159,13 @@ var
   marked         : array [context_id] of boolean;
   next_line      : array [context_id] of tag_id;
 
+  -- sample preload
+  preload_phase  : preload_state;
+  preload_first  : rank_id;
+  preload_rank   : rank_id;
+  probe_valid    : boolean;
+  probe_cached   : boolean;
+
   -- memory fabric
   fabric         : array [slot_id] of fabric_request;
   idle_cycles    : gap_count;
@@ -158,6 +177,11 @@ var
 function slot_of(e : entry_id; b : beat_id) : slot_id;
 begin
   return e * LINE_BEATS + b;
+end;
+
+function sample_index_of(rank : rank_id) : sample_index;
+begin
+  return rank % SAMPLE_INDEX_COUNT;
 end;
 
 function beats_of(kind : fill_kind) : beat_count;
@@ -228,6 +252,7 @@ begin
   undefine entries[e].tag;
   undefine entries[e].index;
   undefine entries[e].owner;
+  undefine entries[e].preload;
   undefine entries[e].sent;
   undefine entries[e].written;
 end;
@@ -341,7 +366,7 @@ begin
   for s := 1 to 3 do
     if stages[s].kind = STEP then
       if entries[e].kind = SAMPLE then
-        stages[s].filled_sample := true;
+        stages[s].filled_sample[sample_index_of(entries[e].tag)] := true;
       else
         stages[s].filled_line[entries[e].index] := true;
       end;
@@ -356,18 +381,21 @@ function overtaken(s : stage_id; c : context_id; kind : fill_kind; index : line_
 begin
   if HOLDER_OWN_REPLAY & holder_valid & holder = c then
     if kind = SAMPLE then
-      return stages[s].filled_sample;
+      return stages[s].filled_sample[sample_index_of(contexts[c].rank)];
     end;
     return stages[s].filled_line[index];
   end;
-  return stages[s].filled_sample | exists i : line_index do stages[s].filled_line[i] end;
+  return (exists i : sample_index do stages[s].filled_sample[i] end) |
+         (exists i : line_index do stages[s].filled_line[i] end);
 end;
 
-procedure write_sample(e : entry_id; data : tag_id);
+procedure write_sample(e : entry_id; data : rank_id);
+var i : sample_index;
 begin
-  sample.valid := true;
-  sample.tag := entries[e].tag;
-  sample.data := data;
+  i := sample_index_of(entries[e].tag);
+  samples[i].valid := true;
+  samples[i].tag := entries[e].tag;
+  samples[i].data := data;
   complete(e);
 end;
 
@@ -396,7 +424,7 @@ end;
 -- nothing and replays. Otherwise a refused miss waits for the next fill, a
 -- miss on a busy index waits for that fill, and a miss with a free entry
 -- takes the lowest one and waits for it.
-procedure miss(c : context_id; kind : fill_kind; tag : tag_id; index : line_index; changed : boolean);
+procedure miss(c : context_id; kind : fill_kind; tag : rank_id; index : line_index; changed : boolean);
 var
   blocked : boolean;
   taken   : boolean;
@@ -421,7 +449,7 @@ begin
   blocked := false;
   if PROTECTION & holder != c then
     if kind = SAMPLE then
-      blocked := protect_sample;
+      blocked := protect_sample & sample_index_of(contexts[holder].rank) = sample_index_of(tag);
     elsif protect_line then
       blocked := protect_index = index;
     end;
@@ -432,7 +460,8 @@ begin
   end;
 
   for e : entry_id do
-    if entries[e].busy & entries[e].kind = kind & (kind = SAMPLE | entries[e].index = index) then
+    if entries[e].busy & entries[e].kind = kind &
+       (kind = SAMPLE ? sample_index_of(entries[e].tag) = sample_index_of(tag) : entries[e].index = index) then
       contexts[c].state := WAITING;
       contexts[c].waits_on := e;
       return;
@@ -451,6 +480,7 @@ begin
         lines[index].valid := false;
       end;
       entries[e].owner := c;
+      entries[e].preload := false;
       entries[e].sent := 0;
       for b : beat_id do
         entries[e].written[b] := false;
@@ -468,7 +498,9 @@ end;
 -- Start
 -- =============================================================================
 
-ruleset first : program_id; second : program_id do
+-- The ranks that the reads use may lie anywhere in the walk of the preload, so
+-- the walk may begin at any rank and wrap around.
+ruleset first : program_id; second : program_id; walk : rank_id do
   startstate "power-up"
   begin
     for c : context_id do
@@ -482,9 +514,11 @@ ruleset first : program_id; second : program_id do
     end;
 
     -- invalidated after reset, SRAM words random
-    sample.valid := false;
-    undefine sample.tag;
-    undefine sample.data;
+    for i : sample_index do
+      samples[i].valid := false;
+      undefine samples[i].tag;
+      undefine samples[i].data;
+    end;
     for i : line_index do
       lines[i].valid := false;
       undefine lines[i].tag;
@@ -500,6 +534,17 @@ ruleset first : program_id; second : program_id do
     refusals := 0;
     clear_arrived();
     release_protection();
+
+    -- armed from power-up, as after a clear of the caches
+    preload_phase := (PRELOAD & TABLE_FITS) ? ARMED : DONE;
+    if preload_phase = ARMED then
+      preload_first := walk;
+    else
+      undefine preload_first;
+    end;
+    undefine preload_rank;
+    probe_valid := false;
+    undefine probe_cached;
 
     for s : slot_id do
       fabric[s].pending := false;
@@ -532,6 +577,15 @@ ruleset response : response_id; accept : boolean; program : program_id do
     bank_write     : boolean;
     issued         : boolean;
     loaded         : boolean;
+    missed_now     : boolean;
+    checking       : boolean;
+    probing        : boolean;
+    probe_word     : boolean;
+    reads_held     : boolean;
+    fetching       : boolean;
+    advance        : boolean;
+    free_before    : entry_count;
+    lowest_free    : entry_id;
     c              : context_id;
     e              : entry_id;
     b              : beat_id;
@@ -542,6 +596,24 @@ ruleset response : response_id; accept : boolean; program : program_id do
     sample_write := false;
     bank_read := false;
     bank_write := false;
+    missed_now := false;
+    probing := false;
+
+    -- preload inputs, as registered at the start of the cycle
+    checking := probe_valid;
+    reads_held := exists k : context_id do contexts[k].state != FREE end;
+    free_before := 0;
+    for k := ENTRY_COUNT - 1 to 0 by -1 do
+      if !entries[k].busy then
+        free_before := free_before + 1;
+        lowest_free := k;
+      end;
+    end;
+    fetching := checking &
+                exists k : entry_id do
+                  entries[k].busy & entries[k].kind = SAMPLE &
+                  sample_index_of(entries[k].tag) = sample_index_of(preload_rank)
+                end;
 
     -- -------------------------------------------------------------------------
     -- Advance
@@ -566,13 +638,22 @@ ruleset response : response_id; accept : boolean; program : program_id do
           stages[1].kind := STEP;
           stages[1].context := c;
           stages[1].missed := false;
-          stages[1].filled_sample := false;
+          for j : sample_index do
+            stages[1].filled_sample[j] := false;
+          end;
           for i : line_index do
             stages[1].filled_line[i] := false;
           end;
           sample_read := true;
-          stages[1].sample := sample;
+          stages[1].sample := samples[sample_index_of(contexts[c].rank)];
         end;
+      end;
+
+      -- preload probe in a cycle in which S1 issues nothing
+      if !issued & preload_phase = WALKING & reads_held & !checking then
+        probing := true;
+        sample_read := true;
+        probe_word := samples[sample_index_of(preload_rank)].valid;
       end;
 
       -- bounded response: every read retires within AGE_LIMIT issued steps
@@ -623,6 +704,7 @@ ruleset response : response_id; accept : boolean; program : program_id do
           end;
         else
           stages[3].missed := true;
+          missed_now := true;
           miss(c, LINE, contexts[c].line, i, overtaken(3, c, LINE, i));
         end;
       end;
@@ -645,6 +727,7 @@ ruleset response : response_id; accept : boolean; program : program_id do
         end;
       else
         stages[2].missed := true;
+        missed_now := true;
         miss(c, SAMPLE, contexts[c].rank, 0, overtaken(2, c, SAMPLE, 0));
       end;
     end;
@@ -674,7 +757,50 @@ ruleset response : response_id; accept : boolean; program : program_id do
     end;
 
     -- -------------------------------------------------------------------------
-    -- Miss requests, one a cycle, lowest entry first after the holder's
+    -- Sample preload
+    -- -------------------------------------------------------------------------
+
+    -- The entry count and the lowest free entry are those of the start of the
+    -- cycle. A fill completed in this cycle is still fetching for the preload.
+    if checking then
+      advance := probe_cached | fetching;
+      if !advance & !missed_now & free_before > PRELOAD_RESERVE then
+        advance := true;
+        e := lowest_free;
+        assert !samples[sample_index_of(preload_rank)].valid "preload fetches no cached rank";
+        entries[e].busy := true;
+        entries[e].kind := SAMPLE;
+        entries[e].tag := preload_rank;
+        entries[e].preload := true;
+        entries[e].sent := 0;
+        for k : beat_id do
+          entries[e].written[k] := false;
+        end;
+      end;
+      if advance & (preload_rank + 1) % RANK_COUNT = preload_first then
+        preload_phase := DONE;
+        undefine preload_first;
+        undefine preload_rank;
+      elsif advance then
+        preload_rank := (preload_rank + 1) % RANK_COUNT;
+      end;
+    end;
+
+    -- started by the first miss
+    if preload_phase = ARMED & missed_now then
+      preload_phase := WALKING;
+      preload_rank := preload_first;
+    end;
+
+    probe_valid := probing;
+    if probing then
+      probe_cached := probe_word;
+    else
+      undefine probe_cached;
+    end;
+
+    -- -------------------------------------------------------------------------
+    -- Miss requests, holder's entry, then misses, then preloads
     -- -------------------------------------------------------------------------
     if port_valid & accept then
       e := port_entry;
@@ -703,6 +829,16 @@ ruleset response : response_id; accept : boolean; program : program_id do
             port_beat := entries[e].sent;
             entries[e].sent := entries[e].sent + 1;
           end;
+        end;
+      end;
+      for k : entry_id do
+        if !loaded & entries[k].busy & !entries[k].preload &
+           entries[k].sent < beats_of(entries[k].kind) then
+          loaded := true;
+          port_valid := true;
+          port_entry := k;
+          port_beat := entries[k].sent;
+          entries[k].sent := entries[k].sent + 1;
         end;
       end;
       for k : entry_id do
@@ -747,6 +883,13 @@ end;
 -- =============================================================================
 -- Properties
 -- =============================================================================
+
+invariant "one fill a cache index"
+  forall e : entry_id do forall f : entry_id do
+    (e != f & entries[e].busy & entries[f].busy & entries[e].kind = entries[f].kind) ->
+      (entries[e].kind = SAMPLE ? sample_index_of(entries[e].tag) != sample_index_of(entries[f].tag) :
+                                  entries[e].index != entries[f].index)
+  end end;
 
 invariant "a waiting context owns a busy entry"
   forall c : context_id do

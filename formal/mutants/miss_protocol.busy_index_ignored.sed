@@ -2,4 +2,4 @@
 # miss_protocol.busy_index_ignored.sed : busy cache index not checked
 # -----------------------------------------------------------------------------
 # expect: one fill a cache index
-s/^  if fill_busy(kind) then$/  if false then/
+s/^  if index_busy(kind, tag) then$/  if false then/

@@ -4,5 +4,5 @@
 # expect: sample hit returns another rank
 /^      contexts\[c\]\.entry := e;$/a\
       if kind = SAMPLE then\
-        sample_tag := tag;\
+        sample_tag[sample_index_of(tag)] := tag;\
       end;

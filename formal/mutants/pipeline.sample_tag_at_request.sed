@@ -4,5 +4,5 @@
 # expect: sample hit returns another rank
 /^      entries\[e\]\.owner := c;$/a\
       if kind = SAMPLE then\
-        sample.tag := tag;\
+        samples[sample_index_of(tag)].tag := tag;\
       end;
