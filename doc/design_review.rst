@@ -838,7 +838,11 @@ the specification and the RTL carry and the run that covers it.
      - Pipeline model with the preload (Miss and Fill Protocol Models,
        section 1.2). The lane runs that bound a step's wait use tables of
        511 and 4,063 ranks, where the preload is off.
-     - See the models' results. No testbench run bounds a step's wait with
+     - Pass. Run ``pipeline_preload`` (five entries, a table that fits)
+       finds no violation, and the holder's step retires within 43 cycles
+       there, against 44 with the preload off. A miss that finds every entry
+       busy is not reached at that size, so the preload's wait for a kept
+       entry is not modeled, and no testbench run bounds a step's wait with
        the preload on.
    * - P5
      - A preload request is still outstanding when the lane goes idle, and a

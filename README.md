@@ -27,30 +27,28 @@ bars, and its hand-off check passed on the ECO's views (run release-7).
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C | +30.8 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-3 |
-| Core clock, top | 850 MHz at SS | +73.2 ps setup, +18.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-5, release-5 |
-| Flat timing across levels | met | register and port paths met in both modes and corners with no credit of the script's own: setup +40.6 ps (ports +74.1 ps), hold +10.9 ps (ports +22.1 ps); recovery and removal met | `make own-flat`, flat-5 |
-| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +79.2 ps (`mem_req_ready`), output hold +86.1 ps at SS | top-signoff-5 |
-| Throughput | at least 0.95 steps a cycle, lowest lane | 0.9574 (cluster), 0.9878 (lane) | sign-off bench, top-signoff-3, lane-signoff-3 |
+| Core clock, lane | 850 MHz at SS, 0.63 V, 100 C; setup at least +20 ps, hold at least +10 ps | +32.0 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-4 |
+| Core clock, top | 850 MHz at SS; setup at least +20 ps, hold at least +10 ps | +41.5 ps setup, +19.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-7 |
+| Flat timing across levels | met | 108 of 108 items: register and port paths met in both modes and corners with no credit of the script's own, setup +33.3 ps (ports +41.4 ps), hold +13.2 ps (ports +22.6 ps); recovery and removal met | `make own-flat`, top-signoff-7 |
+| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +41.5 ps (`mem_rsp_data[6]`), output setup +47.1 ps at SS and hold +34.2 ps at FF | top-signoff-7 |
+| Throughput | at least 0.95 steps a cycle, lowest lane, on every seed of 1 to 40; the lane no lower than 0.9878 | 0.9878 (sign-off bench), 0.9848 at the lowest seed (mean 0.9878), 0.9938 (lane) | `make own-throughput`, throughput-2, top-signoff-7, lane-signoff-4 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
-| Lane cells as placed | 25,000 | 25,990 | `make own-targets`, lane-signoff-3 |
-| Top cells as placed | 15,000 (requirements), 23,000 (plan from the breakdown) | 21,710; 21,804 with change order 1 | `make own-targets`, release-5, eco1-3 |
+| Lane cells as placed | 25,000, at most 26,250 | 25,905 | `make own-targets`, lane-signoff-4 |
+| Top cells as placed | 15,000 (requirements), at most 23,000 (specification) | 22,731 | `make own-targets`, top-signoff-7 |
 | Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-3 |
 | Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-3 |
-| Lane utilization | 54% | 55.0% | `make own-targets`, lane-signoff-3 |
-| SLVT share | at most 28% of cells | 1.3% lane, 4.1% top | `make own-targets` |
+| Lane utilization | 54% | 55.0% | `make own-targets`, lane-signoff-4 |
+| SLVT share | at most 28% of cells | 2.1% lane, 7.2% top | `make own-targets`, top-signoff-7 |
 | Plain channels | at most 12 um | 11.232 um, all six | `make own-targets`, `make cluster-check` |
 | PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | no cells, no foreign wire below M7, the PLL's own wires on M4 and M5 in their corridors, VDD_PLL apart | `make own-targets`, top-signoff-3 |
-| Static IR drop, lane | at most 0.5% a rail | 0.220% VDD, 0.217% VSS | lane-signoff-3 |
-| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.214% VDD_PLL | release-5 |
-| Static IR drop, both levels | at most 2% a rail | 1.295% VDD, 1.301% VSS, 0.214% VDD_PLL | `make own-targets`, release-5 |
-| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | release-5 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 27 of 30 and 17 of 20, and 26 of 30 where the sign-off's proof of mutant 19 stops undecided at its fixed processor-time limit (`make own-mutant-proofs` proves that mutant equivalent) | top-mutants-1, release-5 |
+| Static IR drop, lane | at most 0.5% a rail | 0.256% VDD, 0.217% VSS | lane-signoff-4 |
+| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.214% VDD_PLL | top-signoff-7 |
+| Static IR drop, both levels | at most 2% a rail | 1.331% VDD, 1.301% VSS, 0.214% VDD_PLL | `make own-targets`, top-signoff-7 |
+| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-7 |
+| Power of the top's workload | at most 5% over release 1.4's 234.21 mW | 234.29 mW | top-signoff-7 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 (mutant 8 survives, design review X9) | lane-signoff-4, top-signoff-7 |
 | Hand-off views | match the sign-off | every port group between 3.1 ps better and 8.8 ps worse, against 10 ps better and 20 ps worse; inputs outside the memory port 1.4 fF at most but `ref_clk` (9.9 fF); the memory port by the constraints; abstract 15 of 15; the same 30 pass, 0 fail and 3 open on the ECO's views | `make handoff-check`, release-5, release-7 |
 | Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | release-5 |
-| Change order 1, ECO timing | setup at least +20 ps, hold at least +15 ps, both modes and corners | +73.2 ps setup, +18.3 ps hold; the new registers' paths +342.2 ps setup and +20.7 ps hold | eco1-3 |
-| Change order 1, ECO size | at most 100 cells added, none moved | 94 added (estimate 94), 0 moved, removed or resized, 149 nets rerouted | eco1-3 |
-| Change order 1, sign-off | SIGNOFF PASS of the ECO's configuration, frozen table passing | SIGNOFF PASS with the release bars, frozen 7 of 7 | release-7 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
