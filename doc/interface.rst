@@ -303,7 +303,8 @@ Offset  Name             Type  Reset        Fields
 Unused bits read 0. CONTEXT_LIMIT keeps bits [3:0] of a write and reads them
 back as written. The copy sent to the core takes the values 0 and 13 to 15 as
 12, so a read does not show the limit in use.
-STATUS.lane_idle bit ``i`` is high when lane ``i`` holds no read and no search.
+STATUS.lane_idle bit ``i`` is high when lane ``i`` holds no read and no search
+and no fill of its sample preload is outstanding (specification 3.4).
 STATUS.core_ready is high when the core domain is out of reset, has drained
 outstanding responses and holds the latest configuration.
 
@@ -615,7 +616,7 @@ Port                    Dir    Width  Function
 ``cfg_reseed_len``      in     9      SEED_CFG.reseed_len
 ``cfg_context_limit``   in     4      CONTEXT_LIMIT
 ``status_steps``        out    32     Steps retired since reset, wrapping
-``status_idle``         out    1      No read held and no search running
+``status_idle``         out    1      No read held, no search running, no preload fill
 ======================  =====  =====  ======================================================
 
 9.2 Lane Behaviour at the Ports
@@ -902,3 +903,11 @@ The changes to this specification since release 1.3 are listed below.
        flight without an end record, and left software no lasting sign of
        it, since STATUS.pll_lock and STATUS.core_ready recover by
        themselves.
+   * - RTL change 7
+     - A lane loads a sample table of at most 255 ranks after each
+       invalidation, so its memory requests include sample entries that no
+       search has missed yet, each requested once. STATUS.lane_idle and a
+       lane's ``status_idle`` stay low while such a fill is outstanding
+       (sections 6.2 and 9.1).
+     - Three of seeds 1 to 40 of the cluster workload fell below 0.95 steps
+       a cycle on compulsory sample misses (run throughput-1).

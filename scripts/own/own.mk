@@ -80,11 +80,14 @@ own-scan:
 # =============================================================================
 # Targets that the sign-off does not measure
 # =============================================================================
+# Further options of the script, such as other bounds
+OWN_TARGETS_ARGS ?=
+
 own-targets:
 	$(PYTHON) $(OWN_DIR)/check_targets.py --lane-def $(OWN_LANE_DEF) --cluster-def $(OWN_CLUSTER_DEF) \
 	  --lef $(LANE_LEFS) $(PROJECT_DIR)/views/clk_pll/clk_pll.lef $(LANE_LEF) \
 	  --utilization $(LANE_UTILIZATION) --tolerance $(LANE_UTILIZATION_TOLERANCE) \
-	  --ir-lane $(OWN_LANE_REPORT) --ir-cluster $(OWN_CLUSTER_REPORT)
+	  --ir-lane $(OWN_LANE_REPORT) --ir-cluster $(OWN_CLUSTER_REPORT) $(OWN_TARGETS_ARGS)
 
 # =============================================================================
 # Flat timing across the top and its lanes, one session a mode and corner
