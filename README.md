@@ -63,12 +63,22 @@ now merged into the RTL and the testbench, the sign-off bench runs
 from RTL. The ECO's scripts, patches and sign-off configuration stay at
 commit ba142e3 (release 1.4) and are no longer on main.
 
-The RTL was frozen at commit 3fd3414; six changes followed, each with its
+Each lane loads a sample table that fits its sample cache (255 ranks or
+fewer) whole after each clear of its caches, by fills that no context waits
+for (specification, section 3.4). Compulsory sample misses had cost the
+cluster workload about seven issue slots each (run throughput-1), and every
+seed of 1 to 40 now gives 0.95 steps a cycle or more at its lowest lane (run
+throughput-2), which `make own-throughput` checks in `make signoff`. The
+route stage of the top trims the hold buffers of the memory request outputs
+by a scripted ECO before fill (`flow/smem_cluster/port_eco.tcl`, run
+top-signoff-7).
+
+The RTL was frozen at commit 3fd3414; seven changes followed, each with its
 reason in the specification's change list (section 1): the power-on reset in
 mid-traffic, the protection holder's request order and replay rule, the seed
 record's reserved fields, the handover mark of every miss outside the
 protection, the release of a core reset's fabric side after two core
-clock edges, and PLL_EVENTS. Closed: the specification and interface, the reference model, the
+clock edges, PLL_EVENTS and the sample preload. Closed: the specification and interface, the reference model, the
 protocol models, the RTL of both levels, both testbenches, both levels to GDS
 on the 2:1 outline, the whole sign-off of both levels, flat timing across
 both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
@@ -85,16 +95,17 @@ meets its bar with mutant 19 counted as a survivor.
 
 Weaknesses, listed with the others in the design review table's section 2:
 
-- The top's hold margin is 18.3 ps, on register paths of the fill return,
-  and the lane's 11.0 ps; flat timing reads 10.9 ps inside lane 0.
-- The cluster workload's 0.9574 steps a cycle lies close to the 0.95 goal,
-  and 3 of 40 seeds of the cluster workload fall below it (0.9442 at the
-  lowest).
-- Seven mutants of the top survive the bench: 4, 9, 17 and 19 of the draw
-  over all modules and three of the control draw (92, 93 and 103, numbered
-  93, 94 and 104 since RTL change 5 added candidates). None can be shown
-  by a port sequence that the specifications allow (design review, section
-  5), and the lane's four survivors likewise (section 4).
+- The top's hold margin is 19.3 ps, on a scan path into the read input's
+  FIFO, and the lane's 11.0 ps; flat timing reads 13.2 ps inside lane 6.
+- Six mutants of the top survive the bench: 5, 8, 12 and 18 of the draw over
+  all modules and 93 and 104 of the control draw. Mutant 8 was caught before
+  the preload moved the lanes' timing, and its test waits for the testbench
+  to be unlocked (design review, X9). The others and the lane's four
+  survivors have their reasons in the design review (sections 4, 5 and 7).
+- The lane testbench's step tracking reads a preload request as a step's
+  progress, so no run bounds a step's wait with the preload on; the holder
+  runs use tables that are not preloaded (design review, X8, and the
+  protocol model's run ``pipeline_preload``).
 - The Liberty view cannot time the memory port against `core_clk_out`, and
   lumps that port's input nets of up to 152 um into pin capacitances of up
   to 37.7 fF: the chip takes that port from the constraints and the
@@ -270,7 +281,8 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 | `make lane-ci` | Lane synthesis through global placement, checks, equivalence |
 | `make lane-final`, `make lane-views` | Lane to GDS and its LEF and Liberty views |
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
-| `make own` | The project's own checks: four-state, scan shift, targets, flat timing, mutant proofs |
+| `make own` | The project's own checks: four-state, scan shift, targets, flat timing, mutant proofs, the seed sweep (`make own-throughput`) |
+| `make throughput-diagnose` | Each lane's issue cycles by cause, misses and fill latency in the cluster workload's window, seeds 1 to 40 |
 | `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv` |
 | `make handoff-check` | The hand-off views as the chip will use them: timing through the Liberty view, the abstract read back, and both checks on bad inputs |
 | `make lane-budgets`, `make records` | The lane's budget table and the run records' tables, from a sign-off run |
