@@ -478,3 +478,22 @@ listed below.
        against 1,494, lost issue slots from 16,386 to 5,621
      - 0.9848 (seeds 4 and 31)
      - 0 of 40
+
+3. Continuous Integration
+=========================
+
+The time of ``.ci/run`` on a clean clone with an empty HOME, on a machine
+that ran nothing else, is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Steps
+     - Time of the checks
+     - Time of ``.ci/run``
+   * - bec0ec1
+     - 10 passed, 0 failed
+     - 394 s (the top's function checks, 394 s, beside the lane's, 210 s,
+       and the other eight steps, 288 s)
+     - under 8 minutes, with the package installation
