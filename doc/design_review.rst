@@ -922,8 +922,11 @@ The weakness below is kept open with the others.
        the seed output FIFO, and a record can be overwritten.
      - The preload moves the lanes' timing, and no run now meets a full FIFO
        at the cycle of such a grant. The draw reads 26 of 30 against its bar
-       of 26. A case with the seed output stalled while several lanes end
-       searches at once waits for the testbench to be unlocked.
+       of 26 where the sign-off's proof of mutant 20 ends within its
+       processor-time limit (run release-8), and 25 of 30 where it does not
+       (a CI run of commit c131251); the pending list holds that draw open
+       by a 'tool:' row. A case with the seed output stalled while several
+       lanes end searches at once waits for the testbench to be unlocked.
 
 9. Review of Release 1.5
 ========================
