@@ -44,20 +44,20 @@ the chip level either. The PLL shares VSS with the core.
 The static drop limit of 2% a rail is shared between the levels: 0.5% inside
 the lane, and 1.5% from the bumps to the lane pins and the top's cells. The
 chip must hold the drop from its supplies to the bumps outside these figures.
-The measured figures are listed below (the release run release-5, summed by
+The measured figures are listed below (the release run release-8, summed by
 ``make own``). They rest on the SRAMs' typical-only
 views and are estimates.
 
 =========  ==========  =========  ===========
 Rail       Lane        Top        Both levels
 =========  ==========  =========  ===========
-VDD        0.220%      1.075%     1.295%
+VDD        0.256%      1.075%     1.331%
 VSS        0.217%      1.084%     1.301%
 VDD_PLL    --          0.214%     0.214%
 =========  ==========  =========  ===========
 
-The whole cluster draws 234.2 mW in the throughput workload at the typical
-corner (run release-5), an estimate for the same reason.
+The whole cluster draws 234.3 mW in the throughput workload at the typical
+corner (run release-8), an estimate for the same reason.
 
 3. Clocks
 =========
@@ -139,9 +139,9 @@ the budget plus that latency on the cluster's inputs, and the budget less it
 on the outputs, with the register's late latency for setup and its early
 latency for hold, as the cluster's sign-off takes them. The clock latency
 table beside each Liberty view (section 8) names the register and gives both
-latencies for an ideal edge at the pin. On the views of run top-signoff-5 they
-are 229.9 ps early and 272.3 ps late at the slow corner, and 140.6 ps and
-167.3 ps at the fast one. They must be read again from the views that are
+latencies for an ideal edge at the pin. On the views of run release-8 they
+are 229.9 ps early and 271.3 ps late at the slow corner, and 137.9 ps and
+162.7 ps at the fast one. They must be read again from the views that are
 handed over.
 
 3.4 Reference Clock and PLL
@@ -465,19 +465,24 @@ its Liberty view alone against the port budgets and compares the slacks with
 the cluster's sign-off, and reads the LEF abstract, the GDS and the PLL's
 views against the design specification. The timing and abstract checks are
 also shown to fail on a broken view. The timing check prints the ``fabric_clk``
-latencies of section 3.3 for each corner. On the views of run top-signoff-5
-the worst slack of each port group through the view lies between 3.1 ps better
-and 8.8 ps worse than the sign-off's (the setup of ``seed_out_ready``),
-against a tolerance of 10 ps better and 20 ps worse.
+latencies of section 3.3 for each corner. On the views of run release-8
+the worst slack of each port group through the view lies between 4.7 ps better
+(the reads' input setup) and 8.0 ps worse (the seeds' input setup) than the
+sign-off's, against a tolerance of 10 ps better and 20 ps worse. The seeds'
+input hold has no sign-off figure to compare at either corner; flat timing
+gives +74.6 ps at the fast corner, where the view gives +76.2 ps.
 
 Every input outside the memory fabric port, but the clock inputs, has a buffer
-at its pin, so the views give those inputs 1.4 fF at most. ``ref_clk`` gives
-up to 10.4 fF (fast corner), the root buffer of its tree and 60 um of wire,
-and ``fabric_clk`` 2.3 fF. The memory fabric inputs keep nets of up to 152 um
-across lane 1 to their port registers, and the views lump them into pin
-capacitances of up to 37.7 fF (``mem_rsp_data[107]``); the chip times that
-port from the constraints (section 3.2). The figures are from the views of
-run top-signoff-5, listed in the record of its input nets.
+at its pin, so the views give those inputs 1.4 fF at most. ``fabric_clk``
+gives up to 14.3 fF (fast corner), the root buffer of its tree and 82 um of
+wire, and ``ref_clk`` up to 10.1 fF, its root buffer and 59 um of wire. The
+memory fabric inputs keep nets of up to 154 um across lane 1 to their port
+registers, and the views lump them into pin capacitances of up to 35.4 fF
+(``mem_rsp_data[64]``); the chip times that port from the constraints
+(section 3.2). The figures are from the views of run release-8, whose input
+nets are listed in the record inputs-release-8. In release 1.3 (run
+top-signoff-5) ``fabric_clk`` gave 2.3 fF; the top laid out anew for release
+1.5 placed the root buffer of its tree further from the pin.
 
 For output hold the chip should take the figure of its own flat timing of
 both levels, not the view's. The view gives the cluster's sign-off figure,
@@ -501,12 +506,12 @@ The items below were not checked, or were checked only in part.
 * SRAMs. They have typical-only views, so every path through them, their
   power and every drop figure are estimates.
 * Power grid. The drop is static, with each lane drawn as one figure, its
-  own sign-off's workload power (28.11 mW from run lane-signoff-3). Dynamic drop and electromigration were not analysed.
+  own sign-off's workload power (28.08 mW from run release-8). Dynamic drop and electromigration were not analysed.
 * Port paths in flat timing. They are timed flat across both levels against
   the registers and clock arrivals that the top's sign-off counted the port
   budgets from, and met in both modes and corners with no adjustment of the
-  script's own, down to +74.1 ps of setup and +22.1 ps of hold (run
-  flat-5, on the layouts of runs lane-signoff-3 and top-signoff-5). They were
+  script's own, down to +41.4 ps of setup and +22.6 ps of hold (the flat
+  check of run release-8, on that run's layouts of both levels). They were
   timed in the router's timer only. The forwarded
   ``core_clk_out`` is judged by its arrival at the pin, not as data.
 * Memory port in the Liberty view. The view has no arcs against

@@ -451,6 +451,18 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 3,132.7
      - 22,731
+   * - `release-8 <release-8.rst>`_
+     - both levels, clean checkout, release bars, release 1.5
+     - c131251
+     - routed, whole sign-off of both: lane and top SIGNOFF PASS; own
+       checks and seed sweep pass; hand-off check pass
+     - +32.0 / +41.5
+     - 0
+     - +11.0 / +19.3
+     - 0
+     - 0
+     - 5,164.6 / 3,132.7
+     - 25,905 / 22,731
 
 2. Throughput Records
 =====================
@@ -476,7 +488,7 @@ listed below.
      - 34c42f1
      - the sample preload recovers the steps: 4 misses in all windows
        against 1,494, lost issue slots from 16,386 to 5,621
-     - 0.9848 (seeds 4 and 31)
+     - 0.9849 (seed 4)
      - 0 of 40
 
 3. Continuous Integration

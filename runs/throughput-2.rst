@@ -22,7 +22,7 @@ and after the change are listed below.
      - throughput-2
    * - Lowest lane, lowest seed
      - 0.9442 (seed 31)
-     - 0.9848 (seeds 4 and 31)
+     - 0.9849 (seed 4)
    * - Lowest lane, mean of the seeds
      - 0.9622
      - 0.9878
@@ -35,6 +35,10 @@ and after the change are listed below.
    * - Lane workload (lane testbench)
      - 0.9878
      - 0.9938
+
+The seed figures are the bench's own, from the seed table. The probes count
+their own window (``runs/throughput/diagnosis-2.txt``) and read 0.9848 for
+the lowest lane of seeds 4 and 31 (2,013 steps in 2,044 cycles).
 
 2. Counts
 =========

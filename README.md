@@ -11,7 +11,8 @@ of the PLL, which is integrated as a black box.
 
 ![Routed cluster](runs/smem_cluster/routed.png)
 
-The routed cluster (runs top-signoff-5 and release-5): two rows of four lanes on a 2:1
+The routed cluster (run top-signoff-7, whose layout release-8 rebuilt with every
+recorded figure equal): two rows of four lanes on a 2:1
 outline of 573.696 x 286.848 um, six plain channels of 11.232 um between
 them, the spine between the rows with the PLL at its west end, and the memory
 fabric wires crossing lane 1 on M7 from the north edge to their port
@@ -20,10 +21,12 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). Release 1.4, a
-clean checkout of commit ba142e3 (tag `v1.4`), gave SIGNOFF PASS at both
-levels of release 1.3 and for the ECO of change order 1, with the release
-bars, and its hand-off check passed on the ECO's views (run release-7).
+figures, each with the run that made it (runs/README.rst). Release 1.5, a
+clean checkout of commit c131251 (tag `v1.5`), gave SIGNOFF PASS at both
+levels with the release bars, every own check passed, the seed sweep
+included, and its hand-off check passed (run release-8). Its figures equal
+those of the development runs lane-signoff-4 and top-signoff-7 that the
+table cites.
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
@@ -31,7 +34,7 @@ bars, and its hand-off check passed on the ECO's views (run release-7).
 | Core clock, top | 850 MHz at SS; setup at least +20 ps, hold at least +10 ps | +41.5 ps setup, +19.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-7 |
 | Flat timing across levels | met | 108 of 108 items: register and port paths met in both modes and corners with no credit of the script's own, setup +33.3 ps (ports +41.4 ps), hold +13.2 ps (ports +22.6 ps); recovery and removal met | `make own-flat`, top-signoff-7 |
 | Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +41.5 ps (`mem_rsp_data[6]`), output setup +47.1 ps at SS and hold +34.2 ps at FF | top-signoff-7 |
-| Throughput | at least 0.95 steps a cycle, lowest lane, on every seed of 1 to 40; the lane no lower than 0.9878 | 0.9878 (sign-off bench), 0.9848 at the lowest seed (mean 0.9878), 0.9938 (lane) | `make own-throughput`, throughput-2, top-signoff-7, lane-signoff-4 |
+| Throughput | at least 0.95 steps a cycle, lowest lane, on every seed of 1 to 40; the lane no lower than 0.9878 | 0.9878 (sign-off bench), 0.9849 at the lowest seed (seed 4, mean 0.9878), 0.9938 (lane) | `make own-throughput`, throughput-2, release-8, top-signoff-7, lane-signoff-4 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
 | Lane cells as placed | 25,000, at most 26,250 | 25,905 | `make own-targets`, lane-signoff-4 |
 | Top cells as placed | 15,000 (requirements), at most 23,000 (specification) | 22,731 | `make own-targets`, top-signoff-7 |
@@ -47,8 +50,8 @@ bars, and its hand-off check passed on the ECO's views (run release-7).
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-7 |
 | Power of the top's workload | at most 5% over release 1.4's 234.21 mW | 234.29 mW | top-signoff-7 |
 | Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 (mutant 8 survives, design review X9) | lane-signoff-4, top-signoff-7 |
-| Hand-off views | match the sign-off | every port group between 3.1 ps better and 8.8 ps worse, against 10 ps better and 20 ps worse; inputs outside the memory port 1.4 fF at most but `ref_clk` (9.9 fF); the memory port by the constraints; abstract 15 of 15; the same 30 pass, 0 fail and 3 open on the ECO's views | `make handoff-check`, release-5, release-7 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | release-5 |
+| Hand-off views | match the sign-off | every port group between 4.7 ps better and 8.0 ps worse, against 10 ps better and 20 ps worse (29 pass, 0 fail, 4 open: the memory port at both corners by the constraints, the seeds' input hold with no sign-off figure); inputs outside the memory port 1.4 fF at most but `fabric_clk` (13.9 fF) and `ref_clk` (9.7 fF); abstract 15 pass, 1 open (the SRAMs' empty cells) | `make handoff-check`, release-8 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | release-8 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -84,14 +87,20 @@ on the 2:1 outline, the whole sign-off of both levels, flat timing across
 both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
 their check.
 
-Nothing is open in `signoff/pending`. The sign-off replaces a mutant that its
-proof shows equivalent, but it proves under a fixed limit of 20 s of
-processor time, which its `patience` setting does not scale, so its proof of
-mutant 19 (the result FIFO's write pointer reset to 1) can stop undecided on
-a slower machine. The project's own check `make own-mutant-proofs` (Own
-Sign-off Checks, section 6) proves that mutant equivalent at the FIFO's ports
-with each clock free, and fails on a mutant that is not equivalent. The draw
-meets its bar with mutant 19 counted as a survivor.
+One row is open in `signoff/pending`, a 'tool:' row for the top's mutant
+draw over all modules. The sign-off replaces a mutant that its proof shows
+equivalent, but it proves under a fixed limit of processor time (20 s, and
+10 s for its second engine), which its `patience` setting does not scale.
+Its proof of mutant 20 (the result FIFO's write pointer reset to 1) takes
+about 9.2 s of the 10, so it ends in some runs and not in others: release-8
+proved it and read 26 of 30, and a CI run of the same commit on an idle
+machine stopped it at the limit and read 25 of 30, against a bar of 26. Since
+mutant 8 survives (design review, X9), the draw meets its bar only with that
+proof. The project's own check `make own-mutant-proofs` (Own Sign-off
+Checks, section 6) stands in: it proves that mutant equivalent at the FIFO's
+ports with each clock free, and fails on a mutant that is not equivalent.
+With the row, a run where the proof stops ends SIGNOFF OPEN for the top, and
+a release run, which allows nothing open, ends SIGNOFF FAIL.
 
 Weaknesses, listed with the others in the design review table's section 2:
 
@@ -107,13 +116,57 @@ Weaknesses, listed with the others in the design review table's section 2:
   runs use tables that are not preloaded (design review, X8, and the
   protocol model's run ``pipeline_preload``).
 - The Liberty view cannot time the memory port against `core_clk_out`, and
-  lumps that port's input nets of up to 152 um into pin capacitances of up
-  to 37.7 fF: the chip takes that port from the constraints and the
+  lumps that port's input nets of up to 154 um into pin capacitances of up
+  to 35.4 fF (run release-8): the chip takes that port from the constraints and the
   interface specification, section 5.4.
 - The flow's bound on `scan_en` rests on the tester's rule (integration
   notes, section 5.2), which the scan shift simulation asserts, and not on
   a sign-off mode. A capture that pulses both clocks leaves the fabric
   crossings untimed (specification, section 5.3, and W6).
+
+## Release 1.5
+
+Release 1.5 is tagged `v1.5` on commit c131251. A clean checkout of it gave
+SIGNOFF PASS for the lane and the top with the release bars, every recorded
+figure equal, and every own check, the seed sweep and the hand-off check
+passing (run release-8, runs/release-8.rst; 52 minutes on 4 flow threads and
+10 sign-off jobs). Both levels were laid out from RTL.
+
+- Change order 1 is merged into the RTL and the testbench, and the sign-off
+  bench runs `lock_loss`. The ECO of release 1.4 is no longer on main.
+- The cluster workload lost its steps to compulsory sample misses at the
+  cluster's fill latency, about seven issue slots each (run throughput-1).
+  RTL change 7 preloads a sample table that fits the sample cache after
+  each clear (specification, section 3.4; design review, section 8). Every
+  seed of 1 to 40 gives 0.9849 steps a cycle or more at its lowest lane
+  (mean 0.9878, against 0.9442 and 0.9622 before), the sign-off bench
+  0.9878 and the lane workload 0.9938 (runs throughput-2 and release-8).
+  `make own-throughput` holds every seed to 0.95 in `make signoff`, and
+  fails on release 1.4's RTL.
+- Lane: +32.0 ps setup, +11.0 ps hold, 25,905 cells, 28.08 mW. Top: +41.5 ps
+  setup, +19.3 ps hold, 22,731 cells, 234.29 mW (0.03% over release 1.4's
+  234.21 mW). Flat timing 108 of 108 with no credit of the script's own.
+- The top's route stage trims the hold buffers of the memory request
+  outputs by a scripted ECO before fill (run top-signoff-6 failed on them
+  at -22.5 ps; top-signoff-7 passed).
+- CI passed on c131251 in 659 s, run beside the release at a lower
+  priority, and failed in a second run on an otherwise idle machine, where
+  the sign-off's proof of mutant 20 stopped at its limit (25 of 30 against
+  26). The draw is now held open by a 'tool:' row of the pending list (see
+  Status), so a release run ends SIGNOFF FAIL whenever that proof stops.
+  CI's times are in runs/README.rst, section 3.
+
+Still open: the lane testbench's step tracking does not bound a step's wait
+with the preload on (design review, X8); mutant 8 of the top survives since
+the preload moved the lanes' timing, and its test waits for the testbench to
+be unlocked (X9); the top's draw over all modules stands exactly at its bar
+of 26 of 30; the listed survivors have reasons but no tests; the protocol
+model does not reach the state with every entry busy; hold margins are
++11.0 ps in the lane and +13.2 ps flat inside lane 6. The hand-off check
+has a fourth open item: the seeds' input hold at the fast corner has no
+sign-off path to compare with (the view gives +76.2 ps, flat timing
++74.6 ps). `fabric_clk` now shows 13.9 to 14.3 fF at its pin, its tree's
+root buffer 82 um away, against 2.3 fF in release 1.3.
 
 ## Release 1.4
 
