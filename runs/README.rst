@@ -495,7 +495,7 @@ listed below.
 =========================
 
 The time of ``.ci/run`` on a clean clone with an empty HOME, on a machine
-that ran nothing else, is listed below.
+that ran nothing else unless the row says otherwise, is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +509,19 @@ that ran nothing else, is listed below.
      - 394 s (the top's function checks, 394 s, beside the lane's, 210 s,
        and the other eight steps, 288 s)
      - under 8 minutes, with the package installation
+   * - c131251 (release 1.5)
+     - 10 passed, 0 failed
+     - 655 s, beside the release run release-8 at a lower priority
+     - 659 s
+   * - c131251 (release 1.5)
+     - 9 passed, 1 failed: the top's function checks, mutant draw over all
+       modules 25 of 30 against 26, the sign-off's proof of mutant 20
+       stopped at its processor-time limit
+     - 489 s (the top's function checks, 487 s)
+     - 491 s
+   * - e1e4968 (the 'tool:' row of that draw)
+     - 10 passed, 0 failed (mutant 20 proved this time, 26 of 30, and a
+       note that nothing failed under the row)
+     - 519 s (the top's function checks, 519 s, beside the lane's, 272 s,
+       and the other eight steps, 399 s)
+     - 522 s, with the package installation
