@@ -130,6 +130,11 @@ stopped at its limit of 10 s of processor time at frame 175 of its proof of
 mutant 20, which this release run proved in 9.17 s. The commit after the
 release lists that draw under a 'tool:' row of the pending list (README,
 Status); the CI figures of that commit are in the runs table, section 3.
+The top's sign-off was run once more with the release bars on this run's
+layout, from commit c490b46, which holds that row: the proof of mutant 20
+ended, the draw read 26 of 30, the check passed with a note that nothing
+failed under the row, and the verdict was the same ``SIGNOFF PASS
+smem_cluster: 30 passed`` with every recorded figure equal.
 
 6. Not Checked
 ==============

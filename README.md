@@ -100,7 +100,9 @@ proof. The project's own check `make own-mutant-proofs` (Own Sign-off
 Checks, section 6) stands in: it proves that mutant equivalent at the FIFO's
 ports with each clock free, and fails on a mutant that is not equivalent.
 With the row, a run where the proof stops ends SIGNOFF OPEN for the top, and
-a release run, which allows nothing open, ends SIGNOFF FAIL.
+a release run, which allows nothing open, ends SIGNOFF FAIL; where the proof
+ends, the release bars give SIGNOFF PASS with the row in place (the top's
+sign-off of release-8's layout from commit c490b46, runs/release-8.rst).
 
 Weaknesses, listed with the others in the design review table's section 2:
 
