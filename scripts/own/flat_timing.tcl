@@ -427,13 +427,16 @@ proc compare_delays {held wanted} {
 # midway between early and late. The flat session must clock the register
 # alike, within a quarter of the hold uncertainty, or the budgets would count
 # from another point. The nearest register can lie more than that from the
-# mean (2.2 ps in release 1.5's top), and both timers then count from it, so
-# the recorded arrival is held to the hold uncertainty of the mean, which a
-# table of another layout or clock misses.
+# mean (2.2 ps in release 1.5's top), while the budgets count from the mean
+# itself. Each port group's slacks are therefore charged with the largest
+# offset of the clocks that its budgets count from, on both sides, and a
+# recorded arrival beyond the hold uncertainty of the mean marks a table of
+# another layout or clock.
 set reference_tolerance 2.0
 set mean_tolerance      8.0
 set problems {}
 set latencies {}
+set offsets {}
 set counted 0
 foreach record $signed_delays {
   lassign $record command port clock side value reference
@@ -474,6 +477,10 @@ dict for {clock pins} $latencies {
     }
     set flat [expr {($early + $late) / 2.0}]
     lappend arrivals [format "%s %.1f ps at %s (mean %.1f, flat %.1f)" $clock $latency $pin $mean $flat]
+    set offset [expr {abs($latency - $mean)}]
+    if {![dict exists $offsets $clock] || $offset > [dict get $offsets $clock]} {
+      dict set offsets $clock $offset
+    }
     if {abs($latency - $mean) > $mean_tolerance} {
       lappend problems [format "%s arrives at %s %.1f ps in the sign-off, %+.1f ps from the mean" $clock $pin $latency \
                           [expr {$latency - $mean}]]
@@ -717,7 +724,7 @@ proc worst_port_path {file delay filter} {
 }
 
 set table [open $prefix.ports.tsv w]
-puts $table [join {mode corner group side slack_ps startpoint endpoint} "\t"]
+puts $table [join {mode corner group side slack_ps offset_ps startpoint endpoint} "\t"]
 set handle [open $prefix.ports.rpt w]
 close $handle
 # A clock forwarded at an output is no data, and nothing outside samples it.
@@ -726,6 +733,14 @@ close $handle
 # the clock's falling edge can never meet. A group of such ports is judged by
 # the clock's arrival at them instead, which the memory ports' budgets count
 # from.
+set referenced {}
+foreach record $signed_delays {
+  lassign $record command port clock side value reference
+  if {$reference ne ""} {
+    dict lappend referenced $port $clock
+  }
+}
+
 dict for {name patterns} $interfaces {
   set inputs {}
   set outputs {}
@@ -733,6 +748,20 @@ dict for {name patterns} $interfaces {
   if {![dict exists $members $name]} {
     result 0 "$name $mode $corner" "no port of the top matches [join $patterns { or }]"
     continue
+  }
+
+  # Reference offset charged to the group
+  set charge 0.0
+  foreach port [dict get $members $name] {
+    set port_name [get_full_name $port]
+    if {![dict exists $referenced $port_name]} {
+      continue
+    }
+    foreach clock [dict get $referenced $port_name] {
+      if {[dict exists $offsets $clock] && [dict get $offsets $clock] > $charge} {
+        set charge [dict get $offsets $clock]
+      }
+    }
   }
   foreach port [dict get $members $name] {
     if {[dict exists $origins [get_full_name $port]]} {
@@ -783,9 +812,11 @@ dict for {name patterns} $interfaces {
       result [expr {![dict exists $view $view_key]}] $item "no flat path, $view_text$label"
       continue
     }
-    lassign [lindex $found 0] slack start end
-    puts $table [join [list $mode $corner $name $side [format %.1f $slack] $start $end] "\t"]
-    result [expr {$slack >= 0.0}] $item "flat [ps $slack] ($start to $end), $view_text$label"
+    lassign [lindex $found 0] raw start end
+    set slack [expr {$raw - $charge}]
+    puts $table [join [list $mode $corner $name $side [format %.1f $slack] [format %.1f $charge] $start $end] "\t"]
+    result [expr {$slack >= 0.0}] $item [format "flat %s (%s to %s, %s less %.1f ps of reference offset), %s%s" \
+      [ps $slack] $start $end [ps $raw] $charge $view_text $label]
   }
 
   foreach port $clocked {
