@@ -175,3 +175,22 @@ throughput-diagnose:
 	$(THROUGHPUT_SCRIPT) diagnose --simulator "$(SIM_BUILD)" --root $(OWN_THROUGHPUT_ROOT) \
 	  --seeds $(OWN_THROUGHPUT_SEEDS) --jobs $(OWN_THROUGHPUT_JOBS) \
 	  --out $(OWN_BUILD)/throughput-diagnose --table $(OWN_BUILD)/throughput-diagnose/counts.txt
+
+# =============================================================================
+# Workload reads on sample tables beyond the preload's range
+# =============================================================================
+# The lane workload on each table at the lane testbench's fill latency and at
+# the cluster's. A run below the throughput goal is printed as a miss and does
+# not fail the target; a run that fails or cannot be read does. Add cluster to
+# THROUGHPUT_INDEX_BENCHES for the cluster workload on each table and seed.
+THROUGHPUT_INDEX_RANKS   ?= 256 16000
+THROUGHPUT_INDEX_BENCHES ?= lane
+THROUGHPUT_INDEX_SEEDS   ?= 1
+THROUGHPUT_INDEX_ROOT    ?= $(PROJECT_DIR)
+
+.PHONY: throughput-index
+throughput-index:
+	$(PYTHON) $(PROJECT_DIR)/scripts/throughput/index_runs.py --simulator "$(SIM_BUILD)" \
+	  --root $(THROUGHPUT_INDEX_ROOT) --ranks $(THROUGHPUT_INDEX_RANKS) --benches $(THROUGHPUT_INDEX_BENCHES) \
+	  --seeds $(THROUGHPUT_INDEX_SEEDS) --out $(OWN_BUILD)/throughput-index \
+	  --table $(OWN_BUILD)/throughput-index/table.txt

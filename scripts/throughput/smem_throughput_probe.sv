@@ -22,6 +22,14 @@ package smem_probe_pkg;
   real window_to   = 1.0e12;
   bit  window_set  = 0;
 
+  // Or +probe_cycles clock edges from the first edge at which the testbench
+  // counts +probe_after_reads reads complete. The lane testbench polls that
+  // count every 20 cycles, so its own window starts up to 20 cycles later.
+  int  after_reads   = -1;
+  int  window_cycles = 0;
+  int  window_edges  = 0;
+  real last_call     = -1.0;
+
   function automatic bit in_window();
     if (!window_set) begin
       int from_ns;
@@ -29,6 +37,16 @@ package smem_probe_pkg;
       window_set = 1;
       if ($value$plusargs("probe_from_ns=%d", from_ns)) window_from = real'(from_ns);
       if ($value$plusargs("probe_to_ns=%d", to_ns)) window_to = real'(to_ns);
+      if ($value$plusargs("probe_after_reads=%d", after_reads))
+        void'($value$plusargs("probe_cycles=%d", window_cycles));
+    end
+    if (after_reads >= 0) begin
+      if (window_edges == 0 && smem_tb_pkg::reads_completed < after_reads) return 0;
+      if ($realtime != last_call) begin
+        last_call = $realtime;
+        window_edges++;
+      end
+      return window_edges <= window_cycles;
     end
     return $realtime >= window_from && $realtime < window_to;
   endfunction
