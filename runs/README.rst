@@ -467,8 +467,8 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
 2. Throughput Records
 =====================
 
-The records of the cluster workload's seed sweeps and bubble counts are
-listed below.
+The records of the workload's seed sweeps and bubble counts are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +490,14 @@ listed below.
        against 1,494, lost issue slots from 16,386 to 5,621
      - 0.9849 (seed 4)
      - 0 of 40
+   * - `throughput-3 <throughput-3.rst>`_
+     - 047c339
+     - sample tables past the preload: 256 ranks meet the bar with
+       compulsory misses only, 16,000 ranks miss it from capacity and
+       conflict misses and the shared memory port
+     - 256 ranks: 0.9628 (seed 18); 16,000 ranks: 0.0386 (seed 1, failed
+       run)
+     - 256 ranks: 0 of 40; 16,000 ranks: 1 of 1
 
 3. Continuous Integration
 =========================
