@@ -491,7 +491,7 @@ below.
      - 0.9849 (seed 4)
      - 0 of 40
    * - `throughput-3 <throughput-3.rst>`_
-     - 047c339
+     - 01d838a
      - sample tables past the preload: 256 ranks meet the bar with
        compulsory misses only, 16,000 ranks miss it from capacity and
        conflict misses and the shared memory port

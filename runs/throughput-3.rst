@@ -4,7 +4,7 @@ throughput-3: The Workload on Larger Sample Tables
 
 Run throughput-3 measured the workload's reads on a sample table of 256 ranks,
 one past the preload's range (specification, section 3.4), and on one of
-16,000 ranks, at commit 047c339. The cases come from
+16,000 ranks, at commit 01d838a. The cases come from
 ``scripts/throughput/index_cases.py``, which builds the workload case with
 the reference model's generator and changes only the reference length (16
 bases a rank), so the reads, seed settings and context limit are the
