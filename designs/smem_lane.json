@@ -60,7 +60,8 @@
    "+test=enable_clear",
    "+test=backpressure",
    "+test=starvation",
-   "+test=throughput"
+   "+test=throughput",
+   "+test=preload"
   ]
  },
  "spec": "doc/specification.rst",
