@@ -145,8 +145,9 @@ lane-budgets:
 	  --run "$(LANE_BUDGET_RUN)" --commit $(LANE_BUDGET_COMMIT) --out $(PROJECT_DIR)/doc/lane_budgets.rst
 
 # =============================================================================
-# Mutants that the sign-off's proof leaves undecided, proved at their module
-# or at the lane's search stages S2 to S6 (proofs/smem_lane_stages.sv)
+# Mutants that the sign-off's proof leaves undecided, proved at their module,
+# at the lane's search stages S2 to S6 (proofs/smem_lane_stages.sv) or at its
+# line tag hits (proofs/smem_lane_line_tag_hits.sv)
 # =============================================================================
 # Sequential equivalence with Yosys and ABC's reachability engine, each clock
 # a free input. The equivalence checker of the tool layer gave no answer on
