@@ -61,11 +61,11 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
-# Runs of the same testbench beyond the eleven of the design description, whose
-# bench may hold twelve: every step's bound with the protection holder's miss
-# entry behind other contexts' refills, fills timed against the holder's
-# replays, and the wake-up of a marked context when the holder retires with no
-# fill to come.
+# Runs of the same testbench beyond the twelve of the design description, the
+# most that its bench may hold: every step's bound with the protection
+# holder's miss entry behind other contexts' refills, fills timed against the
+# holder's replays, and the wake-up of a marked context when the holder
+# retires with no fill to come.
 [[extra_bench]]
 top       = "lane_tb"
 files     = ["tb/smem_tb_pkg.sv", "tb/lane_tb.sv"]
