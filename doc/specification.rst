@@ -450,10 +450,13 @@ while ``miss_valid`` is high. The terms of the bound are listed below.
 ===========================  ===================  ====================================================
 Term                         Core cycles at most  Reason
 ===========================  ===================  ====================================================
-Issue wait ``W``             ``5N + 27``          Round-robin issue lets every other context pass
+Issue wait ``W``             ``5N + 28``          Round-robin issue lets every other context pass
                                                   once (``N - 1``), and each fill beat takes one issue
                                                   slot. At most 32 beats are outstanding, and each of
-                                                  the other passes can add one entry of 4 beats.
+                                                  the other passes can add one entry of 4 beats. The
+                                                  sample preload takes an entry only in a cycle in
+                                                  which no context waits to issue, so at most one
+                                                  preload beat is among them.
 Issue to miss decision       3                    S1 to S4.
 Fill wait ``R``              ``5M + F + 8``       The awaited entry's 4 requests follow at most one
                                                   request already offered, so the last is taken within
@@ -472,7 +475,7 @@ A context that takes the protection holds it from a miss decision. One that
 is handed the protection may still wait for an entry that it took before, so
 its first miss decision as holder comes within ``R + W + 3`` cycles. Each wait
 is followed by a replay to the next decision, so the holder's step retires
-within ``H = 10 (R + W + 3) + 2 = 50N + 50M + 10F + 382`` core cycles of
+within ``H = 10 (R + W + 3) + 2 = 50N + 50M + 10F + 392`` core cycles of
 taking the protection. A step that misses makes its first miss decision
 within ``W + 3`` cycles, where it takes the protection or is marked, so every
 step retires within ``W + 3 + N H`` core cycles.
@@ -483,8 +486,8 @@ In the cluster, ``M`` and ``F`` follow from the memory fabric's figures
 request waits in the spine behind at most ten others (seven lanes' capture
 registers, the arbitration stage and the port register with its skid
 register), so ``M <= 10A + 3 = 83`` and ``F <= 11A + L + 5 = 593``. With 12
-contexts the holder's step retires within 11,062 core cycles (13.0 us), and
-every step within 132,834 (156.3 us). The bound takes every wait at its
+contexts the holder's step retires within 11,072 core cycles (13.0 us), and
+every step within 132,955 (156.4 us). The bound takes every wait at its
 longest at once.
 
 A fill and a lookup of the same SRAM are kept apart by a bubble from the issue
