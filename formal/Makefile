@@ -15,9 +15,10 @@ DEADLOCK_miss_protocol_preload    := stuck
 DEADLOCK_pipeline                 := stuttering
 DEADLOCK_pipeline_three           := stuttering
 DEADLOCK_pipeline_preload         := stuttering
+DEADLOCK_pipeline_preload_full    := stuttering
 
 RUNS    := miss_protocol miss_protocol_one_entry miss_protocol_preload \
-           pipeline pipeline_three pipeline_preload
+           pipeline pipeline_three pipeline_preload pipeline_preload_full
 LOGS    := $(RUNS:%=$(BUILD)/%.log)
 
 .PHONY: model mutants check-tools clean FORCE
@@ -66,6 +67,26 @@ $(BUILD)/pipeline_preload.m: pipeline.m | $(BUILD)
 	sed -e 's/^  TABLE_FITS        : false;$$/  TABLE_FITS        : true;/' \
 	    -e 's/^  ENTRY_COUNT       : 2;$$/  ENTRY_COUNT       : 5;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+# Three contexts and three entries with each rank on its own sample index, so
+# that the preload can hold an entry while two contexts hold the others and
+# the third misses. Reads, beats and the accept gap are those of
+# pipeline_three. Context 0 reads rank 1 from its second read on, because the
+# other sample misses all come before the preload can take an entry. The
+# cover fails the run when no such miss is reached.
+$(BUILD)/pipeline_preload_full.m: pipeline.m | $(BUILD)
+	sed -e 's/^  CONTEXT_COUNT     : 2;$$/  CONTEXT_COUNT     : 3;/' \
+	    -e 's/^  ENTRY_COUNT       : 2;$$/  ENTRY_COUNT       : 3;/' \
+	    -e 's/^  LINE_BEATS        : 4;$$/  LINE_BEATS        : 2;/' \
+	    -e 's/^  LINE_INDEX_COUNT  : 1;$$/  LINE_INDEX_COUNT  : 2;/' \
+	    -e 's/^  TABLE_FITS        : false;$$/  TABLE_FITS        : true;/' \
+	    -e 's/^  ACCEPT_GAP        : 1;$$/  ACCEPT_GAP        : 3;/' \
+	    -e 's/^  HOLD_LIMIT        : 60;$$/  HOLD_LIMIT        : 66;/' \
+	    -e 's/^  AGE_CHECK         : true;$$/  AGE_CHECK         : false;/' \
+	    -e 's/^  FIXED_READS       : false;$$/  FIXED_READS       : true;/' \
+	    -e 's/^  LATE_RANK         : false;$$/  LATE_RANK         : true;/' \
+	    -e 's/^  FULL_COVER        : false;$$/  FULL_COVER        : true;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 11
 
 # The logs are rebuilt on every call, so that a missing tool fails the target.
 $(BUILD)/%.log: $(BUILD)/%.m FORCE | check-tools

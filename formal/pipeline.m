@@ -25,10 +25,12 @@ const
   RELEASE_WAKES     : true;
   AGE_CHECK         : true;
   FIXED_READS       : false;
+  LATE_RANK         : false;
   HOLDER_FIRST      : true;
   HOLDER_OWN_REPLAY : true;
   PRELOAD           : true;
   PRELOAD_RESERVE   : 2;
+  FULL_COVER        : false;
 
   SLOT_COUNT         : ENTRY_COUNT * LINE_BEATS;
   NO_RESPONSE        : SLOT_COUNT;
@@ -158,6 +160,7 @@ var
   hold_cycles    : hold_count;
   marked         : array [context_id] of boolean;
   next_line      : array [context_id] of tag_id;
+  first_read     : boolean;
 
   -- sample preload
   preload_phase  : preload_state;
@@ -266,6 +269,8 @@ end;
 -- With FIXED_READS, context 0 reads rank 1 and line tag 0 of index 0 again
 -- and again, and every other context reads rank 0 and the other tag each
 -- time on an index of its own, so that its next read misses its line.
+-- LATE_RANK gives context 0 rank 0 in its first read, so that the first miss
+-- of rank 1 can come while the preload fetches another rank.
 procedure load_program(c : context_id; p : program_id);
 var choice : 0..LINE_CHOICES;
 begin
@@ -273,7 +278,8 @@ begin
   if FIXED_READS then
     contexts[c].uses_line := true;
     if c = 0 then
-      contexts[c].rank := 1;
+      contexts[c].rank := (LATE_RANK & first_read) ? 0 : 1;
+      first_read := false;
       contexts[c].index := 0;
       contexts[c].line := 0;
     else
@@ -489,6 +495,10 @@ begin
       contexts[c].waits_on := e;
     end;
   end;
+
+  cover "a miss finds every entry busy with the preload running"
+    !FULL_COVER | (!taken & forall e : entry_id do entries[e].busy end &
+                   exists e : entry_id do entries[e].preload end);
   if !taken then
     contexts[c].state := WAITING_ANY;
   end;
@@ -503,6 +513,7 @@ end;
 ruleset first : program_id; second : program_id; walk : rank_id do
   startstate "power-up"
   begin
+    first_read := true;
     for c : context_id do
       next_line[c] := 0;
       load_program(c, c = 0 ? first : second);
