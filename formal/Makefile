@@ -35,13 +35,13 @@ $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@
 
 # A second run with one miss entry, so that a miss finds no free entry.
-$(BUILD)/miss_protocol_one_entry.m: miss_protocol.m | $(BUILD)
+$(BUILD)/miss_protocol_one_entry.m: miss_protocol.m Makefile | $(BUILD)
 	sed 's/^  ENTRY_COUNT   : 2;$$/  ENTRY_COUNT   : 1;/' $< > $@
 	! cmp -s $< $@
 
 # Each rank on its own sample index, so that the sample preload runs. Lines
 # have two beats to stay within the time.
-$(BUILD)/miss_protocol_preload.m: miss_protocol.m | $(BUILD)
+$(BUILD)/miss_protocol_preload.m: miss_protocol.m Makefile | $(BUILD)
 	sed -e 's/^  TABLE_FITS    : false;$$/  TABLE_FITS    : true;/' \
 	    -e 's/^  LINE_BEATS    : 4;$$/  LINE_BEATS    : 2;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
@@ -49,7 +49,7 @@ $(BUILD)/miss_protocol_preload.m: miss_protocol.m | $(BUILD)
 # A third context and a second line index, so that two contexts can refill
 # while the holder waits. The reads are fixed, lines have two beats and the
 # memory may refuse a request three cycles in a row, to stay within the time.
-$(BUILD)/pipeline_three.m: pipeline.m | $(BUILD)
+$(BUILD)/pipeline_three.m: pipeline.m Makefile | $(BUILD)
 	sed -e 's/^  CONTEXT_COUNT     : 2;$$/  CONTEXT_COUNT     : 3;/' \
 	    -e 's/^  ENTRY_COUNT       : 2;$$/  ENTRY_COUNT       : 3;/' \
 	    -e 's/^  LINE_BEATS        : 4;$$/  LINE_BEATS        : 2;/' \
@@ -63,7 +63,7 @@ $(BUILD)/pipeline_three.m: pipeline.m | $(BUILD)
 # Each rank on its own sample index, so that the sample preload runs, and five
 # entries, so that it can take one while both contexts hold one and two stay
 # free.
-$(BUILD)/pipeline_preload.m: pipeline.m | $(BUILD)
+$(BUILD)/pipeline_preload.m: pipeline.m Makefile | $(BUILD)
 	sed -e 's/^  TABLE_FITS        : false;$$/  TABLE_FITS        : true;/' \
 	    -e 's/^  ENTRY_COUNT       : 2;$$/  ENTRY_COUNT       : 5;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
@@ -74,7 +74,7 @@ $(BUILD)/pipeline_preload.m: pipeline.m | $(BUILD)
 # pipeline_three. Context 0 reads rank 1 from its second read on, because the
 # other sample misses all come before the preload can take an entry. The
 # cover fails the run when no such miss is reached.
-$(BUILD)/pipeline_preload_full.m: pipeline.m | $(BUILD)
+$(BUILD)/pipeline_preload_full.m: pipeline.m Makefile | $(BUILD)
 	sed -e 's/^  CONTEXT_COUNT     : 2;$$/  CONTEXT_COUNT     : 3;/' \
 	    -e 's/^  ENTRY_COUNT       : 2;$$/  ENTRY_COUNT       : 3;/' \
 	    -e 's/^  LINE_BEATS        : 4;$$/  LINE_BEATS        : 2;/' \
