@@ -129,7 +129,7 @@ mutants: | $(BUILD) check-tools
 	  if timeout $(LIMIT) $$base > $$base.log; then echo "$$name: not detected"; exit 1; fi; \
 	  if ! grep -q "error(s) found" $$base.log; then echo "$$name: no verdict"; exit 1; fi; \
 	  if ! grep -Eq "$$expect" $$base.log; then echo "$$name: failed on another check"; exit 1; fi; \
-	  echo "$$name: $$(grep -m1 -E 'failed|violated|deadlock|undefined' $$base.log | sed 's/^[[:space:]]*//')"; \
+	  echo "$$name: $$(grep -m1 -E 'failed|violated|deadlock|undefined|not hit' $$base.log | sed 's/^[[:space:]]*//')"; \
 	done
 
 clean:
