@@ -836,14 +836,18 @@ the specification and the RTL carry and the run that covers it.
        two more entries stay free and no holder keeps a freed entry, and its
        requests go after every miss's.
      - Pipeline model with the preload (Miss and Fill Protocol Models,
-       section 1.2). The lane runs that bound a step's wait use tables of
-       511 and 4,063 ranks, where the preload is off.
+       sections 1.2 and 1.5). The lane runs that bound a step's wait use
+       tables of 511 and 4,063 ranks, where the preload is off.
      - Pass. Run ``pipeline_preload`` (five entries, a table that fits)
        finds no violation, and the holder's step retires within 43 cycles
        there, against 44 with the preload off. A miss that finds every entry
-       busy is not reached at that size, so the preload's wait for a kept
-       entry is not modeled, and no testbench run bounds a step's wait with
-       the preload on.
+       busy is not reached at that size. Run ``pipeline_preload_full``
+       (three contexts, three entries) reaches it, with a preload fill in
+       flight, and finds no violation, and the holder's step retires within
+       66 cycles there, with the preload on or off. Only a context other
+       than the holder finds every entry busy in that run, so the preload's
+       wait for a kept entry is still not modeled, and no testbench run
+       bounds a step's wait with the preload on.
    * - P5
      - A preload request is still outstanding when the lane goes idle, and a
        lane reset or a clear follows. A first form failed run
