@@ -61,8 +61,11 @@ write_blif {blif}
 """
 
 # Signal correspondence first merges the registers that the two copies share,
-# which leaves the engine the few that the mutant touches.
+# which leaves the engine the few that the mutant touches. Where it solves the
+# miter outright, the engine is left no register and reports the property
+# undecided, so such a row is run again with the engine alone.
 ENGINE_SCRIPT = "read_blif {blif}; strash; zero; scleanup; scorr; pdr"
+ENGINE_ALONE  = "read_blif {blif}; strash; zero; pdr"
 
 
 class RowError(Exception):
@@ -150,15 +153,20 @@ def prove(row, args, root):
     if latches == 0:
         raise RowError(f"the miter has no register, see {folder / 'miter.log'}")
 
-    try:
-        result = subprocess.run([args.abc, "-c", ENGINE_SCRIPT.format(blif=blif)], capture_output=True, text=True,
-                                timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        raise RowError(f"no answer within {args.timeout} s")
+    log = ""
+    for engine in (ENGINE_SCRIPT, ENGINE_ALONE):
+        try:
+            result = subprocess.run([args.abc, "-c", engine.format(blif=blif)], capture_output=True, text=True,
+                                    timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            raise RowError(f"no answer within {args.timeout} s")
+        log += result.stdout + result.stderr
+        proved = PROVED.search(result.stdout)
+        reached = REACHED.search(result.stdout)
+        if result.returncode != 0 or proved or reached:
+            break
     seconds = time.monotonic() - begin
-    (folder / "engine.log").write_text(result.stdout + result.stderr)
-    proved = PROVED.search(result.stdout)
-    reached = REACHED.search(result.stdout)
+    (folder / "engine.log").write_text(log)
     if result.returncode != 0 or bool(proved) == bool(reached):
         raise RowError(f"the engine gave no answer, see {folder / 'engine.log'}")
     if proved:
