@@ -210,9 +210,11 @@ with its effect.
        reference stage's compare, the clock phase of one line tag's gate and
        the cache clear after reset (which the clear on enable always
        repeats) can have no effect at the ports.
-     - Lane mutants 11, 17, 18 and 108 survive. None of them can be shown
+     - Lane mutants 11, 17, 18 and 109 survive. None of them can be shown
        by a port sequence that the interface specification allows, and
-       section 4 gives the reason for each. No run covers them.
+       section 4 gives the reason for each. Mutants 11, 17 and 109 are
+       proved equivalent by ``make own-mutant-proofs``, and 18 is redundant
+       logic, which the sign-off's bars allow for.
    * - W5
      - A context that neither holds the protection nor has been refused
        waits behind other contexts' refills and replays. Lane run
@@ -311,11 +313,13 @@ also proved equivalent by ``make own-mutant-proofs``, with the rows of
 other input of the stages free and compares the outputs as the contexts, the
 caches and the result queue take them (Own Sign-off Checks, section 6). The
 same miter finds mutant 92, which the lane runs catch, different in frame 7,
-where a frame is one sample of the free clock and a cycle takes two. Mutants
-17 and 18 lie outside the stages and rest on their reasons alone. The draw reads 27 of 30 over all modules and
+where a frame is one sample of the free clock and a cycle takes two. Since
+release 1.6, mutant 17 is also proved equivalent, at the line tag hits, and
+mutant 18 is kept as redundant logic, which the sign-off's bars allow for. The draw reads 27 of 30 over all modules and
 19 of 20 in control logic, against the sign-off's bars of 26 and 14. On the
 RTL of change 7 (run lane-signoff-4) the draw reads the same, and the same
-four mutants survive, the last of them numbered 109 in that draw.
+four mutants survive, the last of them numbered 109 in that draw. The draw
+of release 1.6, with lane run ``preload`` added, reads the same again.
 
 The four mutants and the reason why no port sequence shows them are listed
 below. No run was added, because a run that passes on each of them would
@@ -359,9 +363,14 @@ assert nothing that the present runs do not.
        functional mode (interface specification, section 8), or fill beats
        that answer no outstanding request, which section 9.2 of the interface
        specification excludes.
-     - None. The lane runs hold ``test_mode`` low, as functional mode
-       requires.
-     - Survives.
+     - Row ``lane_tag_gate_clock_inverted`` of ``make own-mutant-proofs``
+       (release 1.6). Its wrapper holds the line tags as S3 reads them:
+       inputs from rising-edge registers, ``test_mode`` low, and a line set
+       only by the fill that its clear started.
+     - Survives the lane runs, all fifteen of which pass on the mutant.
+       Proved equivalent (6 s). Row ``lane_tag_gate_clock_inverted_bare``
+       finds the mutant different at the line tags' own ports, and the
+       proof fails without the rule that a line is set only by its own fill.
    * - 18
      - The reset term of ``u_cache_clear`` stuck at 0, so no clear pass
        starts at a reset.
@@ -375,12 +384,13 @@ assert nothing that the present runs do not.
        clears every line valid bit, so from its first cycle the mutant holds
        the design's state but for sample words that it rewrites before any
        lookup. The reset's own pass repeats work that the enable's pass
-       always does.
+       always does, so it is redundant logic, which the sign-off's bars
+       allow for.
      - Lane runs ``reset`` and ``enable_clear`` check that no header is
        taken within 256 cycles of a reset or an enable and that no stale word
        hits. Both pass on the mutant, as the specification allows.
      - Survives. The reason holds for every input sequence after the first
-       reset.
+       reset. All fifteen lane runs pass on the mutant (release 1.6).
    * - 108
      - ``~line_miss`` stuck at 1 in ``s3_compare & ~line_miss``, so a pass
        with a line miss keeps its compare flag into S5.
@@ -846,8 +856,9 @@ the specification and the RTL carry and the run that covers it.
        flight, and finds no violation, and the holder's step retires within
        66 cycles there, with the preload on or off. Only a context other
        than the holder finds every entry busy in that run, so the preload's
-       wait for a kept entry is still not modeled, and no testbench run
-       bounds a step's wait with the preload on.
+       wait for a kept entry is still not modeled. Lane run ``preload``
+       (release 1.6) bounds every step's wait with the preload on and
+       reaches all eight entries busy at once (item X8).
    * - P5
      - A preload request is still outstanding when the lane goes idle, and a
        lane reset or a clear follows. A first form failed run
@@ -883,8 +894,8 @@ the specification and the RTL carry and the run that covers it.
        step's time runs from there (85,266 cycles for one step in the first
        form of P7).
      - None in the RTL. The holder runs use tables that are not preloaded.
-     - Listed as weakness X8
-     - Open.
+     - Listed as weakness X8; lane run ``preload`` since release 1.6
+     - Closed by run ``preload`` (section 10, X8).
    * - P9
      - A lane's idle flag now waits for the preload's outstanding fills, up
        to one fill latency after the last read. The configuration transfer
@@ -917,7 +928,8 @@ The weakness below is kept open with the others.
        step's progress, so its bound on a step cannot be judged with the
        preload on.
      - The testbench is locked for this release. The holder runs use
-       tables of more than 255 ranks, which are not preloaded.
+       tables of more than 255 ranks, which are not preloaded. Closed in
+       release 1.6 by lane run ``preload`` (section 10).
    * - X9
      - Mutant 8 of the top's draw over all modules survives on the RTL of
        change 7 (run top-signoff-7), though the same draw caught it on the
