@@ -269,6 +269,31 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - --
      - --
      - --
+   * - `top-mutants-2 <smem_cluster/top-mutants-2.rst>`_
+     - smem_cluster, function checks in CI twice, cases for mutants 8 and
+       5 and the lock-loss term
+     - d89f972
+     - sources only: mutants 28 of 30 (27 with mutant 20 as a survivor) and
+       18 of 20; coverage unchanged
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `lane-mutants-1 <smem_lane/lane-mutants-1.rst>`_
+     - smem_lane, function checks in CI twice, run preload
+     - d89f972
+     - sources only: mutants 27 of 30 and 19 of 20, unchanged; every step
+       within its bound with the preload on
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - `top-bench-1 <smem_cluster/top-bench-1.rst>`_
      - smem_cluster, bench, coverage, gate simulation and mutants with the run
        bypass
@@ -533,3 +558,13 @@ that ran nothing else unless the row says otherwise, is listed below.
      - 519 s (the top's function checks, 519 s, beside the lane's, 272 s,
        and the other eight steps, 399 s)
      - 522 s, with the package installation
+   * - d89f972 (release 1.6)
+     - 10 passed, 0 failed; mutant 20 proved by the sign-off, 28 of 30
+     - 476 s (the top's function checks, 476 s, beside the lane's, 265 s,
+       and the other eight steps, 415 s)
+     - 481 s, with the package installation
+   * - d89f972 (release 1.6), run again after the one above
+     - 10 passed, 0 failed; mutant 20 proved by the sign-off, 28 of 30
+     - 465 s (the top's function checks, 465 s, beside the lane's, 231 s,
+       and the other eight steps, 380 s)
+     - 467 s, with the package installation
