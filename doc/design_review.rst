@@ -749,7 +749,11 @@ below. None of them fails a check.
        always releases after the fabric domain's, both synchronizers clear
        at the same instant, a disabled PLL keeps its relock pending, test
        mode already forces the bypass pin that the term takes, and the
-       synchronizer's reset value masks the edge register's.
+       synchronizer's reset value masks the edge register's. Since release
+       1.6 three of them are proved equivalent, the term without the fabric
+       domain's reset is caught by lock_loss case ``fabric_clock_stop``, and
+       the term without the PLL's enable keeps its reason (section 10,
+       item V6).
    * - X2
      - A sixth hand-made mutant survives: the event counted ahead of the
        write's subtraction, with the clear taking precedence.
@@ -763,7 +767,9 @@ below. None of them fails a check.
      - 12 changes the power-on synchronizer's test-mode pass, 5 a FIFO
        half's reset-done flag and 18 a reset value of the configuration
        copy that the next transfer overwrites; 93 and 104 are the release's
-       control survivors. No test was added for them.
+       control survivors. No test was added for them then. Since release
+       1.6 mutant 5 is caught by core_reset case ``test_mode_resets``, and
+       12, 18, 93 and 104 keep their reasons (section 10, items V2 to V5).
    * - X4
      - The capture's two flip-flops are off the chains.
      - A capture can neither set nor observe them, and the term's cone is
@@ -914,7 +920,8 @@ the specification and the RTL carry and the run that covers it.
      - Cluster run ``workload`` and ``make own-throughput`` (seeds 1 to 40)
      - Pass (run throughput-2).
 
-The weakness below is kept open with the others.
+The weaknesses below were kept open with the others until release 1.6,
+which closed both (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -940,9 +947,10 @@ The weakness below is kept open with the others.
        at the cycle of such a grant. The draw reads 26 of 30 against its bar
        of 26 where the sign-off's proof of mutant 20 ends within its
        processor-time limit (run release-8), and 25 of 30 where it does not
-       (a CI run of commit c131251); the pending list holds that draw open
-       by a 'tool:' row. A case with the seed output stalled while several
-       lanes end searches at once waits for the testbench to be unlocked.
+       (a CI run of commit c131251); the pending list held that draw open
+       by a 'tool:' row. Closed in release 1.6 by reseed case
+       ``stalled_output``, which stalls the seed output while several lanes
+       end searches at once and catches the mutant (section 10, item V1).
 
 9. Review of Release 1.5
 ========================
@@ -986,3 +994,272 @@ listed below with its fix and the run that covers it.
      - The lane is held to 26,250 cells and the top to 23,000 by ``make
        own-targets``.
      - ``make own-targets`` at release
+
+10. Review of Release 1.6
+=========================
+
+Release 1.5 met every target, but several of its function checks rested on
+reasons where tests could stand, and the top's draw over all modules met its
+bar only where the sign-off's proof of mutant 20 ended within its limit. The
+plan of release 1.6 was reviewed before the work began. Its findings U1 to U5
+are listed first, with the fix and the run that covers each. The testbench
+was open again in this release; the RTL was not changed, since no new test
+failed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Item
+     - Case
+     - Fix
+     - Covered by
+   * - U1
+     - The cluster bench already has twelve runs, so a thirteenth fails the
+       design check, and an extra bench does not count at a release.
+     - Every new top case lies inside an existing run other than
+       ``workload``: ``stalled_output`` in ``reseed``, ``test_mode_resets``
+       in ``core_reset`` and ``fabric_clock_stop`` in ``lock_loss``. The
+       lane's one free run holds ``preload``.
+     - The twelve cluster runs took 33.6, 34.3 and 34.5 s on an otherwise
+       idle machine, against 43.5, 41.9 and 34.9 s for release 1.5's bench
+       measured in turn with them, and 37.1 and 32.8 s inside CI's two runs,
+       beside its other checks (run top-mutants-2). The lane's twelve runs
+       took 6.2 and 8.3 s against 5.6 and 9.5 s for release 1.5's eleven
+       (run lane-mutants-1)
+   * - U2
+     - A new test fails on the RTL, and release 1.5's exact figures cannot
+       all be repeated.
+     - No new test failed on the RTL, which is unchanged. Both levels were
+       built again from it.
+     - Run release-9: the lane's and the top's final DEF and netlists equal
+       byte for byte those of a build of release 1.5's commit on the same
+       machine, and every recorded figure equals release-8's
+   * - U3
+     - Own proofs of mutants 5, 12 and 18 leave the draw at 26 of 30 with
+       mutant 20 undecided, since the sign-off counts only its own proofs.
+     - Mutants 8 and 5 are caught by port cases. Mutants 12 and 18 keep
+       their reasons (items V3 and V4). The own proof rows run in ``make
+       signoff`` and in CI, whose time allows them.
+     - The draw reads 28 of 30 where the sign-off proves mutant 20 and 27
+       of 30 where it does not, against 26 (runs top-mutants-2 and
+       release-9, and CI twice)
+   * - U4
+     - The protocol model at two contexts cannot reach a miss that finds
+       every entry busy with the preload on, and larger forms take too long.
+     - Model run ``pipeline_preload_full``: three contexts with fixed reads,
+       three entries, one rank that no read uses, two-beat lines, and a
+       cover that fails the run when the state is not reached. Its notes
+       (Miss and Fill Protocol Models, section 1.5) list what the cut leaves
+       out.
+     - ``make model``: 6,131,621 states in 70 s, the cover hit 7 times, no
+       error; mutant ``preload_reserve_three`` fails the cover
+   * - U5
+     - The step rate requirement has no index bound, and every figure came
+       from a table that the preload serves.
+     - The workload's reads run on tables of 256 and 16,000 ranks at the
+       lane testbench's fill latency and at the cluster's, and the README's
+       throughput row names the sizes.
+     - Run throughput-3: 256 ranks meets 0.95, 16,000 ranks misses it (item
+       Y1)
+
+The survivors and weaknesses of release 1.5 are listed below with the case,
+proof or rule that now answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 30 18 20
+
+   * - Item
+     - Case
+     - Fix, proof or reason
+     - Covered by
+     - Result
+   * - V1
+     - Top mutant 8 (item X9): ``~record_valid`` stuck at 1 in the result
+       collection's grant, so a lane is granted while the record register
+       waits for the seed FIFO.
+     - Case ``stalled_output`` holds ``seed_out_ready`` low for 1,000 ns
+       while every lane searches, so the FIFO and the record register fill
+       and several lanes wait with finished records; 21 and 22 records from
+       all eight lanes follow the stall. Every record is checked at the seed
+       port against the reference model's.
+     - Cluster run ``reseed``
+     - Caught from both start states. A first form with a 400 ns stall
+       failed the mutant only from the start of all zeros, and the draw's
+       repeat from all ones kept it alive (run top-mutants-2).
+   * - V2
+     - Top mutant 5: the result FIFO's empty flag without the write side's
+       up flag (item M4, which today's draw numbers 5).
+     - Case ``test_mode_resets`` enters test mode with ``por_rst_n`` low,
+       resets the core domain alone and then the fabric domain alone by
+       1 ns pulses, and requires ``seed_out_valid`` low throughout. The read
+       side then meets a write pointer at zero with its own pointer 41
+       records on.
+     - Cluster run ``core_reset``
+     - Caught: the mutant offers two stale records.
+   * - V3
+     - Top mutant 12: the reference domain's power-on synchronizer passes
+       no reset in test mode (item M9 of section 5, which today's draw
+       numbers 12).
+     - Kept, with the reason of item M9. ``clock_seen`` is masked by
+       ``test_mode`` wherever it is read, and its value after test mode
+       counts only if ``test_mode`` falls while ``por_rst_n`` is high, which
+       the integration notes forbid (sections 5.2 and 5.3). No legal port
+       sequence reaches it, and no rule of the sign-off allows it as a
+       survivor; the draw meets its bar without it.
+     - None
+     - Survives. In that forbidden sequence the design itself holds
+       ``mem_rsp_ready`` low until lock (item Y6).
+   * - V4
+     - Top mutant 18: the fabric side's held lane enables reset with bit 3
+       set (item M17, which today's draw numbers 18).
+     - Kept, with the reason of item M17: the held copy is loaded in the
+       first fabric cycle after every flush, and the core side reads it
+       only after that load has crossed. In test mode the fabric domain can
+       be flushed alone, and the specification gives no outcome for the
+       lanes' enables there. No rule of the sign-off allows it as a
+       survivor; the draw meets its bar without it.
+     - None
+     - Survives.
+   * - V5
+     - Top mutants 93 and 104 of the control draw: the response port's
+       registered ready stuck at 1, and the PLL's held setting following
+       the setting in every reference cycle.
+     - Kept, with the reasons of items M92 and M103, which RTL change 5
+       numbered 93 and 104: ``mem_rsp_ready`` differs only in the first core
+       cycle after the power-on release, while every register that a
+       response feeds is still held; the PLL keeps the last setting
+       written, always inside the core hold that the write starts, and the
+       interface specification, section 6.5, gives no cycle for it.
+     - None
+     - Survive. The control draw reads 18 of 20 against 14.
+   * - V6
+     - The five hand-made mutants of the lock-loss term (item X1).
+     - The edge register without its reset, the term without
+       ``cluster_rst_n`` and the term without ``test_mode`` are proved
+       equivalent by ``make own-mutant-proofs`` (rows
+       ``lock_loss_edge_no_reset``, ``lock_loss_term_no_cluster_reset`` and
+       ``lock_loss_term_no_test_mode``). The term without the fabric
+       domain's reset is caught by case ``fabric_clock_stop``, which stops
+       the fabric clock across a fabric reset while lock falls for 21 ns;
+       PLL_EVENTS must stay 0, and the mutant reads 0x11. The term without
+       the PLL's enable is kept: a disabled PLL gives no lock (PLL
+       contract), so its relock never ends at the ports, and the own proof
+       with the lock input free finds it different.
+     - Own mutant proofs; cluster run ``lock_loss``
+     - Three proved, one caught, one kept with its reason. The mutant
+       without the enable was not run again after ``fabric_clock_stop`` was
+       added.
+   * - V7
+     - Lane mutants 11, 17, 18 and 109 (item W4).
+     - 11 and 109 are proved equivalent at stages S2 to S6, and 17 at the
+       line tag hits that stage S3 takes (row
+       ``lane_tag_gate_clock_inverted``; its companion row at the tags' own
+       ports finds it different). 18 is the cache clear after reset, which
+       the clear on enable always repeats: redundant logic, which the
+       sign-off's bars allow for (section 4).
+     - Own mutant proofs
+     - Three proved, one allowed as redundant logic. The lane draw reads
+       27 of 30 and 19 of 20, unchanged.
+   * - V8
+     - Item X8: no run bounded a step's wait with the preload on.
+     - The lane testbench tells preload requests from search requests by
+       their ranks and the specification's rules, and marks progress only
+       by search requests. Run ``preload`` (``basic`` with 12 contexts and
+       fills after 40 to 200 cycles, then ``exact`` with 4) holds every step
+       to the bound of the specification, section 3.5, and fails when no
+       request is told to be the preload's, when an entry is never busy or
+       when the eight entries are never busy at once.
+     - Lane run ``preload``
+     - Pass: longest step 443 cycles against 39,595 and 69 against 3,979;
+       all eight entries busy at once 67 times (1,077 cycles); 143 preload,
+       204 search and 152 sample requests that fit both rules. Closed.
+   * - V9
+     - The step bound left out the preload's beat.
+     - The issue wait is now ``5N + 28`` (specification, section 3.5): the
+       preload takes an entry only in a cycle in which no context waits, so
+       at most one preload beat is among the beats ahead. In the cluster the
+       holder's step retires within 11,072 core cycles and every step within
+       132,955.
+     - Lane run ``preload``
+     - Pass.
+   * - V10
+     - The flat check bounded the sign-off's reference arrival at 2 ps of
+       the mean until run top-signoff-7 found 2.2 ps, and the bound was then
+       widened to the hold uncertainty (8 ps), which could hide an offset
+       of up to 8 ps in the port slacks.
+     - Each port group's slacks are charged with the largest offset of its
+       clocks' recorded reference arrival from their mean (Own Sign-off
+       Checks, section 5).
+     - ``make own-flat``
+     - Pass, 108 of 108: the scan group reads 2.2 ps less at the slow
+       corner (setup +59.3 to +57.1 ps, hold +131.8 to +129.6 ps). The bad
+       reference table still fails (11 passed, 20 failed).
+   * - V11
+     - The 'tool:' row of the top's draw over all modules.
+     - With mutants 8 and 5 caught, the draw meets its bar with mutant 20
+       undecided, with one catch to spare. The row left the pending list.
+     - CI twice on an otherwise idle machine; run release-9
+     - Pass (runs top-mutants-2 and release-9).
+
+The weaknesses that this release found or left are listed below. None of them
+fails a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Item
+     - Weakness
+     - Effect and standing
+   * - Y1
+     - A sample table of 16,000 ranks misses the step rate: 0.1370 steps a
+       cycle for the lane at its own fill latency, 0.1005 at the cluster's,
+       and 0.0386 at the lowest lane of the cluster (seed 1, a run that
+       failed at its watchdog).
+     - A miss against the step rate requirement, which has no index bound.
+       Cause: capacity and conflict misses of both caches (860 to 888
+       sample and 662 to 730 line misses a thousand steps) and, in the
+       cluster, the memory port's one request a core cycle, which caps each
+       lane near 0.049 at 2.5 fill beats a step. More contexts or a shorter
+       fill latency remove only the fill-wait bubbles and bound the lane
+       near 0.2; 0.95 needs a different cache organisation, with the samples
+       and reference of such a table in far larger memories near the lanes
+       or a memory port of many requests a cycle. That is a change of the
+       architecture, and none is made (run throughput-3).
+   * - Y2
+     - At 256 ranks the preload is off and first misses return.
+     - The lowest lane still meets 0.95: 0.9628 at the lowest of seeds 1 to
+       40 (mean 0.9697), 0.9808 for the lane at the cluster's fill latency.
+       A preload of up to 256 ranks, with a ninth bit in its rank counter,
+       would cover this table; not made. Sizes from 257 to 15,999 ranks
+       were not run, so the size at which a lane falls below 0.95 is not
+       known.
+   * - Y3
+     - Lane run ``preload``'s bound is about 90 times the longest step that
+       it measures, and four hand-made copies of the RTL that each break a
+       rule of the preload pass it.
+     - The run shows that every step retires within the specification's
+       bound, not that the preload keeps to its rules. Its progress marks
+       are sparse where a sample request fits both rules, and it counts the
+       busy entries from the requests at the ports, which undercounts them.
+   * - Y4
+     - Model run ``pipeline_preload_full`` leaves out the holder's claim on
+       the next freed entry and the preload's wait for a kept entry, and
+       bounds only the holder's wait.
+     - The holder never finds every entry busy in that run. A form of the
+       model's memory with two silent cycles failed the hold limit of 71
+       cycles; it was not looked into.
+   * - Y5
+     - The cluster testbench has no setting for its warm-up limit or its
+       watchdog, and cannot finish a 16,000-rank run; the lane testbench's
+       memory has no port limit.
+     - The cluster figure at 16,000 ranks comes from a failed run whose end
+       checks did not run, and the lane figures leave the cluster's port
+       out.
+   * - Y6
+     - With ``test_mode`` falling while ``por_rst_n`` is high, which the
+       integration notes forbid, the design holds ``mem_rsp_ready`` low
+       until lock.
+     - No legal sequence reaches it. Listed with mutant 12 (item V3).

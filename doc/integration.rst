@@ -45,7 +45,8 @@ The static drop limit of 2% a rail is shared between the levels: 0.5% inside
 the lane, and 1.5% from the bumps to the lane pins and the top's cells. The
 chip must hold the drop from its supplies to the bumps outside these figures.
 The measured figures are listed below (the release run release-8, summed by
-``make own``). They rest on the SRAMs' typical-only
+``make own``; release 1.6's run release-9 rebuilt both levels byte for byte
+and gave the same figures and hand-off views). They rest on the SRAMs' typical-only
 views and are estimates.
 
 =========  ==========  =========  ===========

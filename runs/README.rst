@@ -489,6 +489,20 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 5,164.6 / 3,132.7
      - 25,905 / 22,731
 
+   * - `release-9 <release-9.rst>`_
+     - both levels, clean checkout, release bars, release 1.6
+     - d89f972
+     - routed, whole sign-off of both: lane and top SIGNOFF PASS, nothing
+       pending; own checks and seed sweep pass; hand-off check pass; both
+       levels equal to release 1.5's build byte for byte
+     - +32.0 / +41.5
+     - 0
+     - +11.0 / +19.3
+     - 0
+     - 0
+     - 5,164.6 / 3,132.7
+     - 25,905 / 22,731
+
 2. Throughput Records
 =====================
 

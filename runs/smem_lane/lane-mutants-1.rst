@@ -92,7 +92,28 @@ Mutant 18, the cache clear after reset, is redundant logic: the clear on
 enable always repeats it, which the sign-off's bars allow for (design review,
 section 4).
 
-5. Not Checked
+5. Failure Demonstration
+========================
+
+A copy of the RTL at commit 37052b1 with the preload switched off
+(``assign preload_fits = 1'b0;`` in ``smem_lane_cache_fill.sv``) was run
+through every lane run by the simulator, outside the repository. Run
+``preload`` failed in both of its cases, and the other 14 runs passed:
+
+.. code-block:: text
+
+    sample requests: 0 of the preload, 205 of searches, 27 unsure
+    ERROR at 8954.772 ns: no sample request was told apart as the preload's
+    sample requests: 0 of the preload, 169 of searches, 17 unsure
+    ERROR at 15863.772 ns: no sample request was told apart as the preload's
+    BENCH FAIL
+
+The step bound's comparison is the one that failed run ``holder_order``
+before RTL change 4 (design review, item W5); with the preload's bound it
+was not seen to fail on a bad input, since no copy of the RTL that was tried
+made a step that slow (section 6).
+
+6. Not Checked
 ==============
 
 The bound is about 90 times the longest interval that the run measures, and

@@ -11,7 +11,7 @@ of the PLL, which is integrated as a black box.
 
 ![Routed cluster](runs/smem_cluster/routed.png)
 
-The routed cluster (run top-signoff-7, whose layout release-8 rebuilt with every
+The routed cluster (run top-signoff-7, whose layout release-8 and release-9 rebuilt with every
 recorded figure equal): two rows of four lanes on a 2:1
 outline of 573.696 x 286.848 um, six plain channels of 11.232 um between
 them, the spine between the rows with the PLL at its west end, and the memory
@@ -21,10 +21,11 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). Release 1.5, a
-clean checkout of commit c131251 (tag `v1.5`), gave SIGNOFF PASS at both
+figures, each with the run that made it (runs/README.rst). Release 1.6, a
+clean checkout of commit d89f972 (tag `v1.6`), gave SIGNOFF PASS at both
 levels with the release bars, every own check passed, the seed sweep
-included, and its hand-off check passed (run release-8). Its figures equal
+included, and its hand-off check passed (run release-9). The RTL is that of
+release 1.5, both levels rebuilt byte for byte, and every figure equals
 those of the development runs lane-signoff-4 and top-signoff-7 that the
 table cites.
 
@@ -32,9 +33,10 @@ table cites.
 | --- | --- | --- | --- |
 | Core clock, lane | 850 MHz at SS, 0.63 V, 100 C; setup at least +20 ps, hold at least +10 ps | +32.0 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-4 |
 | Core clock, top | 850 MHz at SS; setup at least +20 ps, hold at least +10 ps | +41.5 ps setup, +19.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-7 |
-| Flat timing across levels | met | 108 of 108 items: register and port paths met in both modes and corners with no credit of the script's own, setup +33.3 ps (ports +41.4 ps), hold +13.2 ps (ports +22.6 ps); recovery and removal met | `make own-flat`, top-signoff-7 |
+| Flat timing across levels | met | 108 of 108 items: register and port paths met in both modes and corners with no credit of the script's own, setup +33.3 ps (ports +41.4 ps), hold +13.2 ps (ports +22.6 ps); recovery and removal met; each port group charged with its reference register's offset from the mean clock arrival (2.2 ps at most) | `make own-flat`, release-9 |
 | Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +41.5 ps (`mem_rsp_data[6]`), output setup +47.1 ps at SS and hold +34.2 ps at FF | top-signoff-7 |
-| Throughput | at least 0.95 steps a cycle, lowest lane, on every seed of 1 to 40; the lane no lower than 0.9878 | 0.9878 (sign-off bench), 0.9849 at the lowest seed (seed 4, mean 0.9878), 0.9938 (lane) | `make own-throughput`, throughput-2, release-8, top-signoff-7, lane-signoff-4 |
+| Throughput | at least 0.95 steps a cycle, lowest lane, on every seed of 1 to 40; the lane no lower than 0.9878 | on the workload's sample table of 255 ranks: 0.9878 (sign-off bench), 0.9849 at the lowest seed (seed 4, mean 0.9878), 0.9938 (lane) | `make own-throughput`, throughput-2, release-9, top-signoff-7, lane-signoff-4 |
+| Throughput beyond the preload | at least 0.95 steps a cycle, lowest lane, with no bound on the index | 256 ranks: 0.9628 at the lowest of seeds 1 to 40 (mean 0.9697), 0.9808 (lane at the cluster's fill latency). 16,000 ranks: **missed**, 0.1005 (lane at the cluster's fill latency) and 0.0386 (cluster, seed 1, a run that failed at its watchdog), by capacity and conflict misses and the shared memory port | `make throughput-index`, throughput-3 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
 | Lane cells as placed | 25,000, at most 26,250 | 25,905 | `make own-targets`, lane-signoff-4 |
 | Top cells as placed | 15,000 (requirements), at most 23,000 (specification) | 22,731 | `make own-targets`, top-signoff-7 |
@@ -49,9 +51,9 @@ table cites.
 | Static IR drop, both levels | at most 2% a rail | 1.331% VDD, 1.301% VSS, 0.214% VDD_PLL | `make own-targets`, top-signoff-7 |
 | Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-7 |
 | Power of the top's workload | at most 5% over release 1.4's 234.21 mW | 234.29 mW | top-signoff-7 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 26 of 30 and 18 of 20 (mutant 8 survives, design review X9) | lane-signoff-4, top-signoff-7 |
-| Hand-off views | match the sign-off | every port group between 4.7 ps better and 8.0 ps worse, against 10 ps better and 20 ps worse (29 pass, 0 fail, 4 open: the memory port at both corners by the constraints, the seeds' input hold with no sign-off figure); inputs outside the memory port 1.4 fF at most but `fabric_clk` (13.9 fF) and `ref_clk` (9.7 fF); abstract 15 pass, 1 open (the SRAMs' empty cells) | `make handoff-check`, release-8 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars | release-8 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 28 of 30 (27 where the sign-off's proof of mutant 20 stops) and 18 of 20 | release-9, top-mutants-2, lane-mutants-1 |
+| Hand-off views | match the sign-off | every port group between 4.7 ps better and 8.0 ps worse, against 10 ps better and 20 ps worse (29 pass, 0 fail, 4 open: the memory port at both corners by the constraints, the seeds' input hold with no sign-off figure); inputs outside the memory port 1.4 fF at most but `fabric_clk` (13.9 fF) and `ref_clk` (9.7 fF); abstract 15 pass, 1 open (the SRAMs' empty cells) | `make handoff-check`, release-9 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars and nothing pending | release-9 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -87,36 +89,47 @@ on the 2:1 outline, the whole sign-off of both levels, flat timing across
 both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
 their check.
 
-One row is open in `signoff/pending`, a 'tool:' row for the top's mutant
-draw over all modules. The sign-off replaces a mutant that its proof shows
-equivalent, but it proves under a fixed limit of processor time (20 s, and
-10 s for its second engine), which its `patience` setting does not scale.
-Its proof of mutant 20 (the result FIFO's write pointer reset to 1) takes
-about 9.2 s of the 10, so it ends in some runs and not in others: release-8
-proved it and read 26 of 30, and a CI run of the same commit on an idle
-machine stopped it at the limit and read 25 of 30, against a bar of 26. Since
-mutant 8 survives (design review, X9), the draw meets its bar only with that
-proof. The project's own check `make own-mutant-proofs` (Own Sign-off
-Checks, section 6) stands in: it proves that mutant equivalent at the FIFO's
-ports with each clock free, and fails on a mutant that is not equivalent.
-With the row, a run where the proof stops ends SIGNOFF OPEN for the top, and
-a release run, which allows nothing open, ends SIGNOFF FAIL; where the proof
-ends, the release bars give SIGNOFF PASS with the row in place (the top's
-sign-off of release-8's layout from commit c490b46, runs/release-8.rst).
+The pending list, `signoff/pending`, is empty. Until release 1.5 it held a
+'tool:' row for the top's mutant draw over all modules: the sign-off proves
+under a fixed limit of processor time (20 s, and 10 s for its second
+engine), and its proof of mutant 20 (the result FIFO's write pointer reset to
+1) ends in some runs and not in others, while the draw met its bar of 26
+only with that proof. Release 1.6 adds port cases that catch mutants 8 and 5
+(run top-mutants-2), so the draw reads 28 of 30 where that proof ends and 27
+of 30 where it stops, and its verdict no longer rests on the tool's limit.
+The row was removed. CI passed twice in turn on commit d89f972 on a machine
+that ran nothing else, with mutant 20 proved equivalent by the sign-off in both. `make own-mutant-proofs`
+(Own Sign-off Checks, section 6) still proves mutant 20 equivalent at the
+FIFO's ports with each clock free.
 
-Weaknesses, listed with the others in the design review table's section 2:
+Weaknesses, listed with the others in the design review table's sections 2
+and 10:
 
+- The step rate misses 0.95 on a sample table of 16,000 ranks: 0.1005
+  steps a cycle for a lane at the cluster's fill latency, and 0.0386 at the
+  cluster's lowest lane (seed 1, a run that failed at its watchdog). Capacity
+  and conflict misses of both caches and the memory port's one request a
+  core cycle cause it; more contexts or a shorter fill latency would lift a
+  lane only to about 0.2, and 0.95 needs another cache organisation (run
+  throughput-3; design review, Y1). At 256 ranks, one past the preload, the
+  lowest lane gives 0.9628; sizes between 257 and 15,999 ranks were not run.
 - The top's hold margin is 19.3 ps, on a scan path into the read input's
   FIFO, and the lane's 11.0 ps; flat timing reads 13.2 ps inside lane 6.
-- Six mutants of the top survive the bench: 5, 8, 12 and 18 of the draw over
-  all modules and 93 and 104 of the control draw. Mutant 8 was caught before
-  the preload moved the lanes' timing, and its test waits for the testbench
-  to be unlocked (design review, X9). The others and the lane's four
-  survivors have their reasons in the design review (sections 4, 5 and 7).
-- The lane testbench's step tracking reads a preload request as a step's
-  progress, so no run bounds a step's wait with the preload on; the holder
-  runs use tables that are not preloaded (design review, X8, and the
-  protocol model's run ``pipeline_preload``).
+- Four mutants of the top survive the bench with reasons and no rule of the
+  sign-off that allows them: 12 and 18 of the draw over all modules and 93
+  and 104 of the control draw. None has a legal port sequence that shows it
+  (design review, section 10, V3 to V5). In the sequence that mutant 12
+  needs, which the integration notes forbid, the design holds
+  `mem_rsp_ready` low until lock (Y6). The hand-made mutant of the
+  lock-loss term without the PLL's enable is kept with its reason (V6).
+  Lane mutant 18 is redundant logic; lane mutants 11, 17 and 109 are proved
+  equivalent by the own mutant proofs.
+- Lane run `preload` bounds every step with the preload on, but its bound is
+  about 90 times the longest step it measures, and hand-made copies of the
+  RTL that break the preload's rules pass it (Y3). The protocol model's run
+  `pipeline_preload_full` reaches a miss with every entry busy, but leaves
+  out the holder's claim on a freed entry and the preload's wait for a kept
+  entry (Y4).
 - The Liberty view cannot time the memory port against `core_clk_out`, and
   lumps that port's input nets of up to 154 um into pin capacitances of up
   to 35.4 fF (run release-8): the chip takes that port from the constraints and the
@@ -125,6 +138,46 @@ Weaknesses, listed with the others in the design review table's section 2:
   notes, section 5.2), which the scan shift simulation asserts, and not on
   a sign-off mode. A capture that pulses both clocks leaves the fabric
   crossings untimed (specification, section 5.3, and W6).
+
+## Release 1.6
+
+Release 1.6 is tagged `v1.6` on commit d89f972. A clean checkout of it gave
+SIGNOFF PASS for the lane and the top with the release bars, and every own
+check, the seed sweep and the hand-off check passed (run release-9,
+runs/release-9.rst; 49 minutes on 4 flow threads and 10 sign-off jobs). The
+RTL is release 1.5's, no new test failed on it, and both levels rebuilt byte
+for byte with every recorded figure equal.
+
+- Tests where reasons stood (design review, section 10). Cluster cases
+  `stalled_output` (in run `reseed`), `test_mode_resets` (in `core_reset`)
+  and `fabric_clock_stop` (in `lock_loss`) catch top mutants 8 and 5 and the
+  hand-made mutant of the lock-loss term without the fabric domain's reset.
+  The top's draw over all modules reads 28 of 30, and 27 where the
+  sign-off's proof of mutant 20 stops, so the 'tool:' row left the pending
+  list (run top-mutants-2). The cluster bench keeps its twelve runs, which
+  took 33.6 to 34.5 s on an idle machine.
+- Own proofs: lane mutant 17 at the line tag hits, and three hand-made
+  mutants of the lock-loss term at the PLL and reset control, are proved
+  equivalent; `make own-mutant-proofs` passes 11 of 11 rows.
+- Lane run `preload` tells the preload's requests from search requests and
+  holds every step to the bound of the specification, section 3.5, whose
+  issue wait now counts one preload beat (`5N + 28`); all eight miss entries
+  were busy at once 67 times (run lane-mutants-1). The protocol model's run
+  `pipeline_preload_full` reaches a miss that finds every entry busy with a
+  preload fill in flight (Miss and Fill Protocol Models, section 1.5).
+- The step rate was measured beyond the preload (run throughput-3): 256
+  ranks meets 0.95, 16,000 ranks misses it (Status).
+- The flat check charges each port group with its reference register's
+  offset from the mean clock arrival; the scan group reads 2.2 ps less, and
+  108 of 108 items pass.
+- CI passed twice in turn on d89f972 on a machine that ran nothing else, in
+  481 s and 467 s, and the sign-off proved mutant 20 equivalent in both.
+
+Still open: the 16,000-rank miss of the step rate (Status); four top
+survivors and one hand-made mutant kept with reasons that no rule of the
+sign-off names; a loose step bound in lane run `preload`; the model's cut;
+hold margins of +11.0 ps in the lane and +13.2 ps flat inside lane 6; and
+the hand-off check's four open items of release 1.5.
 
 ## Release 1.5
 
@@ -338,6 +391,7 @@ named in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts in
 | `make cluster-place`, `make cluster-final` | Top to placement or to GDS, on the lane's views |
 | `make own` | The project's own checks: four-state, scan shift, targets, flat timing, mutant proofs, the seed sweep (`make own-throughput`) |
 | `make throughput-diagnose` | Each lane's issue cycles by cause, misses and fill latency in the cluster workload's window, seeds 1 to 40 |
+| `make throughput-index` | The workload's reads on generated sample tables of other sizes (`THROUGHPUT_INDEX_RANKS`), at the lane's and the cluster's fill latency, outside `make own` |
 | `make cluster-views`, `make handoff` | The cluster's LEF and Liberty a corner; every hand-off view in `build/handoff` with `MANIFEST.csv` |
 | `make handoff-check` | The hand-off views as the chip will use them: timing through the Liberty view, the abstract read back, and both checks on bad inputs |
 | `make lane-budgets`, `make records` | The lane's budget table and the run records' tables, from a sign-off run |
