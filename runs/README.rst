@@ -582,3 +582,9 @@ that ran nothing else unless the row says otherwise, is listed below.
      - 465 s (the top's function checks, 465 s, beside the lane's, 231 s,
        and the other eight steps, 380 s)
      - 467 s, with the package installation
+   * - 7cf74a7 (release 1.6's records, after release-9)
+     - 10 passed, 0 failed; mutant 20 proved by the sign-off, 28 of 30
+     - 465 s (the top's function checks, 465 s, with its twelve bench runs
+       at 36.7 s, beside the lane's, 239 s, and the other eight steps,
+       407 s)
+     - 468 s, with the package installation
