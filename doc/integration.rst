@@ -349,9 +349,9 @@ taken. The sequence below avoids that loss.
 #. Stop sending reads, and take records until every read has ended.
 #. Poll STATUS until lane_idle is 0xFF.
 #. Write PLL_CTRL (0x028): divider, enable and bypass.
-#. Poll STATUS until core_ready reads 0, then until pll_lock and core_ready
-   both read 1. A read in the transfer right after the write can still
-   return the old state.
+#. Poll STATUS until core_ready reads 0, then until core_ready reads 1, and
+   pll_lock too unless bypass is set. A read in the transfer right after the
+   write can still return the old state.
 
 The configuration is sent to the core again by the hardware. With bypass set
 the core runs at ``ref_clk``. With enable clear and no bypass the core domain

@@ -88,9 +88,9 @@ Bits        Field        Meaning
 ==========  ===========  ==================================================
 
 A length field of 0 gives a read with no bases and no data beats. A length
-field above 256 is taken as 256. Data beat ``k`` holds bases ``64k`` to
-``64k+63``, base ``64k+i`` in bits ``[2i+1:2i]``. Bases beyond the length in
-the last data beat are ignored.
+field above 256 is taken as 256, so four data beats follow. Data beat ``k``
+holds bases ``64k`` to ``64k+63``, base ``64k+i`` in bits ``[2i+1:2i]``.
+Bases beyond the length in the last data beat are ignored.
 
 3.2 Flow Control
 ----------------
@@ -138,8 +138,8 @@ Bits        Field        Meaning
 ---------
 
 The records of one read leave in the order in which the lane found them,
-which is increasing search start (specification 2.4), with the end record
-last. Records of different reads interleave in any order. Every record of a
+which is non-decreasing search start (specification 2.4), with the end
+record last. Records of different reads interleave in any order. Every record of a
 read that is not dropped by a reset (section 7) leaves exactly once.
 
 5. Memory Fabric Port
@@ -291,8 +291,8 @@ Offset  Name             Type  Reset        Fields
 0x01C   SA_COUNT         C     0            [23:0] ranks in the sample table, ``n``
 0x020   SEED_CFG         C     0x0000_0013  [8:0] min_seed_len, [24:16] reseed_len (0: none)
 0x024   CONTEXT_LIMIT    C     12           [3:0] active contexts a lane, 1 to 12
-0x028   PLL_CTRL         RW    0x0000_0111  [5:0] divider, [8] enable, [9] bypass
-0x02C   SNAPSHOT         WO    --           Any write takes a snapshot of the counters
+0x028   PLL_CTRL         RW    0x0000_0111  [5:0] divider, 1 to 17; [8] enable, [9] bypass
+0x02C   SNAPSHOT         WO    --           Any write takes a snapshot of the counters; reads 0
 0x030   CYCLE_COUNT      RO    0            Core clock cycles at the last snapshot
 0x034   PLL_EVENTS       RW    0            [0] lock_lost, [7:4] loss_count (section 6.6)
 0x040   STEP_COUNT0      RO    0            Steps retired by lane 0 at the last snapshot
@@ -300,9 +300,12 @@ Offset  Name             Type  Reset        Fields
 0x05C   STEP_COUNT7      RO    0            Steps retired by lane 7 at the last snapshot
 ======  ===============  ====  ===========  ==================================================
 
-Unused bits read 0. CONTEXT_LIMIT keeps bits [3:0] of a write and reads them
-back as written. The copy sent to the core takes the values 0 and 13 to 15 as
-12, so a read does not show the limit in use.
+Unused bits read 0. Software writes a PLL_CTRL divider of 1 to 17: the PLL
+never locks at 0, so the core domain stays in reset, and above 17 the core
+clock passes the 850 MHz at which the core is timed. CONTEXT_LIMIT keeps bits
+[3:0] of a write and reads them back as written. The copy sent to the core
+takes the values 0 and 13 to 15 as 12, so a read does not show the limit in
+use.
 STATUS.lane_idle bit ``i`` is high when lane ``i`` holds no read and no search
 and no fill of its sample preload is outstanding (specification 3.4).
 STATUS.core_ready is high when the core domain is out of reset, has drained
@@ -789,8 +792,8 @@ The meetings on the read and record paths are listed below.
        ``reindex``
    * - Record order
      - The records of one read leave in the order in which the lane found
-       them, which is increasing search start, with the end record last. The
-       order between reads, and so between lanes, is free.
+       them, which is non-decreasing search start, with the end record last.
+       The order between reads, and so between lanes, is free.
      - Every lane and cluster run
    * - A record finds the lane's result queue full
      - The context waits in the draining state, and its records still enter

@@ -378,17 +378,19 @@ stale or random word would otherwise hit.
 A sample table of at most 255 ranks (``SA_COUNT`` up to 255) fits the sample
 cache, each rank at its own index. After each invalidation such a table is
 loaded whole, from the first miss on and while the lane holds a read, so that
-its ranks never miss a second time and a lane's first uses of them cost no
-waits. Ranks 1 to ``SA_COUNT`` are taken in order. The sample word of a rank
-is read in a cycle in which S1 issues nothing and holds nothing, and a rank
-that is valid, or whose index a miss entry is fetching, is skipped. Any other
-rank takes a free miss entry as a sample miss does, but only in a cycle
-without a miss in S4, while two more entries stay free and the holder keeps
-no freed entry (section 3.5). Otherwise its word is read again later. Its
-request goes after every pending miss request. Its fill is written and
-completes as a miss's fill does, and no context waits for it. The lane is not
-idle while such a fill is outstanding. A larger table is not loaded, because
-its ranks share indices and a load would evict the samples that searches use.
+its ranks never miss a second time and a loaded rank costs no waits. Ranks 1 to
+``SA_COUNT`` are taken in order. The sample word of a rank is read in a cycle
+in which S1 issues nothing and holds nothing, so under a full pipeline the load
+advances only in those cycles, and a lane's first uses of ranks not yet loaded
+can still miss. A rank that is valid, or whose index a miss entry is fetching,
+is skipped. Any other rank takes a free miss entry as a sample miss does, but
+only in a cycle without a miss in S4, while two more entries stay free and the
+holder keeps no freed entry (section 3.5). Otherwise its word is read again
+later. Its request goes after every pending miss request. Its fill is written
+and completes as a miss's fill does, and no context waits for it. The lane is
+not idle while such a fill is outstanding. A larger table is not loaded,
+because its ranks share indices and a load would evict the samples that
+searches use.
 
 3.5 Misses and Fills
 --------------------
