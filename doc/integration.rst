@@ -317,6 +317,8 @@ The cluster is brought up with the sequence below.
 
 #. Hold ``por_rst_n``, ``fabric_rst_n`` and ``core_rst_n`` low with both
    clocks running, then release them.
+#. Wait three ``fabric_clk`` cycles. An access before then gets the ERROR
+   response and has no effect (interface specification, section 6.1).
 #. Read ID (0x000) and check 0x534D454D.
 #. Write SAMPLE_BASE_LO and _HI, REF_BASE_LO and _HI, SA_COUNT, SEED_CFG and
    CONTEXT_LIMIT (0x00C to 0x024). They can be written before the PLL locks.

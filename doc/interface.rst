@@ -265,9 +265,17 @@ a new clock phase except those counted by the outstanding count.
 Only 32-bit transfers (HSIZE = 2) are legal. Any other size gives a two-cycle
 ERROR response and no effect. Transfers take no wait states. IDLE and BUSY
 transfers get OKAY with no effect. Reads of unmapped addresses return 0, and
-writes to unmapped or read-only addresses are ignored, both with OKAY. While
-``fabric_rst_n`` or ``por_rst_n`` is asserted ``ahb_hreadyout`` is low, so no
-transfer is accepted. The configuration registers (marked C) can be written
+writes to unmapped or read-only addresses are ignored, both with OKAY.
+
+The registers are in reset from the assertion of ``fabric_rst_n`` or
+``por_rst_n`` until the second ``fabric_clk`` edge after the later release.
+The bus can give an address phase then, behind another slave's transfer, and
+the slave takes it: every transfer whose address phase falls in that time, the
+first and second edges after the release included, gets the two-cycle ERROR
+response and has no effect. ``ahb_hreadyout`` is high while no transfer is in
+progress, in reset too. Transfers from the third edge after the release on are
+performed. A data phase that ends at the first edge after the assertion
+completes, and a write in it is overridden by the reset. The configuration registers (marked C) can be written
 only while CTRL.lane_enable is 0. A write to one of them while any lane is
 enabled gets an ERROR response and leaves the register unchanged.
 
@@ -551,9 +559,10 @@ lanes then leave reset and clear their caches before their first request
 ----------------------
 
 While the logic behind a port is in reset the port accepts no transfer and
-offers none: ``read_in_ready``, ``seed_out_valid``, ``mem_req_valid`` and
-``ahb_hreadyout`` are low. ``mem_rsp_ready`` is low only from the assertion
-of ``por_rst_n`` until it rises as given in section 5.2.
+offers none: ``read_in_ready``, ``seed_out_valid`` and ``mem_req_valid`` are
+low, and an AHB-Lite transfer gets the ERROR response (section 6.1).
+``mem_rsp_ready`` is low only from the assertion of ``por_rst_n`` until it
+rises once as given in section 5.2, for a pulse of any width.
 
 8. Test
 =======
@@ -872,13 +881,18 @@ The meetings between AHB-Lite accesses and the core side are listed below.
      - Both sides of both FIFOs are flushed, with the outcome of section 7.2.
      - Cluster ``core_reset``, ``fabric_reset`` and ``pll_change``
    * - A read beat or an AHB-Lite access in the first cycle after a reset
-     - The beat waits until ``read_in_ready`` rises. The access is answered
-       once ``ahb_hreadyout`` is high.
-     - Cluster ``core_reset``, ``fabric_reset``, ``pll_change`` and ``ahb``
+     - The beat waits until ``read_in_ready`` rises. An access after
+       ``core_rst_n`` alone is performed. An access whose address phase falls
+       while ``fabric_rst_n`` or ``por_rst_n`` is asserted, or at the first
+       or second ``fabric_clk`` edge after the release, gets ERROR and has no
+       effect; one at the third edge is performed (section 6.1).
+     - Cluster ``core_reset``, ``fabric_reset``, ``por_reset``,
+       ``pll_change`` and ``ahb``
    * - An access to PLL_EVENTS in the first cycle after each reset
-     - Answered once ``ahb_hreadyout`` is high. A read returns 0 after
-       ``fabric_rst_n`` and ``por_rst_n``, and the value before the reset
-       after ``core_rst_n``.
+     - After ``fabric_rst_n`` and ``por_rst_n`` it gets ERROR up to the
+       second ``fabric_clk`` edge after the release, and a read from the
+       third edge on returns 0. After ``core_rst_n`` a read returns the value
+       before the reset.
      - Cluster ``lock_loss``
    * - A loss of lock between a read of PLL_EVENTS and the write of the value
        read

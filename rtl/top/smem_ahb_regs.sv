@@ -91,9 +91,11 @@ module smem_ahb_regs (
   assign config_address = (address_word >= ADDR_SAMPLE_LO) & (address_word <= ADDR_CONTEXT);
 
   // The lock on the configuration registers uses CTRL as it will be at the
-  // start of this data phase, so a CTRL write just before is honoured.
+  // start of this data phase, so a CTRL write just before is honoured. The
+  // bus can give an address phase while the domain is in reset, behind
+  // another slave's transfer, and every such transfer is answered ERROR.
   assign enable_next = (write & (data_word == ADDR_CTRL)) ? ahb_hwdata[7:0] : lane_enable;
-  assign error       = transfer & ((ahb_hsize != 3'd2) | (ahb_hwrite & config_address & (|enable_next)));
+  assign error       = transfer & (~rst_n | (ahb_hsize != 3'd2) | (ahb_hwrite & config_address & (|enable_next)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,12 +112,11 @@ module smem_ahb_regs (
     end
   end
 
-  // Two-cycle ERROR response
+  // Two-cycle ERROR response. It runs in reset too, so the slave is ready
+  // while idle and no transfer waits across a reset; from any start state
+  // it is idle two edges after the last transfer.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp     <= 1'b0;
-    end else if (error) begin
+    if (error) begin
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b1;
     end else begin

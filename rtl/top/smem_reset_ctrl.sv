@@ -73,7 +73,10 @@ module smem_reset_ctrl (
 
   // The core clock does not run during the power-on reset, so the core-side
   // power-on synchronizer is held until the PLL has locked once. Its flops
-  // then see clock edges while cleared, from any start state.
+  // then see clock edges while cleared, from any start state. The clear also
+  // holds until the reference side's synchronizer has released, so a pulse
+  // that ends before the next ref_clk edge, and leaves clock_seen set until
+  // that edge, still holds the core side until clock_seen rises again.
   smem_reset_sync u_por_ref_rst_sync (
     .clk         (ref_clk),
     .rst_n_async (por_rst_n),
@@ -91,7 +94,7 @@ module smem_reset_ctrl (
 
   smem_reset_sync u_por_rst_sync (
     .clk         (core_clk),
-    .rst_n_async (por_rst_n & (clock_seen | test_mode)),
+    .rst_n_async (por_rst_n & ((por_ref_rst_n & clock_seen) | test_mode)),
     .test_mode   (test_mode),
     .rst_n       (por_core_rst_n)
   );
