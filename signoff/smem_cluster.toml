@@ -112,10 +112,11 @@ from   = ["u_cfg_transfer.held_settings", "u_cfg_transfer.held_enable", "u_cfg_t
 reason = "configuration, counter snapshots and PLL settings are held from the request until the acknowledge; a FIFO word is written before the pointer that shows it"
 
 # The power-on synchronizer of the core domain masks the memory fabric's valid
-# and ready directly, so that they are low from the first core clock edge.
+# and ready directly, so that they are low from the first core clock edge. Its
+# clear holds until the reference side's power-on synchronizer has released.
 [[crossing]]
 scheme = "other"
-from   = ["u_reset_ctrl.clock_seen"]
+from   = ["u_reset_ctrl.clock_seen", "u_reset_ctrl.u_por_ref_rst_sync.stage2"]
 to     = ["mem_req_valid", "mem_rsp_ready"]
 reason = "assertion of the core domain's power-on reset through its synchronizer's asynchronous clear; release is synchronous to core_clk"
 
@@ -126,7 +127,8 @@ reason = "assertion of the core domain's power-on reset through its synchronizer
 scheme = "reset"
 from   = ["fabric_rst_n", "core_rst_n", "por_rst_n",
           "u_pll.lock", "u_pll_ctrl.current[7]", "u_pll_ctrl.relock", "u_pll_ctrl.setting_change",
-          "u_reset_ctrl.clock_seen", "u_reset_ctrl.u_fabric_core_rst_sync.stage2",
+          "u_reset_ctrl.clock_seen", "u_reset_ctrl.u_por_ref_rst_sync.stage2",
+          "u_reset_ctrl.u_fabric_core_rst_sync.stage2",
           "u_reset_ctrl.u_ref_rst_sync.stage2", "u_reset_ctrl.u_core_taken_rst_sync.stage2"]
 reason = "resets are asserted asynchronously and released through the reset synchronizer of each domain; the PLL's lock, its bypass and a setting change hold the core domain in reset; the fabric side of a core reset is released only once the core clock's synchronizer has seen the reset"
 
