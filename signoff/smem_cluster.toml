@@ -120,6 +120,17 @@ from   = ["u_reset_ctrl.clock_seen", "u_reset_ctrl.u_por_ref_rst_sync.stage2"]
 to     = ["mem_req_valid", "mem_rsp_ready"]
 reason = "assertion of the core domain's power-on reset through its synchronizer's asynchronous clear; release is synchronous to core_clk"
 
+# Synthesis builds the test-mode multiplexer of the reference side's power-on
+# synchronizer, which clears clock_seen, as an OA222 with the consensus term of
+# its two data inputs. With test_mode at 0 its output is the synchronizer's
+# second stage whatever por_rst_n does, so the pin reaches clock_seen in the
+# structure only.
+[[crossing]]
+scheme = "other"
+from   = ["por_rst_n"]
+to     = ["u_reset_ctrl.clock_seen"]
+reason = "clock_seen is cleared by the reference side's power-on synchronizer, whose output is its second stage in the functional mode; the pin enters only the consensus term of the multiplexer that passes it in test mode, which carries nothing while test_mode is low"
+
 # Reset inputs and the conditions that hold the core in reset enter the reset
 # synchronizers' asynchronous clears only. The core-clock synchronizer that
 # has seen a core reset holds the fabric side's synchronizer of it.
