@@ -273,6 +273,9 @@ module cluster_fourstate_tb;
     core_rst_n   = 1'b1;
     release_at   = fabric_cycle;
 
+    // The registers answer ERROR up to the second fabric edge after the release
+    repeat (3) @(posedge fabric_clk);
+
     // Configuration from the case, every lane enabled
     for (int i = 0; i < 7; i++) ahb_transfer(1'b1, 12'h00C + 12'(4 * i), case_config[i], rdata);
     ahb_transfer(1'b1, 12'h004, 32'hFF, rdata);
