@@ -1112,8 +1112,8 @@ proof or rule that now answers each.
      - Survives. In that forbidden sequence the design itself holds
        ``mem_rsp_ready`` low until lock (item Y6).
    * - V4
-     - Top mutant 18: the fabric side's held lane enables reset with bit 3
-       set (item M17, which today's draw numbers 18).
+     - Top mutant 17: the fabric side's held lane enables reset with bit 3
+       set (item M17, which today's draw numbers 17).
      - Kept, with the reason of item M17: the held copy is loaded in the
        first fabric cycle after every flush, and the core side reads it
        only after that load has crossed. In test mode the fabric domain can
@@ -1263,3 +1263,68 @@ fails a check.
        integration notes forbid, the design holds ``mem_rsp_ready`` low
        until lock.
      - No legal sequence reaches it. Listed with mutant 12 (item V3).
+
+11. Reset Edges
+===============
+
+Two faults of the top at the edges of its resets were found after release
+1.6. Each has cases in existing runs of the cluster testbench that fail on
+release 1.6's RTL and pass on the mended RTL, and both mends went into one
+layout of the top (run top-signoff-8). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Item
+     - Case
+     - Fix
+     - Covered by
+   * - Z1
+     - An AHB-Lite address phase that the bus gives behind another slave's
+       zero-wait transfer while ``fabric_rst_n`` or ``por_rst_n`` is
+       asserted, or at the first or second ``fabric_clk`` edge after the
+       release, was forgotten at the register file's synchronous reset, and
+       its data phase ended with OKAY: a read returned 0 and a write was
+       lost.
+     - Every such transfer gets the two-cycle ERROR response and has no
+       effect, and ``ahb_hreadyout`` is high while no transfer is in
+       progress, in reset too (interface specification, section 6.1).
+     - Cluster runs ``fabric_reset`` and ``por_reset``: reads of ID and
+       writes of SAMPLE_BASE_LO behind a second slave across 3 and 30 ns
+       pulses, at an edge in reset and at edges 1, 2 and 3 after the
+       release, each checked for its response and its effect. A monitor of
+       every run requires the ERROR's two cycles and the ready slave
+   * - Z2
+     - A ``por_rst_n`` pulse that ended before the next ``ref_clk`` edge
+       cleared the core side's power-on synchronizer for the pulse alone,
+       so ``mem_rsp_ready`` rose and fell again at that edge, for about
+       100 ns, or until the PLL had relocked to its reset setting.
+     - The synchronizer's clear also holds until the reference side's
+       power-on synchronizer has released.
+     - Cluster run ``por_reset``: pulses of 1 ps, 300 ps and 2 ns between
+       two ``ref_clk`` edges, with PLL_CTRL at 0x111 and after a change and
+       relock, and a monitor of ``mem_rsp_ready`` at every ``core_clk_out``
+       edge through the whole run
+   * - Z3
+     - A data phase that ends at the first ``fabric_clk`` edge after a
+       reset is asserted, with its write overridden by the reset.
+     - None. The outcome is stated in section 6.1 of the interface
+       specification.
+     - Not run
+   * - Z4
+     - The ``mem_rsp_ready`` monitor watches run ``por_reset`` alone, and
+       the ERROR window's monitor is off while ``test_mode`` is high. The
+       bound of section 5.2 on the rise is checked only with PLL_CTRL at
+       its reset value, where it rose 108.2 to 109.9 ns after the release
+       against the bound's 112.9 ns.
+     - None
+     - Runs ``lock_loss`` and the test-mode cases of ``core_reset`` are not
+       watched for these rules
+   * - Z5
+     - Synthesis builds the test-mode multiplexer of the reference side's
+       power-on synchronizer as an OA222 with a consensus term, so
+       ``por_rst_n`` reaches ``clock_seen`` in the netlist.
+     - The crossing is listed with scheme other and its reason, read from
+       the netlist: with ``test_mode`` low the term carries nothing.
+     - The sign-off prints the crossing as not verified

@@ -468,24 +468,21 @@ its Liberty view alone against the port budgets and compares the slacks with
 the cluster's sign-off, and reads the LEF abstract, the GDS and the PLL's
 views against the design specification. The timing and abstract checks are
 also shown to fail on a broken view. The timing check prints the ``fabric_clk``
-latencies of section 3.3 for each corner. On the views of run release-8
-the worst slack of each port group through the view lies between 4.7 ps better
-(the reads' input setup) and 8.0 ps worse (the seeds' input setup) than the
+latencies of section 3.3 for each corner. On the views of run top-signoff-8
+the worst slack of each port group through the view lies between 4.8 ps better
+(the reads' input setup) and 7.1 ps worse (the seeds' input setup) than the
 sign-off's, against a tolerance of 10 ps better and 20 ps worse. The seeds'
-input hold has no sign-off figure to compare at either corner; flat timing
-gives +74.6 ps at the fast corner, where the view gives +76.2 ps.
+input hold has no sign-off figure to compare at either corner.
 
 Every input outside the memory fabric port, but the clock inputs, has a buffer
-at its pin, so the views give those inputs 1.4 fF at most. ``fabric_clk``
-gives up to 14.3 fF (fast corner), the root buffer of its tree and 82 um of
-wire, and ``ref_clk`` up to 10.1 fF, its root buffer and 59 um of wire. The
-memory fabric inputs keep nets of up to 154 um across lane 1 to their port
-registers, and the views lump them into pin capacitances of up to 35.4 fF
-(``mem_rsp_data[64]``); the chip times that port from the constraints
-(section 3.2). The figures are from the views of run release-8, whose input
-nets are listed in the record inputs-release-8. In release 1.3 (run
-top-signoff-5) ``fabric_clk`` gave 2.3 fF; the top laid out anew for release
-1.5 placed the root buffer of its tree further from the pin.
+at its pin, so the views give those inputs 2.3 fF at most
+(``read_in_data[115]``, 10 um from its buffer). ``fabric_clk`` gives up to
+6.2 fF (fast corner), the root buffer of its tree and 18 um of wire, and
+``ref_clk`` up to 2.7 fF. The memory fabric inputs keep nets of up to 155 um
+across lane 1 to their port registers, and the views lump them into pin
+capacitances of up to 39.0 fF (``mem_req_ready``); the chip times that port
+from the constraints (section 3.2). The figures are from the views of run
+top-signoff-8, whose input nets are listed in the record inputs-top-signoff-8.
 
 For output hold the chip should take the figure of its own flat timing of
 both levels, not the view's. The view gives the cluster's sign-off figure,

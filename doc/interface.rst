@@ -928,3 +928,11 @@ The changes to this specification since release 1.3 are listed below.
        (sections 6.2 and 9.1).
      - Three of seeds 1 to 40 of the cluster workload fell below 0.95 steps
        a cycle on compulsory sample misses (run throughput-1).
+   * - RTL change 8
+     - An AHB-Lite transfer whose address phase falls in the fabric
+       domain's reset gets the ERROR response, and ``ahb_hreadyout`` is high
+       in reset while no transfer is in progress (sections 6.1 and 7.4).
+       ``mem_rsp_ready`` rises once after a ``por_rst_n`` pulse of any width
+       (section 5.2).
+     - Such a transfer was completed with OKAY and no effect, and a short
+       ``por_rst_n`` pulse let ``mem_rsp_ready`` rise and fall again.

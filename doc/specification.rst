@@ -128,6 +128,19 @@ merged into the RTL, which the top is laid out from.
        0.95 steps a cycle at their lowest lane.
      - Every lane and cluster run, ``make own-throughput`` (seeds 1 to 40),
        the protocol models, and both levels' sign-off
+   * - 8
+     - An AHB-Lite transfer whose address phase falls in the fabric domain's
+       reset gets the ERROR response, and ``ahb_hreadyout`` is high while no
+       transfer is in progress (interface specification, section 6.1). The
+       core side's power-on synchronizer is also held until the reference
+       side's has released.
+     - AHB-Lite registers, reset control
+     - Such a transfer was completed with OKAY and no effect, and a
+       ``por_rst_n`` pulse shorter than a ``ref_clk`` cycle let
+       ``mem_rsp_ready`` rise and fall again.
+     - Cluster runs ``fabric_reset`` and ``por_reset``, which fail without
+       the change, every cluster run, and the top's sign-off (run
+       top-signoff-8)
 
 2. Function
 ===========

@@ -502,6 +502,17 @@ time ideal clocks. Areas are of standard cells and taps, without SRAMs. Slacks o
      - 0
      - 5,164.6 / 3,132.7
      - 25,905 / 22,731
+   * - `top-signoff-8 <smem_cluster/top-signoff-8.rst>`_
+     - smem_cluster, with the lane of lane-signoff-4 rebuilt
+     - 9352e02
+     - routed, whole sign-off: SIGNOFF PASS
+     - +24.9
+     - 0
+     - +17.8
+     - 0
+     - 0
+     - 3,075.9
+     - 22,306
 
 2. Throughput Records
 =====================

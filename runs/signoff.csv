@@ -1,20 +1,20 @@
 name,figure,value
-smem_cluster,bench_steps_per_cycle,0.9878
-smem_cluster,bench_window_end_ns,12301.6
-smem_cluster,bench_window_start_ns,9899.1
-smem_cluster,cell_area_um2,3132.72
+smem_cluster,bench_steps_per_cycle,0.9873
+smem_cluster,bench_window_end_ns,12309.1
+smem_cluster,bench_window_start_ns,9901.6
+smem_cluster,cell_area_um2,3075.94
 smem_cluster,core_area_um2,31480.2
 smem_cluster,die_area_um2,164564
-smem_cluster,excepted_endpoints,5517
+smem_cluster,excepted_endpoints,5523
 smem_cluster,exceptions,34
-smem_cluster,hold_slack_ns,0.019285
+smem_cluster,hold_slack_ns,0.017782
 smem_cluster,max_delays_ns,18.6765
 smem_cluster,period_ns,2.5
-smem_cluster,power_mw,234.288
-smem_cluster,setup_slack_ns,0.041465
-smem_cluster,synth_cells,13233
-smem_cluster,timed_endpoints,22415
-smem_cluster,wire_length_um,695935
+smem_cluster,power_mw,234.215
+smem_cluster,setup_slack_ns,0.024879
+smem_cluster,synth_cells,13293
+smem_cluster,timed_endpoints,22416
+smem_cluster,wire_length_um,700210
 smem_cluster_eco1,bench_steps_per_cycle,0.9574
 smem_cluster_eco1,bench_window_end_ns,12896.6
 smem_cluster_eco1,bench_window_start_ns,10494.1

@@ -11,8 +11,7 @@ of the PLL, which is integrated as a black box.
 
 ![Routed cluster](runs/smem_cluster/routed.png)
 
-The routed cluster (run top-signoff-7, whose layout release-8 and release-9 rebuilt with every
-recorded figure equal): two rows of four lanes on a 2:1
+The routed cluster (run top-signoff-8): two rows of four lanes on a 2:1
 outline of 573.696 x 286.848 um, six plain channels of 11.232 um between
 them, the spine between the rows with the PLL at its west end, and the memory
 fabric wires crossing lane 1 on M7 from the north edge to their port
@@ -21,39 +20,39 @@ registers at the top of the spine.
 ## Targets and results
 
 The targets of the requirements are listed below against the latest measured
-figures, each with the run that made it (runs/README.rst). Release 1.6, a
-clean checkout of commit d89f972 (tag `v1.6`), gave SIGNOFF PASS at both
-levels with the release bars, every own check passed, the seed sweep
-included, and its hand-off check passed (run release-9). The RTL is that of
-release 1.5, both levels rebuilt byte for byte, and every figure equals
-those of the development runs lane-signoff-4 and top-signoff-7 that the
-table cites.
+figures, each with the run that made it (runs/README.rst). The top was laid
+out again from RTL with the mends at its reset edges (interface
+specification, sections 6.1 and 7.4) and gave SIGNOFF PASS in both modes
+(run top-signoff-8, on the lane of run lane-signoff-4, which the same build
+rebuilt with every figure equal). Every own check and the hand-off check
+passed on it. Release 1.6 (commit d89f972, tag `v1.6`, run release-9) is the
+last release, with the RTL before those mends.
 
 | Target | Requirement | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, lane | 850 MHz at SS, 0.63 V, 100 C; setup at least +20 ps, hold at least +10 ps | +32.0 ps setup, +11.0 ps hold, sign-off, both modes | lane-signoff-4 |
-| Core clock, top | 850 MHz at SS; setup at least +20 ps, hold at least +10 ps | +41.5 ps setup, +19.3 ps hold, sign-off, both modes, lanes by their views | top-signoff-7 |
-| Flat timing across levels | met | 108 of 108 items: register and port paths met in both modes and corners with no credit of the script's own, setup +33.3 ps (ports +41.4 ps), hold +13.2 ps (ports +22.6 ps); recovery and removal met; each port group charged with its reference register's offset from the mean clock arrival (2.2 ps at most) | `make own-flat`, release-9 |
-| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +41.5 ps (`mem_rsp_data[6]`), output setup +47.1 ps at SS and hold +34.2 ps at FF | top-signoff-7 |
-| Throughput | at least 0.95 steps a cycle, lowest lane, on every seed of 1 to 40; the lane no lower than 0.9878 | on the workload's sample table of 255 ranks: 0.9878 (sign-off bench), 0.9849 at the lowest seed (seed 4, mean 0.9878), 0.9938 (lane) | `make own-throughput`, throughput-2, release-9, top-signoff-7, lane-signoff-4 |
+| Core clock, top | 850 MHz at SS; setup at least +20 ps, hold at least +10 ps | +24.9 ps setup (`mem_req_ready`), +17.8 ps hold, sign-off, both modes, lanes by their views | top-signoff-8 |
+| Flat timing across levels | met | 108 of 108 items: register and port paths met in both modes and corners with no credit of the script's own, setup +33.3 ps (ports +24.5 ps), hold +13.2 ps (ports +19.1 ps); recovery and removal met; each port group charged with its reference register's offset from the mean clock arrival (0.1 ps at most) | `make own-flat`, top-signoff-8 |
+| Memory fabric port | 765 ps against `core_clk_out` at its pin | input setup +24.9 ps (`mem_req_ready`), output setup +112.8 ps at SS and hold +45.7 ps at FF | top-signoff-8 |
+| Throughput | at least 0.95 steps a cycle, lowest lane, on every seed of 1 to 40; the lane no lower than 0.9878 | on the workload's sample table of 255 ranks: 0.9873 (sign-off bench), 0.9829 at the lowest seed (seed 32, mean 0.9876), 0.9938 (lane) | `make own-throughput`, top-signoff-8, lane-signoff-4 |
 | Throughput beyond the preload | at least 0.95 steps a cycle, lowest lane, with no bound on the index | 256 ranks: 0.9628 at the lowest of seeds 1 to 40 (mean 0.9697), 0.9808 (lane at the cluster's fill latency). 16,000 ranks: **missed**, 0.1005 (lane at the cluster's fill latency) and 0.0386 (cluster, seed 1, a run that failed at its watchdog), by capacity and conflict misses and the shared memory port | `make throughput-index`, throughput-3 |
 | Search step latency | at most 6 cycles | 5 cycles, held by an assertion in every run | `make sim` |
 | Lane cells as placed | 25,000, at most 26,250 | 25,905 | `make own-targets`, lane-signoff-4 |
-| Top cells as placed | 15,000 (requirements), at most 23,000 (specification) | 22,731 | `make own-targets`, top-signoff-7 |
+| Top cells as placed | 15,000 (requirements), at most 23,000 (specification) | 22,306 | `make own-targets`, top-signoff-8 |
 | Lane die area | at most 15,250 um2 | 15,078 um2 | lane-signoff-3 |
 | Top die area | at most 168,000 um2 | 164,564 um2 | top-signoff-3 |
 | Lane utilization | 54% | 55.0% | `make own-targets`, lane-signoff-4 |
-| SLVT share | at most 28% of cells | 2.1% lane, 7.2% top | `make own-targets`, top-signoff-7 |
+| SLVT share | at most 28% of cells | 2.1% lane, 7.5% top | `make own-targets`, top-signoff-8 |
 | Plain channels | at most 12 um | 11.232 um, all six | `make own-targets`, `make cluster-check` |
 | PLL keep-out and supply | no cells or foreign signal wires in the ring; VDD_PLL apart | no cells, no foreign wire below M7, the PLL's own wires on M4 and M5 in their corridors, VDD_PLL apart | `make own-targets`, top-signoff-3 |
 | Static IR drop, lane | at most 0.5% a rail | 0.256% VDD, 0.217% VSS | lane-signoff-4 |
-| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.214% VDD_PLL | top-signoff-7 |
-| Static IR drop, both levels | at most 2% a rail | 1.331% VDD, 1.301% VSS, 0.214% VDD_PLL | `make own-targets`, top-signoff-7 |
-| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-7 |
-| Power of the top's workload | at most 5% over release 1.4's 234.21 mW | 234.29 mW | top-signoff-7 |
-| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 28 of 30 (27 where the sign-off's proof of mutant 20 stops) and 18 of 20 | release-9, top-mutants-2, lane-mutants-1 |
-| Hand-off views | match the sign-off | every port group between 4.7 ps better and 8.0 ps worse, against 10 ps better and 20 ps worse (29 pass, 0 fail, 4 open: the memory port at both corners by the constraints, the seeds' input hold with no sign-off figure); inputs outside the memory port 1.4 fF at most but `fabric_clk` (13.9 fF) and `ref_clk` (9.7 fF); abstract 15 pass, 1 open (the SRAMs' empty cells) | `make handoff-check`, release-9 |
-| Sign-off | SIGNOFF PASS at both levels | lane PASS; top PASS, both with the release bars and nothing pending | release-9 |
+| Static IR drop, top | at most 1.5% a rail | 1.075% VDD, 1.084% VSS, 0.214% VDD_PLL | top-signoff-8 |
+| Static IR drop, both levels | at most 2% a rail | 1.331% VDD, 1.301% VSS, 0.214% VDD_PLL | `make own-targets`, top-signoff-8 |
+| Port budgets | 765 / 530 / 1,250 ps | met in the top's sign-off timing groups | top-signoff-8 |
+| Power of the top's workload | at most 5% over release 1.4's 234.21 mW | 234.22 mW | top-signoff-8 |
+| Mutants | 26 of 30 and 14 of 20 | lane 27 of 30 and 19 of 20; top 28 of 30, mutant 20 proved equivalent by the sign-off, and 18 of 20 | top-signoff-8, lane-mutants-1 |
+| Hand-off views | match the sign-off | every port group between 4.8 ps better and 7.1 ps worse, against 10 ps better and 20 ps worse (29 pass, 0 fail, 4 open: the memory port at both corners by the constraints, the seeds' input hold with no sign-off figure); inputs outside the memory port 2.3 fF at most but `fabric_clk` (6.2 fF); abstract 15 pass, 1 open (the SRAMs' empty cells) | `make handoff-check`, top-signoff-8 |
+| Sign-off | SIGNOFF PASS at both levels | lane PASS (lane-signoff-4, rebuilt in top-signoff-8); top PASS, nothing pending | top-signoff-8 |
 
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
@@ -78,12 +77,17 @@ route stage of the top trims the hold buffers of the memory request outputs
 by a scripted ECO before fill (`flow/smem_cluster/port_eco.tcl`, run
 top-signoff-7).
 
-The RTL was frozen at commit 3fd3414; seven changes followed, each with its
+The RTL was frozen at commit 3fd3414; eight changes followed, each with its
 reason in the specification's change list (section 1): the power-on reset in
 mid-traffic, the protection holder's request order and replay rule, the seed
 record's reserved fields, the handover mark of every miss outside the
 protection, the release of a core reset's fabric side after two core
-clock edges, PLL_EVENTS and the sample preload. Closed: the specification and interface, the reference model, the
+clock edges, PLL_EVENTS, the sample preload, and the reset edges. The last
+answers an AHB-Lite transfer whose address phase falls in the fabric domain's
+reset with ERROR, where it had been completed with OKAY and no effect, and
+holds the core side's power-on synchronizer until the reference side's has
+released, so `mem_rsp_ready` rises once after a short `por_rst_n` pulse
+(interface specification, sections 6.1 and 5.2; run top-signoff-8). Closed: the specification and interface, the reference model, the
 protocol models, the RTL of both levels, both testbenches, both levels to GDS
 on the 2:1 outline, the whole sign-off of both levels, flat timing across
 both, the lane's budget table (`doc/lane_budgets.rst`), the hand-off views and
@@ -102,8 +106,8 @@ that ran nothing else, with mutant 20 proved equivalent by the sign-off in both.
 (Own Sign-off Checks, section 6) still proves mutant 20 equivalent at the
 FIFO's ports with each clock free.
 
-Weaknesses, listed with the others in the design review table's sections 2
-and 10:
+Weaknesses, listed with the others in the design review table's sections 2,
+10 and 11:
 
 - The step rate misses 0.95 on a sample table of 16,000 ranks: 0.1005
   steps a cycle for a lane at the cluster's fill latency, and 0.0386 at the
@@ -113,10 +117,13 @@ and 10:
   lane only to about 0.2, and 0.95 needs another cache organisation (run
   throughput-3; design review, Y1). At 256 ranks, one past the preload, the
   lowest lane gives 0.9628; sizes between 257 and 15,999 ranks were not run.
-- The top's hold margin is 19.3 ps, on a scan path into the read input's
-  FIFO, and the lane's 11.0 ps; flat timing reads 13.2 ps inside lane 6.
+- The top's setup margin is 24.9 ps, on `mem_req_ready` into the miss
+  arbiter's request register, 4.9 ps over its bar. Its hold margin is
+  17.8 ps, on a scan path of the counter snapshot's registers, and the
+  lane's 11.0 ps; flat timing reads 13.2 ps inside lane 5 (run
+  top-signoff-8).
 - Four mutants of the top survive the bench with reasons and no rule of the
-  sign-off that allows them: 12 and 18 of the draw over all modules and 93
+  sign-off that allows them: 12 and 17 of the draw over all modules and 93
   and 104 of the control draw. None has a legal port sequence that shows it
   (design review, section 10, V3 to V5). In the sequence that mutant 12
   needs, which the integration notes forbid, the design holds
@@ -131,9 +138,16 @@ and 10:
   out the holder's claim on a freed entry and the preload's wait for a kept
   entry (Y4).
 - The Liberty view cannot time the memory port against `core_clk_out`, and
-  lumps that port's input nets of up to 154 um into pin capacitances of up
-  to 35.4 fF (run release-8): the chip takes that port from the constraints and the
-  interface specification, section 5.4.
+  lumps that port's input nets of up to 155 um into pin capacitances of up
+  to 39.0 fF (run top-signoff-8): the chip takes that port from the
+  constraints and the interface specification, section 5.4.
+- At the reset edges, a data phase that ends at the first `fabric_clk`
+  edge of a reset, whose write the reset overrides, is not run. The
+  testbench watches `mem_rsp_ready` in run `por_reset` alone and the ERROR
+  window outside test mode, and the rise bound of interface section 5.2
+  only with PLL_CTRL at its reset value, where it holds by about 3 ns. The
+  crossing of `por_rst_n` into `clock_seen`, through a consensus term that
+  synthesis builds, rests on its reason (design review, Z3 to Z5).
 - The flow's bound on `scan_en` rests on the tester's rule (integration
   notes, section 5.2), which the scan shift simulation asserts, and not on
   a sign-off mode. A capture that pulses both clocks leaves the fabric
