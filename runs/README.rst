@@ -599,3 +599,9 @@ that ran nothing else unless the row says otherwise, is listed below.
        at 36.7 s, beside the lane's, 239 s, and the other eight steps,
        407 s)
      - 468 s, with the package installation
+   * - d0a693e (the reset-edge mends and run top-signoff-8)
+     - 10 passed, 0 failed; mutant 20 proved by the sign-off, 28 of 30
+     - 458 s (the top's function checks, 458 s, with its twelve bench runs
+       at 34.1 s, beside the lane's, 231 s, and the other eight steps,
+       345 s)
+     - 462 s, with the package installation
