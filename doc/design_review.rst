@@ -1308,8 +1308,10 @@ layout of the top (run top-signoff-8). They are listed below.
        edge through the whole run
    * - Z3
      - A data phase that ends at the first ``fabric_clk`` edge after a
-       reset is asserted, with its write overridden by the reset.
-     - None. The outcome is stated in section 6.1 of the interface
+       reset is asserted, with its write overridden by the reset, and
+       ``ahb_hrdata`` during an ERROR response, which the interface
+       specification does not give.
+     - None. The first outcome is stated in section 6.1 of the interface
        specification.
      - Not run
    * - Z4
